@@ -57,9 +57,9 @@ The top is laid out west to east along a central spine, and a row meets its unit
    to each row. The banks' end words are counted and write nothing, and the controller offers the
    end-of-pass marker only after all eight have passed. The controller's offer is registered at
    the merge. The granted word is registered in the merge and written into the FIFO one cycle
-   later. The merge counts the words it has granted
-   against the FIFO's synchronized read pointer and grants only while its registered room flag
-   is set, so no path runs from the FIFO's state through the grant and back into the FIFO.
+   later. The merge counts its registered grants against the FIFO's synchronized read pointer
+   and grants only while its registered room flag shows at least two entries not reserved, so
+   no path runs from the FIFO's state through the grant and back into the FIFO.
 #. ``dedup_output_fifo``. Asynchronous FIFO of 8 entries of 170 bits in flops written on
    ``clk_core``. Gray pointers cross through ``dedup_synchronizer`` (two flops), and the output
    register is on ``clk_fabric``.
@@ -217,8 +217,10 @@ about 2.5 fabric cycles later, and the merge's room flag sees the read about 2.5
 that, each figure including half a cycle of phase. The loop is about 5.5 x 1.111 + 2.5 x 1.000 =
 8.6 ns. The merge writes at most 0.9 words per ns, so about 0.9 x 8.6 = 7.7 entries are in
 flight, and 8 entries keep the merge from waiting while ``fab_ready`` is 1, with little to spare.
-The read side therefore takes its empty flag straight from the synchronized write pointer,
-without a register of its own, which ``fab_ready`` still follows.
+At that rate the merge grants in every cycle, so the two entries that the room flag holds back
+are those of the two latest grants, and no entry is lost to the rule. The read side takes its
+empty flag straight from the synchronized write pointer, without a register of its own, to keep
+the loop this short, and ``fab_ready`` still arrives after the flag.
 
 Configuration barrier
 ---------------------

@@ -36,7 +36,7 @@ module dedup_merge (
   logic            control_select;
   logic            control_request;  // the controller's offer, registered
   logic [3:0]      ends;
-  logic [3:0]      reserve_count;    // words granted into the FIFO
+  logic [3:0]      reserve_count;    // words granted into the FIFO, from the select stage
   logic            fifo_room;
   logic            word_valid;       // a word in the select stage
   logic            output_clock;
@@ -183,10 +183,12 @@ module dedup_merge (
   assign ends_passed = ends == 4'd8;
 
   // FIFO CREDITS
-  // The merge counts the words it grants against the FIFO's read count, so that the room flag
-  // depends only on the merge's own grant and the synchronized read pointer. A reset of either
-  // domain empties the FIFO, so it also clears the count and drops the words still on their way
-  // there. While the fabric is in reset the FIFO shows no room.
+  // The merge counts its registered grants against the FIFO's read count, so that neither the
+  // count nor the room flag waits for the arbitration. The flag then misses the grant of the
+  // cycle before it is used as well as the grant it allows, so room means at least two entries
+  // not reserved. A reset of either domain empties the FIFO, so it also clears the count and
+  // drops the words still on their way there. While the fabric is in reset the FIFO shows no
+  // room.
   assign fifo_reset_n = reset_n & fabric_reset_n;
   assign reserved_words = reserve_count - fifo_read_count;
 
@@ -197,8 +199,8 @@ module dedup_merge (
       word_valid <= 1'b0;
       fifo_write <= 1'b0;
     end else begin
-      reserve_count <= reserve_count + {3'd0, word_granted};
-      fifo_room <= (reserved_words < 4'd7) | ((reserved_words == 4'd7) & ~word_granted);
+      reserve_count <= reserve_count + {3'd0, word_valid};
+      fifo_room <= (reserved_words < 4'd6) | ((reserved_words == 4'd6) & ~word_valid);
       word_valid <= word_granted;
       fifo_write <= word_valid;
     end

@@ -1397,6 +1397,21 @@ module dedup_tb;
       stim.push_row(index % 2, stim.key_with(2, 3, 6, -1));
     end
     drain_and_wait();
+
+    // Every region of every bank filled to exactly the threshold of 7, which freezes nothing,
+    // and then to one key more, which freezes every partition, so that each region's comparison
+    // meets every occupancy up to the threshold.
+    /* verilator unroll_disable */
+    for (int fill = 7; fill <= 8; fill++) begin
+      stim.push_packet(1, SET_THRESHOLD, 8'd7);
+      stim.push_packet(1, SET_LEVEL, 8'd0);
+      stim.push_sync();
+      /* verilator unroll_disable */
+      for (int index = 0; index < 64 * fill; index++) begin
+        stim.push_row(index % 2, stim.key_with(0, index % 8, (index / 8) % 8, -1));
+      end
+      drain_and_wait();
+    end
   endtask
 
   task automatic test_backpressure();
@@ -1834,14 +1849,15 @@ module dedup_tb;
     test_mode_resets();
   endtask
 
-  // Spill rows wait in the core while the fabric domain is in reset, and the time from the
-  // release of rst_fabric_n to the first word on the port is returned.
+  // Spill rows keep coming while the fabric domain is in reset, so that the merge holds words
+  // when rst_fabric_n is released, and the time from the release to the first word on the port
+  // is returned.
   task automatic fabric_reset_with_spills(output real latency);
     stim.push_packet(0, SET_THRESHOLD, 8'd0);
     stim.push_sync();
-    stim.random_rows(300, 0, 0);
-    wait_cycles(150);
-    fabric_reset(12);
+    stim.random_rows(600, 0, 0);
+    wait_cycles(100);
+    fabric_reset(40);
     while (fabric_first_word_time < 0.0) begin
       @(negedge clk_fabric);
     end
