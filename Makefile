@@ -11,13 +11,19 @@ KLAYOUT := klayout -zz
 TIMED := /usr/bin/time -f "%e s, %M kB"
 
 RTL := $(sort $(wildcard rtl/*.sv))
+# The bank's synthesis depends only on the bank's own modules, so that a change above the bank
+# leaves the bank's database alone.
+TOP_ONLY_RTL := $(addprefix rtl/,dedup_top.sv dedup_ingress.sv dedup_hash.sv dedup_crossbar.sv \
+	dedup_spill_control.sv dedup_merge.sv dedup_output_fifo.sv)
+dedup_bank_RTL := $(filter-out $(TOP_ONLY_RTL),$(RTL))
+dedup_top_RTL := $(RTL)
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
 .PHONY: all model test-models platform ci-flow ci \
 	check-reset check-scan check-flat-timing check-levels check-ir check-faults \
 	bank-synth bank-floorplan bank-gpl bank-place bank-abstract bank-kit-update bank-image \
 	top-synth top-floorplan top-gpl top-place top-kit-update top-image \
-	views signoff-bank clean-bank clean-top FORCE
+	views signoff signoff-bank signoff-top clean-bank clean-top FORCE
 
 all: bank-place top-place
 
@@ -89,7 +95,7 @@ endef
 define block_rules
 $(1)_COMMON = flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard $(SDC_DIR)/$(1)_*.sdc)
 
-$(BUILD)/$(1)/stamps/synth: $(RTL) flow/stages/synth.tcl flow/$(1)/setup.tcl build/platform/ready FORCE
+$(BUILD)/$(1)/stamps/synth: $$($(1)_RTL) flow/stages/synth.tcl flow/$(1)/setup.tcl build/platform/ready FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
@@ -139,7 +145,13 @@ $(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/4_1_tree.odb flow/stages/cts.tcl flow/$(
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts
 	$$(call run_stage,$(1),$(OPENROAD),cts)
 
-$(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/4_cts.odb flow/stages/route.tcl $$($(1)_COMMON) FORCE
+$(BUILD)/$(1)/stamps/grt: $(BUILD)/$(1)/4_cts.odb flow/stages/grt.tcl $$($(1)_COMMON) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/stamps/grt
+	$$(call run_stage,$(1),$(OPENROAD),grt)
+
+$(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/5_1_grt.odb flow/stages/route.tcl $$($(1)_COMMON) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
@@ -192,8 +204,9 @@ endef
 
 # back_end_targets(short name, block): NAME-cts, NAME-route, NAME-final, NAME-gds and NAME-views
 define back_end_targets
-.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-views
 $(1)-cts: $(BUILD)/$(2)/4_cts.odb
+$(1)-grt: $(BUILD)/$(2)/5_1_grt.odb
 $(1)-route: $(BUILD)/$(2)/5_route.odb
 $(1)-final: $(BUILD)/$(2)/6_final.odb
 $(1)-gds: $(BUILD)/$(2)/6_final.gds
@@ -211,12 +224,18 @@ KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 BANK_ABSTRACT := $(BUILD)/dedup_bank/abstract/dedup_bank.lef \
 	$(foreach corner,SS TT FF,$(BUILD)/dedup_bank/abstract/dedup_bank_$(corner).lib)
 
+# The top reads the bank's hand-off views, or with BANK_VIEW_DIR=$(BUILD)/dedup_bank/abstract the
+# abstract of the bank after its clock tree, which lets the top start before the bank is routed.
+BANK_VIEW_DIR ?= $(BUILD)/views/dedup_bank
+export BANK_VIEW_DIR
+BANK_VIEWS := $(BANK_VIEW_DIR)/dedup_bank.lef $(foreach corner,SS TT FF,$(BANK_VIEW_DIR)/dedup_bank_$(corner).lib)
+
 # The top's layout holds the banks: their LEF as the top was placed with it, and their GDS.
-dedup_top_LEF_FILES := $(BUILD)/dedup_bank/abstract/dedup_bank.lef
+dedup_top_LEF_FILES := $(BANK_VIEW_DIR)/dedup_bank.lef
 dedup_top_GDS_FILES := $(BUILD)/dedup_bank/6_final.gds
 
 $(eval $(call block_rules,dedup_bank,))
-$(eval $(call block_rules,dedup_top,$(BANK_ABSTRACT)))
+$(eval $(call block_rules,dedup_top,$(BANK_VIEWS)))
 $(eval $(call back_end_targets,bank,dedup_bank))
 $(eval $(call back_end_targets,top,dedup_top))
 
@@ -228,7 +247,7 @@ bank-place: $(BUILD)/dedup_bank/3_place.odb
 bank-kit-update: $(BUILD)/dedup_bank/reports/kit_update.rpt
 bank-image: $(BUILD)/dedup_bank/dedup_bank_place.png
 
-$(BUILD)/dedup_bank/stamps/abstract: $(BUILD)/dedup_bank/3_place.odb flow/stages/abstract.tcl $(dedup_bank_COMMON) FORCE
+$(BUILD)/dedup_bank/stamps/abstract: $(BUILD)/dedup_bank/4_cts.odb flow/stages/abstract.tcl $(dedup_bank_COMMON) FORCE
 	$(stamp)
 
 bank-abstract: $(BANK_ABSTRACT)
@@ -252,8 +271,17 @@ top-image: $(BUILD)/dedup_top/dedup_top_place.png
 # HAND-OFF AND SIGN-OFF
 views: bank-views top-views
 
+# Both levels from RTL to GDS and views, the sign-off command on each, then the project's own
+# checks. Sign-off reads the build under build/, so this runs with the default BUILD. With -k every
+# check runs, and make fails if any of them failed.
+signoff:
+	$(MAKE) -k signoff-bank signoff-top check-reset check-scan check-flat-timing check-levels check-ir
+
 signoff-bank: $(BUILD)/dedup_bank/6_final.odb $(BUILD)/dedup_bank/6_final.gds
 	signoff run signoff/dedup_bank.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/dedup_bank
+
+signoff-top: $(BUILD)/dedup_top/6_final.odb $(BUILD)/dedup_top/6_final.gds bank-views signoff-bank
+	signoff run signoff/dedup_top.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/dedup_top
 
 # CI
 # The bank from RTL through global placement. The floorplan stage stops on an illegal macro or an

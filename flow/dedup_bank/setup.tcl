@@ -21,7 +21,9 @@ set scan_chains {{scan_in scan_out clk_core}}
 set scan_exclude {}
 
 # PLACEMENT
-set place_density 0.62
+# The cells fill about 40% of the core beside the macros. At 0.62 they packed into the north
+# band, which reached 60 to 76% after the tree and hold repair and did not route in a session.
+set place_density 0.50
 set place_modes {-timing_driven -routability_driven}
 set spare_masters {
   NAND2x1_ASAP7_75t_R 8 NOR2x1_ASAP7_75t_R 8 INVx2_ASAP7_75t_R 8 BUFx4_ASAP7_75t_R 6

@@ -1,17 +1,19 @@
 # CLOCK TREE
 # clk_core has a trunk and H-tree of its own, placed by script, with the tree builder making only
 # the local trees below its taps. clk_fabric has a stock tree at the east end.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_repeater INVx13_ASAP7_75t_L
-set clock_pin_buffer BUFx16f_ASAP7_75t_L
-set clock_tap_inverter INVx8_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_repeater INVx13_ASAP7_75t_SL
+set clock_pin_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_inverter INVx8_ASAP7_75t_SL
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_hung_macros {}
 set clock_max_span 90.0       ;# um between trunk and H-tree repeaters
 set clock_pin_load 20.0       ;# fF on a bank clock pin above which it gets its own buffer
 set clock_pin_skew_ps 25      ;# between the eight bank clock pins
 set clock_insertion_ps 595    ;# to every sink, the banks' own insertion included
+set clock_gate_buffer BUFx2_ASAP7_75t_L
+set clock_gate_tolerance_ps 10
 set clock_skew_ps 100
 
 # One clock buffer or inverter at (x, y) um, driven by net input. Returns the net it drives, and

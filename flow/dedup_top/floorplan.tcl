@@ -39,9 +39,12 @@ proc grid_snap {value pitch} {
 }
 set south_y [expr {$core_margin + [grid_snap [expr {$die_margin - $core_margin}] $row_height]}]
 set north_y [expr {$core_margin + [grid_snap [expr {$die_height - $die_margin - $bank_height - $core_margin}] $row_height]}]
+# The column pitch is rounded down to the site grid, so that no channel exceeds bank_channel.
+set column_pitch [expr {floor(($bank_width + $bank_channel) / $site_width + 1e-6) * $site_width}]
+set west_x [expr {$core_margin + [grid_snap [expr {$die_margin - $core_margin}] $site_width]}]
 for {set b 0} {$b < 8} {incr b} {
   set column [expr {$b % 4}]
-  set x [expr {$core_margin + [grid_snap [expr {$die_margin - $core_margin + $column * ($bank_width + $bank_channel)}] $site_width]}]
+  set x [expr {$west_x + $column * $column_pitch}]
   if {$b < 4} {
     place_macro -macro_name u_bank$b -location [list $x $south_y] -orientation R0
   } else {

@@ -5,8 +5,11 @@ set keep_modules {
   dedup_ingress dedup_hash dedup_crossbar dedup_spill_control dedup_merge dedup_output_fifo
 }
 set blackboxes {dedup_bank}
-set extra_lefs {build/dedup_bank/abstract/dedup_bank.lef}
-set extra_libs {build/dedup_bank/abstract/dedup_bank_CORNER.lib}
+# The bank's hand-off views, or its abstract after the tree (make BANK_VIEW_DIR=build/dedup_bank/abstract)
+# to start the top before the bank is routed.
+set bank_views [expr {[info exists ::env(BANK_VIEW_DIR)] ? $::env(BANK_VIEW_DIR) : "build/views/dedup_bank"}]
+set extra_lefs [list $bank_views/dedup_bank.lef]
+set extra_libs [list $bank_views/dedup_bank_CORNER.lib]
 
 # FLOORPLAN
 set bank_channel 12.0

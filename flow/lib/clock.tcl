@@ -140,6 +140,96 @@ proc hang_macro_clocks {hooks {tries 6}} {
   global_connect
 }
 
+# The clock gate nearest above a clock net, or "" for a free-running net
+proc clock_gate_above {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+# GATED BRANCHES
+# The tree builder leaves the registers behind a clock gate well ahead of the free-running ones,
+# because it balances the gate's input and not its registers. Every gate whose registers arrive
+# on average more than the tolerance before the median free-running register gets one buffer
+# ahead of its clock pin, and the step repeats until no gate is early. Needs propagated clocks.
+proc balance_gated_branches {buffer_master tolerance {rounds 8}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set early 0
+    foreach clock [all_clocks] {
+      if {![llength [get_property $clock sources]]} {
+        continue
+      }
+      set free {}
+      set gated [dict create]
+      foreach pin [all_registers -clock [get_property $clock name] -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set gate [clock_gate_above [$iterm getNet]]
+        if {$gate eq ""} {
+          lappend free $arrival
+        } else {
+          dict lappend gated $gate $arrival
+        }
+      }
+      if {![llength $free]} {
+        continue
+      }
+      set free [lsort -real $free]
+      set target [lindex $free [expr {[llength $free] / 2}]]
+      set clock_early 0
+      dict for {gate arrivals} $gated {
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {$mean > $target - $tolerance} {
+          continue
+        }
+        set clock_pin [$gate findITerm CLK]
+        set parent [$clock_pin getNet]
+        set buffer [odb::dbInst_create $block $master clkbuf_gate_$added]
+        set net [odb::dbNet_create $block clknet_gate_$added]
+        $net setSigType CLOCK
+        $clock_pin disconnect
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        $clock_pin connect $net
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        incr added
+        incr clock_early
+      }
+      puts [format "clock: round %d, %s, median free register at %.1f ps, %d of %d gates early" \
+        $round [get_property $clock name] $target $clock_early [dict size $gated]]
+      incr early $clock_early
+    }
+    if {$early == 0} {
+      break
+    }
+  }
+  global_connect
+  puts "clock: $added buffers ahead of clock gates"
+}
+
 # INSERTION AND SKEW
 # Latency from the clock port to every register and macro clock pin, one corner at a time, against
 # the block's budgets. The figures are the rising edge of report_clock_latency.
@@ -166,4 +256,33 @@ proc write_clock_report {file insertion_ps skew_ps} {
   }
   puts [read [set handle [open $file]]]
   close $handle
+}
+
+# HOLD MENDING
+# repair_timing -hold leaves a few endpoints that it reports it cannot repair (RSZ-0064), such as
+# a port's capture flop. Each endpoint still short of hold at any corner gets one buffer ahead of
+# its pin in a round, and the rounds repeat until none is left. Returns the buffers added.
+proc mend_hold {buffer_master estimate {rounds 4}} {
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {[get_property $pin direction] eq "input" && $name ni $endpoints} {
+        lappend endpoints $name
+      }
+    }
+    if {![llength $endpoints]} {
+      break
+    }
+    foreach name $endpoints {
+      insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $name] \
+        -buffer_name hold_mend_$added -net_name hold_mend_$added
+      incr added
+    }
+    puts "hold: round $round, one buffer ahead of each of [llength $endpoints] endpoints"
+    estimate_parasitics $estimate
+  }
+  return $added
 }

@@ -62,13 +62,12 @@ proc scan_replace {exclude {enable_port scan_en}} {
   return $replaced
 }
 
-# CHAIN STITCHING
-# Flops are taken in a U that starts and ends at the edge holding the chain's pins: out from that
-# edge through one half of the die, row band by row band with the direction alternating in each
-# band, and back through the other half. Each QN feeds the next SI, so the shifted data inverts
-# at every stage. The scan output port, tied low in the RTL, is driven instead by a buffer beside
-# the port.
-proc scan_stitch {flops in_port out_port index {band 5.4}} {
+# CHAIN ORDER
+# Points are taken in a U that starts and ends at the edge holding the chain's input pin: out from
+# that edge through one half of the die, row band by row band with the direction alternating in
+# each band, and back through the other half. Each point is {x y item}, and the items come back
+# in that order.
+proc u_order {points in_port {band 5.4}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -87,27 +86,40 @@ proc scan_stitch {flops in_port out_port index {band 5.4}} {
 
   set outward {}
   set inward {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
+  foreach point $points {
+    lassign $point x y item
     switch $edge {
       west { set along $y; set depth [expr {$x - [$die xMin]}] }
       east { set along $y; set depth [expr {[$die xMax] - $x}] }
       south { set along $x; set depth [expr {$y - [$die yMin]}] }
       north { set along $x; set depth [expr {[$die yMax] - $y}] }
     }
-    set row [expr {$depth / $band_dbu}]
+    set row [expr {int($depth / $band_dbu)}]
     set key [expr {$row % 2 ? $along : -$along}]
     if {$along < $middle} {
-      lappend outward [list $row $key $inst]
+      lappend outward [list $row $key $item]
     } else {
-      lappend inward [list [expr {-$row}] $key $inst]
+      lappend inward [list [expr {-$row}] $key $item]
     }
   }
   set order {}
-  foreach item [concat [lsort -integer -index 0 [lsort -integer -index 1 $outward]] \
-      [lsort -integer -index 0 [lsort -integer -index 1 $inward]]] {
-    lappend order [lindex $item 2]
+  foreach entry [concat [lsort -integer -index 0 [lsort -real -index 1 $outward]] \
+      [lsort -integer -index 0 [lsort -real -index 1 $inward]]] {
+    lappend order [lindex $entry 2]
   }
+  return $order
+}
+
+# CHAIN STITCHING
+# Flops are stitched in U order. Each QN feeds the next SI, so the shifted data inverts at every
+# stage. The scan output port, tied low in the RTL, is driven instead by a buffer beside the port.
+proc scan_stitch {flops in_port out_port index} {
+  set block [ord::get_db_block]
+  set points {}
+  foreach inst $flops {
+    lappend points [list {*}[$inst getLocation] $inst]
+  }
+  set order [u_order $points $in_port]
 
   set previous [[$block findBTerm $in_port] getNet]
   foreach inst $order {
@@ -131,7 +143,7 @@ proc scan_stitch {flops in_port out_port index {band 5.4}} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   global_connect
-  puts "scan: chain $in_port -> $out_port stitched through [llength $order] flops from the $edge edge"
+  puts "scan: chain $in_port -> $out_port stitched through [llength $order] flops"
   return [llength $order]
 }
 
@@ -144,4 +156,82 @@ proc scan_flops {clock} {
     }
   }
   return $flops
+}
+
+# CHAIN ORDER AFTER THE CLOCK TREE
+# A shift path between flops on different leaves of the tree sees their skew as a hold miss, and
+# the stitch by location alone crossed between gated and free branches at almost every flop. The
+# chain is walked from its input port and stitched again leaf by leaf: the leaves in U order of
+# their centroids, the flops of each leaf in U order, so that most shift paths stay on one leaf.
+proc scan_restitch {in_port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $in_port] getNet]
+  set start ""
+  set chain {}
+  set end_buffer ""
+  while {$end_buffer eq ""} {
+    set next ""
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      } elseif {[string match scan_end_* [[$iterm getInst] getName]]} {
+        set end_buffer [$iterm getInst]
+      } elseif {[string match BUF* [$master getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$next ne ""} {
+      if {$start eq ""} {
+        set start $net
+      }
+      lappend chain $next
+      set net [[$next findITerm QN] getNet]
+    } elseif {$end_buffer eq "" && $buffer ne "" && $start eq ""} {
+      set net [[$buffer findITerm Y] getNet]
+    } elseif {$end_buffer eq ""} {
+      error "chain from $in_port breaks at net [$net getName]"
+    }
+  }
+
+  set leaves [dict create]
+  foreach inst $chain {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend leaves $leaf $inst
+  }
+  set points {}
+  dict for {leaf members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    set flop_points {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend flop_points [list $x $y $inst]
+    }
+    set count [llength $members]
+    lappend points [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [u_order $flop_points $in_port]]
+  }
+  set order {}
+  foreach group [u_order $points $in_port] {
+    lappend order {*}$group
+  }
+
+  foreach inst $chain {
+    [$inst findITerm SI] disconnect
+  }
+  [$end_buffer findITerm A] disconnect
+  set previous $start
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  [$end_buffer findITerm A] connect $previous
+  puts "scan: chain $in_port stitched again through [llength $order] flops on [dict size $leaves] clock leaves"
+  return [llength $order]
 }

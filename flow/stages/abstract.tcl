@@ -9,12 +9,15 @@ set corner $::env(CORNER)
 
 # TIMING VIEW
 # One corner per session, from the constraints without the clock pin's driving cell, which
-# write_timing_model would add to every arc.
+# write_timing_model would add to every arc. The bank after its tree gives the top the clock
+# latency to balance against, and the block's own derates are removed as in the final views.
 set ::timing_views 1
-load_stage 3_place $corner
+set ::clock_tree_built 1
+load_stage 4_cts $corner
 read_constraints [sdc_files func]
 set_wire_parasitics
 estimate_parasitics -placement
+unset_timing_derate
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
 # LAYOUT VIEW

@@ -31,6 +31,7 @@ set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
 allow_vt {RVT}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+mend_hold BUFx2_ASAP7_75t_R -placement
 set_case_analysis 0 $test_ports
 
 detailed_placement

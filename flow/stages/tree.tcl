@@ -24,9 +24,10 @@ buffer_ports -inputs -outputs
 set_case_analysis 0 $test_ports
 
 # CLOCK TREE
-# The block's clock file builds the tree (build_clock_tree). Clock gates are LVT like the clock
-# buffers, and the listed macros' clock pins are hung on the register tree once it stands.
-allow_vt {RVT LVT}
+# The block's clock file builds the tree (build_clock_tree) from the cells it names, SLVT for
+# speed. Clock gates are LVT, since the smallest SLVT drives are not allowed after the kit update,
+# and the listed macros' clock pins are hung on the register tree once it stands.
+allow_vt {RVT LVT SLVT}
 clock_gates_to_lvt
 set hooks [unhook_macro_clocks $clock_hung_macros]
 build_clock_tree
@@ -34,6 +35,12 @@ build_clock_tree
 set ::clock_tree_built 1
 read_constraints [sdc_files func]
 hang_macro_clocks $hooks
+balance_gated_branches $clock_gate_buffer $clock_gate_tolerance_ps
+
+# SCAN ORDER
+foreach chain $scan_chains {
+  scan_restitch [lindex $chain 0]
+}
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -1,0 +1,63 @@
+set block $::env(BLOCK)
+source flow/$block/setup.tcl
+foreach file [glob flow/lib/*.tcl] {
+  source $file
+}
+set out [build_dir]
+set_thread_count $::env(NUM_THREADS)
+
+load_stage 4_cts {SS FF}
+set ::clock_tree_built 1
+read_constraints [sdc_files func]
+set_wire_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -global -left 1 -right 1
+
+# GLOBAL ROUTE
+# Without -allow_congestion the router stops with an error on any overflow left after its
+# congestion iterations, so a routed database here has none.
+global_route -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
+
+# REPAIR ON ROUTED PARASITICS
+# Each repair moves cells, so the changed nets are routed again incrementally.
+estimate_parasitics -global_routing
+allow_vt {RVT}
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_design.rpt
+set_case_analysis 0 $test_ports
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+foreach step {{RVT} {RVT LVT} {RVT LVT SLVT}} {
+  allow_vt $step
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 8
+}
+unset_case_analysis $test_ports
+allow_vt {RVT}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+mend_hold BUFx2_ASAP7_75t_R -global_routing
+set_case_analysis 0 $test_ports
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_summary $out/reports/5_1_grt_summary.rpt 5_1_grt
+write_corner_slack $out/reports/5_1_grt_summary.rpt
+write_timing $out/reports/5_1_grt_timing.rpt 20
+
+# ANTENNAS
+# Diodes go in only where the technology has antenna rules and the block names a diode cell.
+if {[check_antennas -report_file $out/reports/5_1_antennas.rpt] && $antenna_diode ne ""} {
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+  check_placement -verbose
+}
+
+write_db $out/5_1_grt.odb
