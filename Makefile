@@ -3,7 +3,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NUM_THREADS ?= 4
 SDC_DIR ?= constraints
 BUILD ?= build
-export FLOW_HOME PLATFORM_DIR NUM_THREADS SDC_DIR BUILD
+ROUTE_END_ITERATION ?=
+export FLOW_HOME PLATFORM_DIR NUM_THREADS SDC_DIR BUILD ROUTE_END_ITERATION
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)

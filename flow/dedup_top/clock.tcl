@@ -9,6 +9,7 @@ set clock_tap_inverter INVx8_ASAP7_75t_SL
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_hung_macros {}
 set clock_max_span 90.0       ;# um between trunk and H-tree repeaters
+set spine_tree_offset 8.0     ;# um from the bank H-tree's axis to the spine tree's
 set clock_pin_load 20.0       ;# fF on a bank clock pin above which it gets its own buffer
 set clock_pin_skew_ps 25      ;# between the eight bank clock pins
 set clock_insertion_ps 595    ;# to every sink, the banks' own insertion included
@@ -137,7 +138,7 @@ proc add_delay {knobs target} {
 proc build_clock_tree {} {
   global clock_buffers clock_root_buffer clock_pin_buffer clock_tap_inverter clock_pin_load
   global clock_pin_skew_ps clock_delay_buffer extra_libs bank_channel
-  global clock_held_nets clock_inversions
+  global clock_held_nets clock_inversions spine_tree_offset
   set clock_held_nets {}
   set clock_inversions [dict create]
   set block_db [ord::get_db_block]
@@ -260,21 +261,24 @@ proc build_clock_tree {} {
   # delay is put in once, in a chain shared by the whole spine at the centre, so that the derate
   # on it cancels between spine flops. From the chain a second H-tree with the same structure
   # runs along the axis to a tap per column and kind of sink.
-  set spine_root [clock_buffer clock_spine $clock_delay_buffer $centre_x $spine_y $trunk 0]
+  # Its nodes stand spine_tree_offset below the bank H-tree's, since both trees' inverters and
+  # their double-width nets on one spot overflowed global routing there (GRT-0273).
+  set spine_tree_y [expr {$spine_y - $spine_tree_offset}]
+  set spine_root [clock_buffer clock_spine $clock_delay_buffer $centre_x $spine_tree_y $trunk 0]
   set tap_nets {}
   foreach half {0 1} {
     set half_columns [lrange $column_xs [expr {2 * $half}] [expr {2 * $half + 1}]]
     set half_x [expr {([lindex $half_columns 0] + [lindex $half_columns 1]) / 2.0}]
-    set half_net [clock_path clock_spine_half_$half $spine_root [list $centre_x $spine_y $half_x $spine_y]]
+    set half_net [clock_path clock_spine_half_$half $spine_root [list $centre_x $spine_tree_y $half_x $spine_tree_y]]
     foreach column_x $half_columns {
       set c [lsearch $column_xs $column_x]
-      set column_net [clock_path clock_spine_column_$c $half_net [list $half_x $spine_y $column_x $spine_y]]
+      set column_net [clock_path clock_spine_column_$c $half_net [list $half_x $spine_tree_y $column_x $spine_tree_y]]
       foreach kind {free gated} {
         set tap clock_tap_${c}_$kind
         if {![dict exists $tap_sinks $tap]} {
           continue
         }
-        set tap_net [clock_buffer $tap $clock_tap_inverter $column_x $spine_y $column_net 0]
+        set tap_net [clock_buffer $tap $clock_tap_inverter $column_x $spine_tree_y $column_net 0]
         if {[dict get $clock_inversions $tap_net] % 2} {
           error "clock: $tap sees an inverted clock"
         }

@@ -39,9 +39,12 @@ proc grid_snap {value pitch} {
 }
 set south_y [expr {$core_margin + [grid_snap [expr {$die_margin - $core_margin}] $row_height]}]
 set north_y [expr {$core_margin + [grid_snap [expr {$die_height - $die_margin - $bank_height - $core_margin}] $row_height]}]
-# The column pitch is rounded down to the site grid, so that no channel exceeds bank_channel.
-set column_pitch [expr {floor(($bank_width + $bank_channel) / $site_width + 1e-6) * $site_width}]
-set west_x [expr {$core_margin + [grid_snap [expr {$die_margin - $core_margin}] $site_width]}]
+# place_macro moves a block onto a 0.072 um grid of the die, which turned a 12 um channel into
+# 12.042 um. Origins and the column pitch therefore sit on a 0.144 um grid, the pitch rounded
+# down, so that every channel is the same and none exceeds bank_channel.
+set macro_grid 0.144
+set column_pitch [expr {floor(($bank_width + $bank_channel) / $macro_grid + 1e-6) * $macro_grid}]
+set west_x [grid_snap $die_margin $macro_grid]
 for {set b 0} {$b < 8} {incr b} {
   set column [expr {$b % 4}]
   set x [expr {$west_x + $column * $column_pitch}]

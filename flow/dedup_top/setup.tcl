@@ -41,7 +41,10 @@ set clock_layers M6-M7
 # parasitics.
 set setup_margin 10
 set hold_margin 8
-set route_adjustment 0.25
+# Global route keeps a quarter of M2 to M5 free, the platform's share. M6 and M7 carry the clock
+# trunk and H-tree at double width and spacing and few signals, and with a quarter kept there too
+# the H-tree's nodes overflowed until the router dropped their rule (GRT-0273).
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.0}
 set antenna_diode {}
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 

@@ -158,44 +158,60 @@ proc scan_flops {clock} {
   return $flops
 }
 
+# The next element of a chain seen from a net: the scan flop whose SI it reaches, directly or
+# through buffers that repair put in, or the chain's end buffer. Returns {kind inst buffers}.
+proc scan_next {net} {
+  set nets [list $net]
+  set buffers {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $inst $buffers]
+      } elseif {[string match scan_end_* [$inst getName]]} {
+        return [list end $inst $buffers]
+      } elseif {[string match BUF* $master]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  error "chain breaks after net [$net getName]"
+}
+
 # CHAIN ORDER AFTER THE CLOCK TREE
 # A shift path between flops on different leaves of the tree sees their skew as a hold miss, and
 # the stitch by location alone crossed between gated and free branches at almost every flop. The
 # chain is walked from its input port and stitched again leaf by leaf: the leaves in U order of
 # their centroids, the flops of each leaf in U order, so that most shift paths stay on one leaf.
+# Buffers that repair put between two links and that drive nothing afterwards are removed.
 proc scan_restitch {in_port} {
   set block [ord::get_db_block]
-  set net [[$block findBTerm $in_port] getNet]
-  set start ""
+  set start [[$block findBTerm $in_port] getNet]
   set chain {}
-  set end_buffer ""
-  while {$end_buffer eq ""} {
-    set next ""
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+  set link_buffers {}
+  set net $start
+  while 1 {
+    lassign [scan_next $net] kind inst buffers
+    if {![llength $chain]} {
+      if {[llength $buffers]} {
+        set start [[[lindex $buffers end] findITerm Y] getNet]
       }
-      set master [[$iterm getInst] getMaster]
-      if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-      } elseif {[string match scan_end_* [[$iterm getInst] getName]]} {
-        set end_buffer [$iterm getInst]
-      } elseif {[string match BUF* [$master getName]]} {
-        set buffer [$iterm getInst]
-      }
+    } else {
+      lappend link_buffers {*}$buffers
     }
-    if {$next ne ""} {
-      if {$start eq ""} {
-        set start $net
-      }
-      lappend chain $next
-      set net [[$next findITerm QN] getNet]
-    } elseif {$end_buffer eq "" && $buffer ne "" && $start eq ""} {
-      set net [[$buffer findITerm Y] getNet]
-    } elseif {$end_buffer eq ""} {
-      error "chain from $in_port breaks at net [$net getName]"
+    if {$kind eq "end"} {
+      set end_buffer $inst
+      break
     }
+    lappend chain $inst
+    set net [[$inst findITerm QN] getNet]
   }
 
   set leaves [dict create]
@@ -232,6 +248,18 @@ proc scan_restitch {in_port} {
     set previous [[$inst findITerm QN] getNet]
   }
   [$end_buffer findITerm A] connect $previous
+  set removed 0
+  foreach buffer [lreverse $link_buffers] {
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1 && [$output getBTermCount] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  if {$removed} {
+    puts "scan: $removed buffers left driving nothing were removed"
+  }
   puts "scan: chain $in_port stitched again through [llength $order] flops on [dict size $leaves] clock leaves"
   return [llength $order]
 }

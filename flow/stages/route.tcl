@@ -14,8 +14,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -global -left 1 -right 1
 
 # DETAILED ROUTE
+# ROUTE_END_ITERATION (make's variable) stops the router after that iteration and keeps its
+# markers, for a run that must end in a given time. Without it the router runs to the end.
+set route_args {}
+if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
+  lappend route_args -droute_end_iter $::env(ROUTE_END_ITERATION)
+}
 detailed_route -output_drc $out/reports/5_2_route_drc.rpt -output_maze $out/logs/5_2_maze.log \
-  -drc_report_iter_step 1 -verbose 1
+  -drc_report_iter_step 1 -verbose 1 {*}$route_args
 set antennas [check_antennas -report_file $out/reports/5_2_antennas.rpt]
 set markers [route_markers $out/reports/5_2_route_drc.rpt]
 if {![design_is_routed]} {
