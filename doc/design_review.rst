@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by reviewers who had no part in it, in three
 passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). Each finding
-below was shown with a failing case, and the plan was fixed as listed.
+below was shown with a failing case, and the plan was fixed as listed. L6 and L7 were raised
+against the plan after that review and are kept in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +115,29 @@ below was shown with a failing case, and the plan was fixed as listed.
        implementation and stand in the project's configurations.
      - The cell count of each level at first synthesis and placement in the flow reports, and
        the insertion and skew script
+   * - L6
+     - Drain on lane 0 and a row, or a set level, on lane 1 in one cycle. If the held lane 1 word
+       counted as work of the ending pass, the drain would wait for it while it waits for the
+       marker, and both lanes would stay closed. If it went ahead, the row would be deduplicated
+       in the ending pass, or the level would change under the drain.
+     - minor
+     - No change to the design. The ingress leaves a held word out of its busy output, so the
+       drain's scan starts without it, and the word moves on after the marker into the next
+       pass. The specification now states this for rows and every packet.
+     - ``+test=drain_beside``, and ``+test=config`` (drain and set level in one cycle)
+   * - L7
+     - The marker of a drained pass sits in the FIFO or the output register when
+       ``rst_fabric_n`` is asserted alone. The fabric reset deletes it, yet the lanes reopened
+       when it was written into the FIFO. The next pass's words follow the last survivors with
+       no marker between, and the aborted flag lands on the next pass's marker.
+     - major
+     - The lanes stay closed until the marker has been taken at the fabric port, which crosses
+       back as a one-bit count through a synchronizer. A fabric reset alone while the marker is
+       outstanding writes it again, flagged, at the same level. After a core reset alone the
+       core writes its own flagged marker at level 0 and keeps the lanes closed until it is
+       taken. Overlapping resets of both domains write and flag nothing.
+     - ``+test=marker_reset``, ``+test=fabric_reset``, ``+test=core_reset``, and ``make model``
+       (freeze and drain model with the port and one reset)
    * - B2
      - At SS in RVT the 128-bit compare takes 342 ps, not 200 ps, and a forwarding compare done
        in cycle D arrives after the macro data. About 90 ps would be left for wire and skew.

@@ -51,7 +51,8 @@ The top is laid out west to east along a central spine, and a row meets its unit
    bank's mouth picks the granted lane.
 #. ``dedup_spill_control``, at the centre of the spine. It holds the level, the freeze threshold
    and the frozen-partition map, takes freeze requests, broadcasts the map, applies configuration
-   packets and sequences the drain.
+   packets, sequences the drain and keeps the end-of-pass marker outstanding until the fabric
+   has taken it.
 #. ``dedup_merge``. Eight banks and the controller's words to one stream, round-robin, one word
    per core cycle, with a buffer of 2 entries and 2 credits for each bank. It adds the bank number
    to each row. The banks' end words are counted and write nothing, and the controller offers the
@@ -62,7 +63,8 @@ The top is laid out west to east along a central spine, and a row meets its unit
    no path runs from the FIFO's state through the grant and back into the FIFO.
 #. ``dedup_output_fifo``. Asynchronous FIFO of 8 entries of 170 bits in flops written on
    ``clk_core``. Gray pointers cross through ``dedup_synchronizer`` (two flops), and the output
-   register is on ``clk_fabric``.
+   register is on ``clk_fabric``. A one-bit count of the markers taken at the port crosses back
+   the same way and tells the controller that the outstanding marker has left.
 
 Each lane carries 128 + 32 + 3 + 6 + 2 = 171 bits along the spine (key, pointer, partition,
 offset, level), so 342 bits fan out across the die, besides a valid and a lane select per bank.
@@ -232,14 +234,16 @@ accepted after it.
   packet, and ready is 0 from the next cycle.
 - A word that lane 1 accepts in the same cycle as a packet on lane 0 follows the packet and is
   held in its ingress until the packet has taken effect. A word on lane 0 beside a packet on
-  lane 1 precedes it and goes on.
+  lane 1 precedes it and goes on. The ingress leaves a held word out of its busy output, so the
+  quiet count, and a drain's scan, do not wait for it. Beside a drain the held word therefore
+  moves on only after the marker has been taken, into the next pass.
 - The spill controller executes a packet only after 8 consecutive quiet cycles, so every
   earlier row has been decided under the old setting. Lane 0's packet is taken first.
 - Set level is applied only while no pass is open, otherwise it yields a configuration error. Set
   threshold is applied when the barrier settles, inside a pass or not. Any other opcode yields a
   configuration error.
 - A configuration error word releases the barrier when the merge takes it, and a drain releases
-  it when the merge grants its marker into the output FIFO.
+  it when its marker has been taken at the fabric port.
 
 A cycle is quiet when all of these hold:
 
@@ -292,7 +296,17 @@ raises ``ctl_drain`` and holds it until it has seen all eight ``ctl_drain_done``
   falls.
 - End words pass through the merge even when the FIFO is full, since they write nothing.
 - After the merge has passed all eight end words the controller offers the marker. When the merge
-  grants it into the FIFO, the map is cleared, the pass is closed and the lanes accept again.
+  grants it into the FIFO, the map is cleared and the pass is closed, and the controller waits
+  in its ``PORT`` state until the marker has been taken at the fabric port.
+
+The end of a drain crosses back from the fabric domain. The output register notes whether it
+holds a marker (``out_marker``, loaded with the word), and ``marker_parity`` toggles when such a
+word is taken. The parity reaches the core through a two-flop ``dedup_synchronizer``, and a
+change of it is ``marker_taken``. The controller then raises ``packet_done`` and the ready flops
+rise one cycle later, 4 core cycles after the take, or 5 when the synchronizer's first flop
+resolves late. At most one marker is outstanding, so no toggle can be missed. Either reset
+clears both ends of the count, and ``out_marker`` falls with a core reset, so a marker left in
+the output register by a core reset does not count as one written after it.
 
 Survivors, eviction spill rows and end words carry ``ctl_level``. Spill rows decided by a probe
 carry the row's own level, which is the same within a pass.
@@ -338,23 +352,26 @@ on the second edge of their clock, and are bypassed in ``test_mode``.
    * - ``u_fabric_reset``
      - ``clk_fabric``
      - ``rst_fabric_n``
-     - FIFO read side, output register, fabric half of the aborted flag
+     - FIFO read side, output register, marker parity
    * - ``u_fabric_reset_core``
      - ``clk_core``
      - ``rst_fabric_n``
-     - FIFO write side, and the core half of the aborted flag sees it
+     - FIFO write side and merge credits. The controller takes its edge for the aborted flag,
+       and together with the core reset it clears ``core_reset_alone``
    * - ``u_core_reset_fabric``
      - ``clk_fabric``
      - ``rst_core_n``
-     - FIFO read side, and the fabric half of the aborted flag sees it
+     - FIFO read side, marker parity and ``out_marker``
 
 Each bank registers its reset beside the pin like every other input, so a bank enters and leaves
 reset one cycle after the top. In test mode the pin acts directly.
 
 - A core reset alone ends the pass and loses every row in the core domain. ``row*_ready`` falls
   with the reset pin. After the release the banks clear their meta macros in a sweep of 256
-  cycles (284 ns), and the ready flops rise once the controller has counted 8 quiet cycles after
-  it.
+  cycles (284 ns). Once the controller has counted 8 quiet cycles after it, it writes the aborted
+  marker of the core reset and the ready flops rise when that marker has been taken. After a
+  reset of both domains no marker is written and the ready flops rise after the 8 quiet
+  cycles.
 - While the fabric domain is in reset the merge's room flag and its count of FIFO words are held
   at 0, so the merge stalls and only end words pass. A fabric reset alone loses the FIFO's
   contents and the output register. A word that the merge has granted but not yet written into
@@ -362,18 +379,39 @@ reset one cycle after the top. In test mode the pin acts directly.
 - A word held in the fabric output register stays valid until taken unless the fabric domain
   itself is reset.
 
-Either reset alone sets the aborted flag of the next end-of-pass marker. The flag is built in two
-halves, each of which detects the asserting edge of the other domain's reset through a two-flop
-synchronizer that resets to the asserted level. A reset of both domains together therefore sets
-nothing.
+The aborted flag and the marker rules of the interface specification are kept in
+``dedup_spill_control``, in the core domain. Each domain's reset is seen there through its
+``clk_core`` reset synchronizer, and its asserting edge is taken after a two-flop
+``dedup_synchronizer`` of that level, because the assertion is asynchronous.
 
-- The core half, in ``dedup_spill_control``, is set when the fabric reset asserts while the core
-  runs, and goes into the marker word. The marker carries the flag as it stood one cycle before
-  the merge took it, and only that value is cleared, so a fabric reset seen in that cycle flags
-  the next marker.
-- The fabric half, in ``dedup_output_fifo``, is set when the core reset asserts while the fabric
-  runs. It is ORed into pointer bit 0 of the next marker loaded into the output register, and
-  cleared by that load.
+- Fabric reset. ``fabric_running`` is the synchronized level, reset by the core reset to the
+  asserted level, so a fabric reset that overlaps a core reset sets nothing. Its falling edge,
+  ``fabric_reset_seen``, sets ``aborted``, which is cleared when a marker carrying it is granted.
+  In ``PORT`` the same edge sends the controller back to ``WORD`` to write the marker again,
+  since the fabric reset may have deleted it anywhere between the merge and the port. The
+  marker's level is the level register, which no packet can change while the lanes are closed.
+- The controller offers a word only while ``fabric_running`` is 1. The merge cannot grant
+  while the FIFO is in reset, and with this gate the flag is already set at any grant that
+  follows the reset. A grant therefore never meets the edge of a fabric reset, and the flag
+  always goes with the marker that follows the loss.
+- Core reset. ``core_running``, ``core_running_last`` and ``core_reset_alone`` are reset only
+  while both domains are in reset (``reset_n | fabric_reset_n`` low), so they outlive a core
+  reset alone. The falling edge of the synchronized core reset sets ``core_reset_alone``. After
+  the sweep, ``restart_marker`` takes the controller from ``IDLE`` to ``WORD`` with the marker,
+  sets ``aborted`` and clears ``core_reset_alone``. The packet register is cleared while
+  ``sweep_done`` is 0, so the marker's other fields are 0, and the level register is 0 after
+  the reset. ``sweep_done``, and with it the ready flops, rises only when that marker has been
+  taken and the controller is back in ``IDLE``.
+- A marker of the closed pass in the output register outlives a core reset, so the fabric side
+  loads ``out_marker`` only from the FIFO and clears it with either reset. Taking that marker
+  after the core reset leaves the parity alone.
+- A fabric reset less than about 4 core cycles after a take can clear the synchronizer before
+  the core has seen the toggle. The controller is then still in ``PORT`` and writes the marker a
+  second time, flagged. The interface specification bounds this at 5 core cycles.
+- In test mode the pins bypass the synchronizers, so the core domain samples ``rst_fabric_n``
+  only at its own edges. A fabric pulse that holds no core edge is not seen there, and a core
+  reset around it counts as a core reset alone. We did not add a synchronizer that stays in
+  place in test mode for this, because the FIFO's write side misses such a pulse as well.
 
 Clock gates are instances of ``dedup_clock_gate`` with ``scan_en`` as the test enable, and only
 payload flops sit behind them. Valid and state bits are on ungated, free-running flops, so that
@@ -406,12 +444,13 @@ The top has 31 gates, and a bank 15 + 2 x ``IN_FLIGHT_PROBES``, that is 39 at 12
      - Reason
    * - Max delay of one fabric period each way between the clocks, clock latency ignored, no hold
        check
-     - Only Gray pointers and words behind the synchronized pointer cross, and the bound keeps
-       pointer bits within one cycle of each other
+     - Only Gray pointers, the one-bit marker parity and words behind the synchronized pointer
+       cross, and the bound keeps pointer bits within one cycle of each other
    * - Max delay of one period from each reset pin in ``func``, no hold check
      - The pins are asynchronous, and their release is resynchronized in each domain
-   * - Scan ports not timed in ``func``
-     - With ``scan_en`` at 0 they reach nothing that is used. They are timed in ``shift``
+   * - Scan ports in ``func`` with 100 ps each way, not the row lanes' 450 ps
+     - The chip's test controller holds them from registers beside the pins, and with ``scan_en``
+       at 0 they reach nothing that is used. They are timed in ``shift`` with 2 ns
 
 The top has ten scan chains, each within one clock domain, so no lockup latch is needed. They
 shift at 100 MHz. Chain lengths and the shift time are figures from runs.
@@ -652,9 +691,11 @@ Model                  Scope                                           States   
 ``probe_pipeline.m``   one bank's probe pipeline, cycle by cycle,      26,028     1 s    no error
                        with the probe entries, pair arbitration,
                        forwarding and the eviction scan
-``freeze_drain.m``     ingress, barrier, credits, freeze requests,     2,195,473  82 s   no error
+``freeze_drain.m``     ingress, barrier, credits, freeze requests,     2,658,745  129 s  no error
                        map broadcast and echo, idle, drain, end
-                       tokens and the merge, as messages
+                       tokens, the merge, the output FIFO and port,
+                       the marker's take and the resets, as
+                       messages
 =====================  ==============================================  =========  =====  ========
 
 What they check
@@ -672,30 +713,40 @@ What they check
        slot valid, two pending inserts never share a slot, the forwarding select is one-hot, and
        no pair is read and written in one cycle.
      - A bank's frozen map is the controller's or older, and a map bit is never withdrawn. The
-       credits account for every row on the spine.
+       credits account for every row on the spine. An outstanding marker is at the port, taken
+       or known to be lost.
    * - Data
      - A row whose key is present, in memory, in a pending insert or in the probe just decided,
        is dropped and never inserted or spilled. A forwarded entry is still pending and on the
        probe's slot.
-     - At each marker, every key of an open partition has left exactly once as a survivor, every
-       key of a frozen partition at least once as a spill row and never as a survivor, and no
-       word has left for a key not sent in the pass.
+     - At each marker without the aborted flag, every key of an open partition has left exactly
+       once as a survivor, every key of a frozen partition at least once as a spill row and never
+       as a survivor, and no word has left for a key not sent in the pass. At a flagged marker no
+       key has left twice as a survivor, or as a survivor and a spill row. A pass that lost a word
+       or its marker to a reset ends with a flagged marker, and a marker is flagged only after a
+       reset of one domain since the previous marker was written.
    * - Order
      - No insert is decided in a frozen partition after the bit. Every inserted key is evicted
        exactly once, and only inserted keys are evicted.
      - No word of a pass follows its marker, and no row of the next pass is processed in the
        ending pass. No row follows its bank's end token. Every row is sliced at the level of its
        pass, and a set level is judged against the pass it was accepted in. No map and no row
-       reaches a draining bank.
+       reaches a draining bank. A marker carries the level of its pass, or level 0 after a core
+       reset. A repeated marker is flagged and follows the first copy with no word between. No
+       take reaches the core while no marker is outstanding, and no second marker is taken
+       before the core has seen the first.
    * - Deadlock
      - Liveness: every row reaches an outcome and the eviction scan finishes.
-     - Liveness: every accepted row and packet completes.
+     - Liveness: every accepted row and packet completes, and every marker is taken, after any
+       reset as well.
 
 Rumur's own deadlock check is off, because a finished run idles in a state that repeats itself.
 The liveness properties cover deadlock. Each model also has cover statements for the cases that
 must be reached, among them forwarding from a pending insert and from the probe in D, a full
 region, eviction waiting for a pending insert, write priority, a freeze reaching a bank that did
-not request it, rows and a set level held behind a drain, and a drain waiting for a map echo. All
+not request it, rows and a set level held behind a drain, a drain waiting for a map echo, a
+marker deleted by a fabric reset before the core has seen it, a marker taken twice, a marker left
+in the port register by a core reset, and the lanes held behind the marker of a core reset. All
 of them are hit.
 
 Decisions in the models
@@ -718,7 +769,18 @@ RTL follows it.
 - The drain starts only when the spine is empty, every credit is back and every bank is idle with
   its echo equal to the controller's map. A bank is not idle while a frozen region is left to
   evict, nor while its own freeze request shows.
-- The map is cleared and the barrier released only after the marker.
+- The map is cleared when the marker is written, and the barrier is released only when the core
+  has seen the marker taken at the port.
+- The output FIFO and the port register are one word deep, and the port takes a word in any
+  later step, which stands for any pattern of ``fab_ready``. Rows wait for the FIFO, and end
+  words pass without it.
+- The take crosses back as a message. Each reset is one step: a fabric reset alone empties the
+  port and drops a take on its way, and the core sees the reset in a later step. A core reset
+  alone returns the whole core domain to reset and leaves the port register with its word, no
+  longer counted as outstanding. Overlapping resets of both domains are one step that clears
+  both. One reset of any kind is allowed in a run.
+- The controller offers a word to the merge only when it has seen every fabric reset, and a
+  fabric reset alone flags the next marker written, also between passes.
 - At level 0 the two keys fall in one partition of different banks, and at level 1 in different
   partitions of one bank, so that a freeze reaches a bank that did not request it.
 
@@ -753,6 +815,13 @@ stands in for a model run is given, and it is an argument, not a proof.
 - Clearing the map in a bank. The protocol model clears a bank's frozen and evicted bits at its
   end token. The RTL bank follows the controller's map, which is cleared after the marker, and
   its evicted bit falls with the frozen bit, so no region is evicted twice in the meantime.
+- Words lost to a fabric reset. The model loses only the word at the port. The RTL also loses
+  the FIFO's words and up to two words between the merge's grant and the FIFO. Every fabric
+  reset alone sets the flag, and the marker is written again whenever it may have been lost
+  (controller in ``PORT``), so the larger loss changes no outcome.
+- Marker after a core reset. The RTL writes it after the 256-cycle sweep and 8 quiet cycles,
+  the model in any later step, with the banks already idle. Nothing else happens in the core
+  domain in between, because the lanes are closed.
 
 What they leave out
 ~~~~~~~~~~~~~~~~~~~
@@ -768,12 +837,17 @@ What they leave out
        arrival into a free entry, the output queue always accepts, and the freeze bit is a free
        input that can rise in any cycle. No pointer or meta word, no drain sweep, no reset.
    * - ``freeze_drain.m``
-     - 2 banks, 2 partitions, 2 keys, 2 levels, 3 rows, 2 drains and 1 set-level packet. Each
-       row is decided in one step, regions are unlimited, each bank has 1 credit and an output
-       queue of depth 1, and the fabric is always ready.
+     - 2 banks, 2 partitions, 2 keys, 2 levels, 2 rows, 2 drains, 1 set-level packet and 1
+       reset of the fabric, the core or both. Each row is decided in one step, regions are
+       unlimited, each bank has 1 credit and an output queue of depth 1, and the output FIFO and
+       port hold one word.
 
-Neither model holds the FIFO crossing, the resets and the aborted flag, set threshold and unknown
-opcodes, spill at level 3, or the rule for the surviving pointer. The testbench covers them.
+The freeze and drain model had 3 rows before the port and the resets were added. With them, 3
+rows ran past five minutes (over 17 million states), so it runs with 2, at which every cover is
+still hit. Neither model holds the timing of the clock crossings (the Gray pointers, the
+synchronizers and the window in which a fabric reset repeats a marker), a reset with a duration,
+set threshold and unknown opcodes, configuration error words at the port, spill at level 3, or
+the rule for the surviving pointer. The testbench covers them.
 
 Faults and testbench cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -800,6 +874,13 @@ trace. A variant that finds none fails.
    * - ``HOLD_BEHIND_CONFIG``
      - hold behind a configuration packet
      - a row sliced at another pass's level
+   * - ``RELEASE_AT_TAKE``
+     - lanes closed until the marker is taken
+     - the lanes open when the marker is written, a fabric reset deletes it, and a set level
+       accepted meanwhile is judged against the wrong pass
+   * - ``REWRITE_LOST_MARKER``
+     - marker written again after a fabric reset
+     - the marker is deleted and the controller waits for a take that never comes
 
 Each case that the models raised is a testbench case. Runs are named by their ``+test`` argument.
 
@@ -824,6 +905,11 @@ Each case that the models raised is a testbench case. Runs are named by their ``
      - ``spill`` (the freezing row and the drain in one cycle, and one cycle apart)
    * - stale status from the previous pass
      - No run aims at it. Passes with freezes follow each other in ``spill`` and ``random``.
+   * - drain on lane 0 beside a row or a level packet on lane 1
+     - ``drain_beside``
+   * - marker deleted by a fabric reset, marker taken twice, marker of a core reset, both
+       domains reset together
+     - ``marker_reset``
 
 Verification and sign-off
 -------------------------

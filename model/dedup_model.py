@@ -117,24 +117,71 @@ class Bank:
 class Dedup:
     """The block after a reset of both domains, taking accepted words one at a time in acceptance order.
 
-    A freeze reaches every bank at once here, which is one of the orders that the interface allows.
+    words holds every word written toward the fabric port, and the first taken of them have left
+    it. A freeze reaches every bank at once here, which is one of the orders that the interface
+    allows. A reset empties every word not yet taken, as if all of them had reached the FIFO,
+    which is the most that it can lose.
     """
 
     def __init__(self):
-        self.reset_core()
+        self._reset_state()
         self.aborted = False
         self.words = []
+        self.taken = 0
 
-    def reset_core(self):
+    def _reset_state(self):
         self.banks = [Bank(number) for number in range(BANKS)]
         self.level = 0
         self.threshold = DEFAULT_THRESHOLD
         self.frozen = 0
         self.pass_open = False
 
-    def reset_one_domain(self):
-        """A reset of one domain alone: the core loses its pass if it is the core's, and the next marker is flagged."""
-        self.aborted = True
+    # FABRIC PORT
+
+    def _marker_waiting(self):
+        return any(unpack(word)["kind"] == END_OF_PASS for word in self.words[self.taken:])
+
+    def lanes_open(self):
+        """Both lanes stay closed while a marker has been written and not yet taken."""
+        return not self._marker_waiting()
+
+    def take(self, count=None):
+        """The fabric takes count words, or all that are waiting; returns them."""
+        end = len(self.words) if count is None else min(len(self.words), self.taken + count)
+        words = self.words[self.taken:end]
+        self.taken = end
+        return words
+
+    def _lose(self, keep=0):
+        start = min(len(self.words), self.taken + keep)
+        lost = self.words[start:]
+        del self.words[start:]
+        return lost
+
+    # RESETS
+
+    def reset_fabric(self):
+        """A fabric reset alone. The marker of a drained pass that was not yet taken is written again,
+        flagged and at its level; without one, the marker of the pass now open (or the next) is flagged."""
+        markers = [word for word in self._lose() if unpack(word)["kind"] == END_OF_PASS]
+        for word in markers:
+            self.words.append(word | (1 << 128))
+        if not markers:
+            self.aborted = True
+
+    def reset_core(self, held=False):
+        """A core reset alone. A word held in the fabric output register still leaves, every other word not
+        taken is lost, and after the clearing sweep one marker, flagged and at level 0, is written."""
+        self._lose(keep=1 if held else 0)
+        self._reset_state()
+        self._emit(END_OF_PASS, 0, 0, 0, 1, 0)
+        self.aborted = False
+
+    def reset_both(self):
+        """Both domains reset together: every word not taken is lost, and no marker follows or is flagged."""
+        self._lose()
+        self._reset_state()
+        self.aborted = False
 
     def _emit(self, kind, level, partition, bank, pointer, key):
         self.words.append(pack(kind, level, partition, bank, pointer, key))
@@ -184,10 +231,50 @@ class Dedup:
         self.pass_open = False
 
     def accept(self, cfg, key, pointer):
+        """A word accepted behind a drain is processed after its marker has been taken, so the
+        marker is taken here if the caller has not done so."""
+        if self._marker_waiting():
+            self.taken = max(index for index, word in enumerate(self.words) if unpack(word)["kind"] == END_OF_PASS) + 1
         if cfg:
             self.packet(key, pointer)
         else:
             self.row(key, pointer)
+
+
+# WHICH RESET
+
+def reset_kinds(core_low, fabric_low, core_edges, test_mode=False):
+    """The resets that the marker rules see, in time order, from the low time (fall, rise) of each
+    pin in ns (None for a pin that stays high) and the rising edges of clk_core around them.
+
+    Each item is "core" or "fabric" for a reset of one domain alone, or "both" for a reset of both
+    domains together. In functional mode a reset counts from the fall of its pin until the second
+    core edge after the pin rises, and two resets whose counted times overlap are together. In test
+    mode a reset counts only at the core edges at which its pin is low, and two resets are together
+    when both pins are low at one such edge.
+    """
+    def counted(low):
+        if low is None:
+            return None
+        fall, rise = low
+        if test_mode:
+            edges = [edge for edge in core_edges if fall < edge < rise]
+            return (edges[0], edges[-1]) if edges else None
+        later = [edge for edge in core_edges if edge > rise]
+        return (fall, later[1] if len(later) > 1 else float("inf"))
+
+    core = counted(core_low)
+    fabric = counted(fabric_low)
+    if core is not None and fabric is not None:
+        if test_mode:
+            core_edges_low = {edge for edge in core_edges if core_low[0] < edge < core_low[1]}
+            fabric_edges_low = {edge for edge in core_edges if fabric_low[0] < edge < fabric_low[1]}
+            if core_edges_low & fabric_edges_low:
+                return ["both"]
+        elif core[0] <= fabric[1] and fabric[0] <= core[1]:
+            return ["both"]
+    seen = [(span[0], name) for name, span in (("core", core), ("fabric", fabric)) if span is not None]
+    return [name for _, name in sorted(seen)]
 
 
 # ALLOWED OUTCOMES
@@ -278,6 +365,124 @@ def self_test():
         faults.append("a duplicate row did not drop")
     if check_pass([(0, 1, 10), (1, 1, 11)], model.words, 0, DEFAULT_THRESHOLD):
         faults.append("check_pass rejects the model's own pass")
+    faults += _barrier_test() + _reset_test() + _reset_kind_test()
+    return faults
+
+
+def _kinds(words):
+    """(kind, level, aborted flag) of each word; the flag is 0 for words other than markers."""
+    fields = [unpack(word) for word in words]
+    return [(word["kind"], word["level"], word["pointer"] & 1 if word["kind"] == END_OF_PASS else 0) for word in fields]
+
+
+def _barrier_test():
+    faults = []
+
+    # A row beside a drain belongs to the next pass, and so does a level packet
+    model = Dedup()
+    model.accept(False, 1, 10)
+    model.accept(True, DRAIN, 0)
+    if model.lanes_open():
+        faults.append("the lanes open before the marker is taken")
+    model.accept(False, 1, 11)
+    model.accept(True, DRAIN, 0)
+    model.accept(True, SET_LEVEL | (2 << 8), 0)
+    model.accept(False, 1, 12)
+    model.accept(True, DRAIN, 0)
+    survivors = [unpack(word)["pointer"] for word in model.words if unpack(word)["kind"] == SURVIVOR]
+    if survivors != [10, 11, 12]:
+        faults.append(f"a row beside a drain is not decided in the next pass: survivors {survivors}")
+    if _kinds(model.words)[-1] != (END_OF_PASS, 2, 0):
+        faults.append("a level set beside a drain does not hold for the next pass")
+    model.take()
+    if not model.lanes_open():
+        faults.append("the lanes stay closed after the marker is taken")
+    return faults
+
+
+def _reset_test():
+    faults = []
+
+    # The marker of a drained pass is written again after a fabric reset, and only it is flagged
+    model = Dedup()
+    model.accept(True, SET_LEVEL | (2 << 8), 0)
+    model.accept(False, 5, 20)
+    model.accept(True, DRAIN, 0)
+    model.reset_fabric()
+    model.accept(False, 6, 21)
+    model.accept(True, DRAIN, 0)
+    if _kinds(model.words) != [(END_OF_PASS, 2, 1), (SURVIVOR, 2, 0), (END_OF_PASS, 2, 0)]:
+        faults.append(f"fabric reset after a drain: {_kinds(model.words)}")
+
+    # A row behind a drain means that the marker was taken, so a later fabric reset flags the next marker
+    model = Dedup()
+    model.accept(False, 5, 20)
+    model.accept(True, DRAIN, 0)
+    model.accept(False, 6, 21)
+    model.reset_fabric()
+    model.accept(True, DRAIN, 0)
+    if _kinds(model.words) != [(SURVIVOR, 0, 0), (END_OF_PASS, 0, 0), (SURVIVOR, 0, 0), (END_OF_PASS, 0, 1)]:
+        faults.append(f"fabric reset after a taken marker: {_kinds(model.words)}")
+
+    # A fabric reset inside a pass flags its marker
+    model = Dedup()
+    model.accept(False, 5, 20)
+    model.reset_fabric()
+    model.accept(True, DRAIN, 0)
+    model.accept(True, DRAIN, 0)
+    if [kind[2] for kind in _kinds(model.words) if kind[0] == END_OF_PASS] != [1, 0]:
+        faults.append("a fabric reset inside a pass does not flag exactly its marker")
+
+    # A core reset alone writes a flagged marker at level 0 and closes the lanes until it is taken
+    model = Dedup()
+    model.accept(True, SET_LEVEL | (3 << 8), 0)
+    model.accept(False, 5, 20)
+    model.accept(True, DRAIN, 0)
+    model.take(1)
+    model.reset_core(held=True)
+    if _kinds(model.words[model.taken:]) != [(END_OF_PASS, 3, 0), (END_OF_PASS, 0, 1)] or model.lanes_open():
+        faults.append(f"core reset alone: {_kinds(model.words[model.taken:])}")
+    model.accept(False, 5, 21)
+    model.accept(True, DRAIN, 0)
+    if _kinds(model.words)[-1] != (END_OF_PASS, 0, 0):
+        faults.append("the pass after the marker of a core reset is flagged or keeps the old level")
+
+    # Both domains together write no marker and flag nothing
+    model = Dedup()
+    model.accept(False, 5, 20)
+    model.accept(True, DRAIN, 0)
+    model.reset_both()
+    model.accept(False, 6, 21)
+    model.accept(True, DRAIN, 0)
+    if _kinds(model.words) != [(SURVIVOR, 0, 0), (END_OF_PASS, 0, 0)]:
+        faults.append(f"reset of both domains: {_kinds(model.words)}")
+    return faults
+
+
+def _reset_kind_test():
+    faults = []
+    period = 1.111
+    edges = [period * (index + 0.5) for index in range(20)]
+    core_low = (edges[2] + 0.1, edges[7] + 0.4)
+    cases = [
+        # A fabric pulse between two core edges of a core reset, holding a fabric edge
+        (True, (edges[2] + 0.1, edges[2] + 0.5), ["core"]),
+        (True, (edges[4] + 0.3, edges[4] + 0.7), ["core"]),
+        # The same pulse across one core edge
+        (True, (edges[4] + 0.3, edges[5] + 0.5), ["both"]),
+        # In functional mode the pulse counts until the second core edge after it
+        (False, (edges[4] + 0.3, edges[4] + 0.7), ["both"]),
+        # A fabric reset that begins within two core edges after the core pin rises
+        (False, (edges[8] + 0.2, edges[12]), ["both"]),
+        (False, (edges[9] + 0.2, edges[12]), ["core", "fabric"]),
+        (True, (edges[7] + 0.5, edges[12]), ["core", "fabric"]),
+    ]
+    for test_mode, fabric_low, want in cases:
+        got = reset_kinds(core_low, fabric_low, edges, test_mode)
+        if got != want:
+            faults.append(f"resets {core_low} and {fabric_low} in {'test' if test_mode else 'functional'} mode: {got}, not {want}")
+    if reset_kinds(None, (edges[4] + 0.3, edges[4] + 0.7), edges, True) != []:
+        faults.append("a fabric pulse between two core edges in test mode is seen by the core domain")
     return faults
 
 

@@ -8,6 +8,7 @@ module dedup_output_fifo (
   input  logic         write_valid,
   input  logic [169:0] write_data,
   output logic [3:0]   read_count_core,        // words read, as seen in the core domain
+  output logic         marker_taken_core,      // an end-of-pass marker left the port
 
   input  logic         clk_fabric,
   input  logic         fabric_reset_n,
@@ -18,7 +19,6 @@ module dedup_output_fifo (
 );
 
   localparam logic [1:0] KIND_END_OF_PASS = 2'd2;
-  localparam int POINTER_BIT_0 = 128;
 
   logic [169:0] storage [8];
 
@@ -28,6 +28,8 @@ module dedup_output_fifo (
   logic [7:0] write_onehot;
   logic [3:0] read_gray_core;
   logic [3:0] write_count_next;
+  logic       taken_parity;
+  logic       taken_parity_last;
 
   logic         read_reset_n;
   logic [3:0]   read_count;
@@ -39,12 +41,9 @@ module dedup_output_fifo (
   logic         load;
   logic [3:0]   read_count_next;
   logic [169:0] read_word;
-  logic [169:0] load_word;
   logic         out_valid;
-  logic         core_running;
-  logic         core_running_last;
-  logic         aborted;
-  logic         marker_load;
+  logic         out_marker;             // the output register holds a marker written since reset
+  logic         marker_parity;          // markers taken at the port, modulo 2
 
   function automatic logic [3:0] gray_to_binary(input logic [3:0] gray);
     logic [3:0] binary;
@@ -141,13 +140,6 @@ module dedup_output_fifo (
 
   // OUTPUT REGISTER
   // Only the fabric reset clears the output register, so a word in it outlives a core reset
-  assign marker_load = load & (read_word[169:168] == KIND_END_OF_PASS);
-
-  always_comb begin
-    load_word = read_word;
-    load_word[POINTER_BIT_0] = read_word[POINTER_BIT_0] | (marker_load & aborted);
-  end
-
   always_ff @(posedge clk_fabric) begin
     if (!fabric_reset_n) begin
       out_valid <= 1'b0;
@@ -158,33 +150,47 @@ module dedup_output_fifo (
 
   always_ff @(posedge clk_fabric) begin
     if (load) begin
-      fab_data <= load_word;
+      fab_data <= read_word;
     end
   end
 
   assign fab_valid = out_valid & fabric_reset_n;
 
-  // ABORTED FLAG, FABRIC SIDE
-  // A core reset alone loses the rows of the open pass, so the next marker that leaves the
-  // FIFO carries the flag. These flops see only the fabric reset, which holds them clear when
-  // both domains are reset together.
-  dedup_synchronizer #(
-    .WIDTH (1)
-  ) u_core_running_sync (
-    .clk      (clk_fabric),
-    .reset_n  (fabric_reset_n),
-    .data_in  (core_reset_fabric_n),
-    .data_out (core_running)
-  );
-
+  // MARKER TAKEN
+  // The parity toggles when a marker leaves the port and crosses like a one-bit Gray pointer.
+  // Either reset clears both ends, and out_marker falls with a core reset, so that a marker
+  // left in the output register by a core reset is not taken for one the core wrote later.
   always_ff @(posedge clk_fabric) begin
-    if (!fabric_reset_n) begin
-      core_running_last <= 1'b0;
-      aborted <= 1'b0;
+    if (!read_reset_n) begin
+      out_marker <= 1'b0;
+      marker_parity <= 1'b0;
     end else begin
-      core_running_last <= core_running;
-      aborted <= (core_running_last & ~core_running) | (aborted & ~marker_load);
+      if (load) begin
+        out_marker <= read_word[169:168] == KIND_END_OF_PASS;
+      end
+      if (out_valid && fab_ready && out_marker) begin
+        marker_parity <= ~marker_parity;
+      end
     end
   end
+
+  dedup_synchronizer #(
+    .WIDTH (1)
+  ) u_marker_sync (
+    .clk      (clk_core),
+    .reset_n  (write_reset_n),
+    .data_in  (marker_parity),
+    .data_out (taken_parity)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (!write_reset_n) begin
+      taken_parity_last <= 1'b0;
+    end else begin
+      taken_parity_last <= taken_parity;
+    end
+  end
+
+  assign marker_taken_core = taken_parity ^ taken_parity_last;
 
 endmodule

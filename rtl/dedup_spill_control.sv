@@ -32,7 +32,8 @@ module dedup_spill_control (
   output logic                clear_ends,
   output logic                control_valid,
   output logic [169:0]        control_word,
-  input  logic                control_taken
+  input  logic                control_taken,
+  input  logic                port_marker_taken   // a marker left the fabric port
 );
 
   // Status from the banks is registered on both sides, and a freeze request reaches every
@@ -52,7 +53,8 @@ module dedup_spill_control (
     BARRIER,
     DRAIN,
     ENDS,
-    WORD
+    WORD,
+    PORT
   } state_t;
 
   state_t       state;
@@ -62,9 +64,11 @@ module dedup_spill_control (
   logic         pass_open;
   logic         aborted;
   logic         word_marker;
-  logic         word_aborted;
   logic         fabric_running;
   logic         fabric_running_last;
+  logic         core_running;
+  logic         core_running_last;
+  logic         core_reset_alone;   // a core reset without the fabric, not yet marked
 
   logic [7:0] opcode;
   logic [6:0] argument;
@@ -77,14 +81,16 @@ module dedup_spill_control (
   logic       threshold_write;
   logic       drain_start;
   logic       config_error;
-  logic       marker_taken;
+  logic       marker_granted;
+  logic       restart_marker;
   logic       fabric_reset_seen;
+  logic       both_reset_n;
 
   // PACKET CAPTURE
   // Lane 0 is taken first, although the barrier already keeps a second packet in its ingress.
-  // A drain clears the packet while the banks drain, and the cleared packet forms the zero
-  // fields of the marker word, so that the marker flag does not select 160 bits on their way
-  // to the merge.
+  // A drain clears the packet while the banks drain, and so does the clearing sweep, and the
+  // cleared packet forms the zero fields of the marker word, so that the marker flag does not
+  // select 160 bits on their way to the merge.
   assign lane0_take = (state == IDLE) & lane0_packet;
   assign lane1_take = (state == IDLE) & lane1_packet & ~lane0_packet;
 
@@ -95,7 +101,7 @@ module dedup_spill_control (
     end else if (lane1_take) begin
       packet_key <= lane1_key;
       packet_ptr <= lane1_ptr;
-    end else if (state == DRAIN) begin
+    end else if (state == DRAIN || !sweep_done) begin
       packet_key <= '0;
       packet_ptr <= '0;
     end
@@ -127,7 +133,7 @@ module dedup_spill_control (
       end else if (quiet_count != QUIET_CYCLES) begin
         quiet_count <= quiet_count + 4'd1;
       end
-      sweep_done <= sweep_done | settled;
+      sweep_done <= sweep_done | (settled & (state == IDLE) & ~core_reset_alone);
     end
   end
 
@@ -139,7 +145,8 @@ module dedup_spill_control (
   assign threshold_write = execute & (opcode == OPCODE_SET_THRESHOLD);
   assign drain_start = execute & (opcode == OPCODE_DRAIN);
   assign config_error = execute & ~level_write & ~threshold_write & ~drain_start;
-  assign marker_taken = (state == WORD) & word_marker & control_taken;
+  assign marker_granted = (state == WORD) & word_marker & control_taken;
+  assign restart_marker = (state == IDLE) & settled & ~sweep_done & core_reset_alone;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -148,7 +155,10 @@ module dedup_spill_control (
     end else begin
       case (state)
         IDLE: begin
-          if (lane0_take || lane1_take) begin
+          if (restart_marker) begin
+            state <= WORD;
+            word_marker <= 1'b1;
+          end else if (lane0_take || lane1_take) begin
             state <= BARRIER;
           end
         end
@@ -174,8 +184,18 @@ module dedup_spill_control (
           end
         end
         WORD: begin
-          if (control_taken) begin
+          if (control_taken && word_marker) begin
+            state <= PORT;
+          end else if (control_taken) begin
             state <= IDLE;
+          end
+        end
+        // A fabric reset may have lost the marker anywhere between the merge and the port
+        PORT: begin
+          if (port_marker_taken) begin
+            state <= IDLE;
+          end else if (fabric_reset_seen) begin
+            state <= WORD;
           end
         end
         default: begin
@@ -186,14 +206,17 @@ module dedup_spill_control (
   end
 
   // The ready flops reopen one cycle after packet_done, and the hash units' level copies
-  // follow the level register one cycle after it is written, before any later row reaches them
+  // follow the level register one cycle after it is written, before any later row reaches them.
+  // A drain is done when its marker has left the port. The marker after a core reset has no
+  // packet behind it, and ends the sweep instead.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       packet_done <= 1'b0;
       clear_ends <= 1'b0;
     end else begin
-      packet_done <= level_write | threshold_write | ((state == WORD) & control_taken);
-      clear_ends <= marker_taken;
+      packet_done <= level_write | threshold_write | ((state == WORD) & ~word_marker & control_taken)
+                     | ((state == PORT) & port_marker_taken & sweep_done);
+      clear_ends <= marker_granted;
     end
   end
 
@@ -212,14 +235,14 @@ module dedup_spill_control (
       if (threshold_write) begin
         threshold <= argument[6:0];
       end
-      if (marker_taken) begin
+      if (marker_granted) begin
         frozen_map <= 8'h00;
       end else begin
         frozen_map <= frozen_map | freeze_any;
       end
       if (row_granted) begin
         pass_open <= 1'b1;
-      end else if (marker_taken) begin
+      end else if (marker_granted) begin
         pass_open <= 1'b0;
       end
       if (drain_start) begin
@@ -244,29 +267,52 @@ module dedup_spill_control (
 
   assign fabric_reset_seen = fabric_running_last & ~fabric_running;
 
-  // The marker carries the flag as it was one cycle before the merge took it, and only that
-  // value is cleared, so a reset seen in the same cycle flags the next marker
+  // Every fabric reset alone flags the next marker written, which is the rewritten one when
+  // the marker was outstanding
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fabric_running_last <= 1'b0;
       aborted <= 1'b0;
-      word_aborted <= 1'b0;
     end else begin
       fabric_running_last <= fabric_running;
-      aborted <= fabric_reset_seen | (aborted & ~(marker_taken & word_aborted));
-      if (!((state == WORD) && control_taken)) begin
-        word_aborted <= aborted;
-      end
+      aborted <= fabric_reset_seen | restart_marker | (aborted & ~marker_granted);
+    end
+  end
+
+  // CORE RESET ALONE
+  // These flops are cleared only while both domains are in reset, so they outlive a core reset
+  // alone. The core reset is synchronized like the fabric reset above, and its asserting edge
+  // asks for one aborted marker after the sweep.
+  assign both_reset_n = reset_n | fabric_reset_n;
+
+  dedup_synchronizer #(
+    .WIDTH (1)
+  ) u_core_running_sync (
+    .clk      (clk),
+    .reset_n  (both_reset_n),
+    .data_in  (reset_n),
+    .data_out (core_running)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!both_reset_n) begin
+      core_running_last <= 1'b0;
+      core_reset_alone <= 1'b0;
+    end else begin
+      core_running_last <= core_running;
+      core_reset_alone <= (core_running_last & ~core_running) | (core_reset_alone & ~restart_marker);
     end
   end
 
   // CONTROL WORD
-  assign control_valid = state == WORD;
+  // The offer waits until the synchronized fabric reset has ended, so the flag is already set
+  // when the merge grants and no grant meets the edge of a fabric reset
+  assign control_valid = (state == WORD) & fabric_running;
   assign control_word[169:168] = word_marker ? KIND_END_OF_PASS : KIND_CONFIG_ERROR;
   assign control_word[167:166] = level;
   assign control_word[165:160] = 6'd0;
   assign control_word[159:129] = packet_ptr[31:1];
-  assign control_word[128] = word_marker ? word_aborted : packet_ptr[0];
+  assign control_word[128] = word_marker ? aborted : packet_ptr[0];
   assign control_word[127:0] = packet_key;
 
 endmodule

@@ -88,6 +88,7 @@ module dedup_top (
   logic [169:0] control_word;
   logic         control_taken;
   logic [3:0]   fifo_read_count;
+  logic         marker_taken;
   logic         fifo_write;
   logic [169:0] fifo_data;
 
@@ -265,7 +266,8 @@ module dedup_top (
     .clear_ends          (clear_ends),
     .control_valid       (control_valid),
     .control_word        (control_word),
-    .control_taken       (control_taken)
+    .control_taken       (control_taken),
+    .port_marker_taken   (marker_taken)
   );
 
   // MERGE AND OUTPUT FIFO
@@ -299,6 +301,7 @@ module dedup_top (
     .write_valid         (fifo_write),
     .write_data          (fifo_data),
     .read_count_core     (fifo_read_count),
+    .marker_taken_core   (marker_taken),
     .clk_fabric          (clk_fabric),
     .fabric_reset_n      (fabric_reset_n),
     .core_reset_fabric_n (core_reset_fabric_n),

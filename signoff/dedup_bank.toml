@@ -44,6 +44,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chain after synthesis"
 
+# BENCH
+# The bank is tested where it stands in the top. The top's bench has two runs beyond the twelve
+# that its design files can hold, and they run here as well.
+[[extra_bench]]
+top = "dedup_tb"
+files = [
+  "rtl/dedup_synchronizer.sv",
+  "rtl/dedup_reset_synchronizer.sv",
+  "rtl/dedup_ingress.sv",
+  "rtl/dedup_hash.sv",
+  "rtl/dedup_crossbar.sv",
+  "rtl/dedup_spill_control.sv",
+  "rtl/dedup_merge.sv",
+  "rtl/dedup_output_fifo.sv",
+  "rtl/dedup_top.sv",
+  "tb/dedup_tb.sv",
+]
+plusargs = ["+test=drain_beside +seed=13", "+test=marker_reset +seed=14"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "dedup_scan_engine"

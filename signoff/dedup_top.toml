@@ -27,18 +27,19 @@ model = ["tb/models/fakeram7_256x34.sv"]
 
 [[macro]]
 name = "dedup_bank"
-lef = "build/dedup_bank/abstract/dedup_bank.lef"
+lef = "build/views/dedup_bank/dedup_bank.lef"
 gds = "build/dedup_bank/6_final.gds"
-lib = { slow = "build/dedup_bank/abstract/dedup_bank_SS.lib", typical = "build/dedup_bank/abstract/dedup_bank_TT.lib", fast = "build/dedup_bank/abstract/dedup_bank_FF.lib" }
+lib = { slow = "build/views/dedup_bank/dedup_bank_SS.lib", typical = "build/views/dedup_bank/dedup_bank_TT.lib", fast = "build/views/dedup_bank/dedup_bank_FF.lib" }
 
 # PORT BUDGETS
-# Scan ports take the row lanes' budget in functional mode. In shift mode the tester drives and
-# samples every port within 2 ns of the 10 ns edge.
+# In functional mode the scan ports are held by the chip's test controller from registers beside
+# the pins, 100 ps each way. In shift mode the tester drives and samples every port within 2 ns of
+# the 10 ns edge.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "*"
@@ -51,6 +52,11 @@ output_ns = [0.0, 2.0]
 scheme = "synchroniser"
 from = ["u_output_fifo*write_gray[*", "u_output_fifo*read_gray[*"]
 reason = "Gray pointers of the output FIFO, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output_fifo*marker_parity*"]
+reason = "one-bit count of the end-of-pass markers taken at the fabric port, through a two-flop synchronizer; only one marker is outstanding at a time, so no toggle is missed"
 
 [[crossing]]
 scheme = "qualified"
@@ -164,6 +170,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chains after synthesis"
 
+# BENCH
+# design.json holds the bench's limit of twelve runs, so these two runs of the same bench stand
+# here, where coverage and mutants run them.
+[[extra_bench]]
+top = "dedup_tb"
+files = ["tb/dedup_tb.sv"]
+plusargs = ["+test=drain_beside +seed=13", "+test=marker_reset +seed=14"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "dedup_scan_engine"
@@ -173,4 +187,4 @@ reason = "the state register takes only the six codes of scan_state_t, so no inp
 [[coverage.exclude]]
 module = "dedup_spill_control"
 text = ["default: begin"]
-reason = "the state register takes only the five codes of state_t, so no input reaches the default arm"
+reason = "the state register takes only the six codes of state_t, so no input reaches the default arm"

@@ -18,7 +18,14 @@ module dedup_tb;
   localparam int SETTLE_CYCLES = 64;
   localparam int FULL_SETTLE_CYCLES = 1500;
   localparam int WATCHDOG_CYCLES = 6000;
+  localparam int REOPEN_CYCLES = 64;
+  localparam int REOPEN_EDGES = 6;
+  localparam int SCAN_CYCLES = 700;  // a drain scans every slot before its marker, about 550 cycles
   localparam int MOST_ERRORS = 8;
+  localparam int QUEUE_STEPS = 28;
+  localparam int QUEUE_REPEAT_ROW = 40;
+  localparam int QUEUE_STEP_CYCLES = 40;
+  localparam real FABRIC_PHASE_NS = 0.237;  // clk_fabric starts this late, so that no edge meets one of clk_core
 
   localparam int ROW = 0;
   localparam int PACKET = 1;
@@ -134,6 +141,9 @@ module dedup_tb;
   bit           segment_threshold_low [$];
   int           segment_delivered [$];
   int           segment_errors [$];
+  bit           segment_aborted [$];
+  bit           segment_reset_marker [$];
+  bit           segment_taken [$];
   int           segment_distinct [int];
 
   // EXPECTED CONFIGURATION ERRORS
@@ -165,8 +175,17 @@ module dedup_tb;
 
   // OUTPUT-SIDE MODEL
   int           out_segment;
-  bit           aborted_expected;
   int           markers_seen;
+  int           taken_core_cycle;
+  real          taken_time;
+  int           edges_since_take;
+  bit           drain_held_packet;
+  bit           held_at_core_reset;
+  bit           last_reset_both;
+  logic [169:0] held_word_at_core_reset;
+  int           fabric_low_core_edges;    // core edges with rst_fabric_n low, for a short fabric pulse
+  int           both_low_core_edges;
+  int           fabric_low_fabric_edges;
   int           words_seen;
   int           lost_low;
   int           lost_high;
@@ -189,6 +208,8 @@ module dedup_tb;
   bit           lane_offering [2];
   int           lane_delay [2];
   int           lane_accepted [2];
+  int           lane_accept_cycles [2][$];
+  int           lane_ready_cycle [2];
 
   // STIMULUS SOURCE
   // Kept in a class so that its methods are called, not copied into every test.
@@ -365,6 +386,7 @@ module dedup_tb;
   int           fabric_mode;
   int           fabric_percent;
   int           fabric_burst;
+  int           fabric_pulses;   // single cycles of fab_ready while the port is held
   bit           hold_valid;
   logic [169:0] hold_data;
   logic [1:0]   ready_between;
@@ -374,6 +396,8 @@ module dedup_tb;
   bit           fabric_reset_moved;
   offer_t       drive_offer [2];
   bit           drive_valid [2];
+  bit           lane_shown [2];
+  bit           together [logic [31:0]];  // words shown only while both lanes are ready
   bit           drive_fabric_ready;
 
   // SCENARIO
@@ -397,6 +421,9 @@ module dedup_tb;
     segment_threshold_low.push_back(0);
     segment_delivered.push_back(0);
     segment_errors.push_back(0);
+    segment_aborted.push_back(0);
+    segment_reset_marker.push_back(0);
+    segment_taken.push_back(0);
     in_segment = segment_level.size() - 1;
     frozen_settled = '0;
     full_settled = '0;
@@ -453,8 +480,29 @@ module dedup_tb;
     segment_end_record[in_segment] = record_key.size();
     drain_waiting = 1;
     drain_segment = in_segment;
+    drain_held_packet = 0;
     pass_open = 0;
     open_segment();
+  endtask
+
+  // A core reset alone writes a marker of its own, aborted and at level 0, once the clearing
+  // sweep is done. It closes an empty segment, and the lanes wait for it as for a drain.
+  task automatic close_for_core_reset();
+    segment_level[in_segment] = 0;
+    segment_marker_level[in_segment] = 0;
+    segment_aborted[in_segment] = 1;
+    segment_reset_marker[in_segment] = 1;
+    segment_closed[in_segment] = 1;
+    segment_end_record[in_segment] = record_key.size();
+    drain_waiting = 1;
+    drain_segment = in_segment;
+    open_segment();
+  endtask
+
+  task automatic skip_lost_segments();
+    while (out_segment < segment_lost.size() && segment_lost[out_segment]) begin
+      out_segment++;
+    end
   endtask
 
   task automatic accept_row(int lane, logic [127:0] key, logic [31:0] pointer);
@@ -547,6 +595,7 @@ module dedup_tb;
   task automatic accept(int lane, offer_t offer);
     progress_cycle = core_cycle;
     lane_accepted[lane]++;
+    lane_accept_cycles[lane].push_back(core_cycle);
     if (offer.kind == PACKET[1:0]) begin
       accept_packet(offer.key, offer.ptr);
     end else begin
@@ -753,28 +802,42 @@ module dedup_tb;
 
   task automatic take_marker(logic [169:0] word);
     logic [169:0] expected;
+    string origin;
+    origin = last_reset_both ? ", after a reset of both domains together, which writes none" : "";
     if (out_segment >= segment_closed.size() || !segment_closed[out_segment]) begin
-      fail($sformatf("end-of-pass marker %h without a drain", word));
+      fail($sformatf("end-of-pass marker %h without a drain%s", word, origin));
       return;
     end
-    expected = {END_OF_PASS, 2'(segment_marker_level[out_segment]), 6'd0, 31'd0, aborted_expected, 128'd0};
+    expected = {END_OF_PASS, 2'(segment_marker_level[out_segment]), 6'd0, 31'd0, segment_aborted[out_segment], 128'd0};
+    origin = segment_reset_marker[out_segment] ? ", the marker of a core reset alone" : "";
     if (word != expected) begin
-      fail($sformatf("end-of-pass marker %h, expected %h (level %0d, aborted %0d)", word, expected,
-                     segment_marker_level[out_segment], aborted_expected));
+      fail($sformatf("end-of-pass marker %h, expected %h (level %0d, aborted %0d%s)", word, expected,
+                     segment_marker_level[out_segment], segment_aborted[out_segment], origin));
+    end
+    if (segment_reset_marker[out_segment] && (core_in_reset || core_cycle - core_release_cycle <= SWEEP_CYCLES)) begin
+      fail("the marker of a core reset alone left before the clearing sweep had ended");
     end
     judge_segment(out_segment);
     markers_seen++;
-    aborted_expected = 0;
+    segment_taken[out_segment] = 1;
+    taken_core_cycle = core_cycle;
+    taken_time = $realtime;
+    edges_since_take = 0;
     out_segment++;
-    while (out_segment < segment_lost.size() && segment_lost[out_segment]) begin
-      out_segment++;
-    end
+    skip_lost_segments();
+  endtask
+
+  // A marker that never came. Its segment is given up, so that the checks go on with the next.
+  task automatic give_up_marker(int segment);
+    segment_lost[segment] = 1;
+    skip_lost_segments();
   endtask
 
   task automatic take_word(logic [169:0] word);
     int id;
     int segment;
     logic [1:0] kind;
+    bit held_marker;
     words_seen++;
     progress_cycle = core_cycle;
     last_word_time = $realtime;
@@ -782,8 +845,13 @@ module dedup_tb;
     if (scenario_active) begin
       scenario_take(word);
     end
+
+    // The word held in the output register at a core reset leaves first, and if it is a marker
+    // it closed a pass that the reset has lost.
+    held_marker = held_at_core_reset && word == held_word_at_core_reset;
+    held_at_core_reset = 0;
     if (kind == END_OF_PASS) begin
-      if (lost_high >= lost_low && fabric_cycle <= lost_window_end) begin
+      if ((lost_high >= lost_low && fabric_cycle <= lost_window_end) || held_marker) begin
         return;
       end
       take_marker(word);
@@ -890,10 +958,17 @@ module dedup_tb;
   task automatic core_edge();
     bit ready [2];
     bit accepted_row;
+    bit drain_now;
     int pending;
     ready[0] = row0_ready;
     ready[1] = row1_ready;
     core_cycle++;
+
+    // Short fabric pulses
+    if (!rst_fabric_n) begin
+      fabric_low_core_edges++;
+      both_low_core_edges += !rst_core_n;
+    end
 
     // Ready comes from a flop, so only a reset moves it between edges
     if (!core_reset_moved && {ready[1], ready[0]} != ready_between) begin
@@ -925,6 +1000,12 @@ module dedup_tb;
     barrier_check = 0;
     if (drain_waiting && (ready[0] || ready[1])) begin
       drain_waiting = 0;
+      if (!segment_taken[drain_segment] && segment_reset_marker[drain_segment]) begin
+        fail("row ready after a core reset alone before its end-of-pass marker was taken at the fabric port");
+        give_up_marker(drain_segment);
+      end else if (!segment_taken[drain_segment] && !segment_lost[drain_segment]) begin
+        fail($sformatf("row ready after a drain before the end-of-pass marker of segment %0d was taken at the fabric port", drain_segment));
+      end
       if (!segment_threshold_low[drain_segment] && !segment_has_full(drain_segment)
           && !segment_all_relaxed[drain_segment] && !segment_lost[drain_segment]) begin
         pending = segment_end_record[drain_segment] - segment_first_record[drain_segment]
@@ -934,16 +1015,42 @@ module dedup_tb;
         end
       end
     end
+    // After a drain without a packet beside it, the lanes open by the sixth core edge after the
+    // fabric edge that takes the marker. A held packet, or the marker of a core reset, may take longer.
+    if (drain_waiting && segment_taken[drain_segment] && $realtime > taken_time) begin
+      edges_since_take++;
+    end
+    if (drain_waiting && segment_taken[drain_segment] && !segment_reset_marker[drain_segment] && !drain_held_packet
+        && edges_since_take >= REOPEN_EDGES) begin
+      fail($sformatf("lanes still not ready at core edge %0d after the fabric edge that took the end-of-pass marker of segment %0d",
+                     edges_since_take, drain_segment));
+      drain_waiting = 0;
+    end
+    if (drain_waiting && segment_taken[drain_segment] && core_cycle - taken_core_cycle > REOPEN_CYCLES) begin
+      fail($sformatf("lanes still not ready %0d core cycles after the end-of-pass marker of segment %0d was taken", REOPEN_CYCLES, drain_segment));
+      drain_waiting = 0;
+    end
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < 2; lane++) begin
+      if (ready[lane]) begin
+        lane_ready_cycle[lane] = core_cycle;
+      end
+    end
 
     // Transfers, lane 0 first
     accepted_row = 0;
     rows_this_cycle = 0;
+    drain_now = 0;
     /* verilator unroll_disable */
     for (int lane = 0; lane < 2; lane++) begin
-      if (lane_offering[lane] && ready[lane]) begin
+      if (lane_offering[lane] && lane_shown[lane] && ready[lane]) begin
         if (lane_offer[lane].kind == ROW[1:0]) begin
           accepted_row = 1;
         end
+        if (lane == 1 && drain_now && lane_offer[lane].kind == PACKET[1:0]) begin
+          drain_held_packet = 1;
+        end
+        drain_now = lane_offer[lane].kind == PACKET[1:0] && lane_offer[lane].key[7:0] == DRAIN;
         accept(lane, lane_offer[lane]);
         if (lane_offer[lane].kind == ROW[1:0]) begin
           rows_this_cycle++;
@@ -995,11 +1102,16 @@ module dedup_tb;
   end
 
   // The lanes change in the middle of the cycle, so that a ready that followed valid would show.
+  // Ready comes from a flop, so a word marked together is shown only when both lanes will accept.
   always @(negedge clk_core) begin
     ready_between = {row1_ready, row0_ready};
     core_reset_moved = 0;
-    row0_valid = drive_valid[0];
-    row1_valid = drive_valid[1];
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_shown[lane] = drive_valid[lane] && (!together.exists(drive_offer[lane].ptr) || (row0_ready && row1_ready));
+    end
+    row0_valid = lane_shown[0];
+    row1_valid = lane_shown[1];
     row0_cfg = drive_offer[0].kind == PACKET[1:0];
     row0_key = drive_offer[0].key;
     row0_ptr = drive_offer[0].ptr;
@@ -1017,6 +1129,7 @@ module dedup_tb;
     data = fab_data;
     ready = fab_ready;
     fabric_cycle++;
+    fabric_low_fabric_edges += !rst_fabric_n;
     if (!fabric_reset_moved && (valid != valid_between || data != data_between)) begin
       fail("fab_valid or fab_data changed between clock edges");
     end
@@ -1050,7 +1163,10 @@ module dedup_tb;
           drive_fabric_ready = !drive_fabric_ready;
         end
       end
-      default: drive_fabric_ready = 1'b0;
+      default: begin
+        drive_fabric_ready = fabric_pulses > 0;
+        fabric_pulses -= int'(fabric_pulses > 0);
+      end
     endcase
   endtask
 
@@ -1120,19 +1236,8 @@ module dedup_tb;
     return (($urandom_range(1) != 0 ? 15 : 65) + $urandom_range(20)) / 100.0;
   endfunction
 
-  task automatic core_reset(int cycles);
-    @(posedge clk_core);
-    #(core_period_ns * reset_phase());
-    rst_core_n = 1'b0;
-    core_in_reset = 1;
-    core_reset_moved = 1;
-    #0.001;
-    if (row0_ready || row1_ready) begin
-      fail("row ready just after rst_core_n was asserted");
-    end
-    if (!fabric_in_reset) begin
-      aborted_expected = 1;
-    end
+  // Every segment whose marker has not been taken is lost to a core reset
+  task automatic lose_core_state();
     lost_low = out_segment;
     lost_high = in_segment;
     lost_window_end = fabric_cycle + 8;
@@ -1151,6 +1256,25 @@ module dedup_tb;
     barrier_check = 0;
     open_segment();
     out_segment = in_segment;
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(posedge clk_core);
+    #(core_period_ns * reset_phase());
+    rst_core_n = 1'b0;
+    core_in_reset = 1;
+    core_reset_moved = 1;
+    held_at_core_reset = fab_valid && !fabric_in_reset;
+    held_word_at_core_reset = fab_data;
+    last_reset_both = 0;
+    #0.001;
+    if (row0_ready || row1_ready) begin
+      fail("row ready just after rst_core_n was asserted");
+    end
+    lose_core_state();
+    if (!fabric_in_reset) begin
+      close_for_core_reset();
+    end
     repeat (cycles) @(posedge clk_core);
     #(core_period_ns * reset_phase());
     rst_core_n = 1'b1;
@@ -1170,9 +1294,14 @@ module dedup_tb;
     if (fab_valid) begin
       fail("fab_valid just after rst_fabric_n was asserted");
     end
+
+    // The oldest marker not yet taken is flagged: that of a drained pass, which is written again
+    // if the reset emptied it from the FIFO, else that of the pass now open.
     if (!core_in_reset) begin
-      aborted_expected = 1;
+      segment_aborted[out_segment] = 1;
     end
+    held_at_core_reset = 0;
+    last_reset_both = 0;
     /* verilator unroll_disable */
     for (int segment = out_segment; segment <= in_segment; segment++) begin
       if (segment_closed[segment]) begin
@@ -1188,6 +1317,51 @@ module dedup_tb;
     fabric_reset_moved = 1;
     fabric_release_time = $realtime;
     fabric_first_word_time = -1.0;
+  endtask
+
+  // Both pins fall at one instant, so that each domain enters reset while the other is in reset.
+  // No marker may follow, and no word of the lost passes, since the output register is emptied too.
+  task automatic both_reset(int core_cycles, int fabric_cycles);
+    @(posedge clk_core);
+    #(core_period_ns * reset_phase());
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    core_in_reset = 1;
+    fabric_in_reset = 1;
+    core_reset_moved = 1;
+    fabric_reset_moved = 1;
+    held_at_core_reset = 0;
+    last_reset_both = 1;
+    #0.001;
+    if (row0_ready || row1_ready) begin
+      fail("row ready just after both resets were asserted");
+    end
+    if (fab_valid) begin
+      fail("fab_valid just after both resets were asserted");
+    end
+    lose_core_state();
+    lost_window_end = fabric_cycle;
+    lost_late_words = 1;
+    fork
+      begin
+        repeat (core_cycles) @(posedge clk_core);
+        #(core_period_ns * reset_phase());
+        rst_core_n = 1'b1;
+        core_in_reset = 0;
+        core_reset_moved = 1;
+        core_release_cycle = core_cycle;
+        core_sweep_check = 1;
+      end
+      begin
+        repeat (fabric_cycles) @(posedge clk_fabric);
+        #(fabric_period_ns * reset_phase());
+        rst_fabric_n = 1'b1;
+        fabric_in_reset = 0;
+        fabric_reset_moved = 1;
+        fabric_release_time = $realtime;
+        fabric_first_word_time = -1.0;
+      end
+    join
   endtask
 
   // TESTS
@@ -1341,6 +1515,8 @@ module dedup_tb;
   task automatic test_spill();
     logic [127:0] keys [$];
     logic [127:0] key;
+    int chain_partition [8];
+    int chain_offset [8];
     fabric_mode = FABRIC_RANDOM;
     fabric_percent = 60;
     wait_ready();
@@ -1412,9 +1588,37 @@ module dedup_tb;
       end
       drain_and_wait();
     end
+
+    // One region of every bank filled with 64 keys of one offset, so that the last of them
+    // inserts at its 64th probe. A repeat of each key then drops, the last one at its 64th
+    // probe, and a 65th key spills after probing every slot.
+    stim.push_packet(0, SET_THRESHOLD, 8'd127);
+    stim.push_packet(0, SET_LEVEL, 8'd1);
+    stim.push_sync();
+    keys.delete();
+    /* verilator unroll_disable */
+    for (int index = 0; index < 64 * 8; index++) begin
+      if (index < 8) begin
+        chain_partition[index] = $urandom_range(7);
+        chain_offset[index] = $urandom_range(63);
+      end
+      keys.push_back(stim.key_with(1, index % 8, chain_partition[index % 8], chain_offset[index % 8]));
+      stim.push_row((index / 8) % 2, keys[index]);
+    end
+    wait_settled();
+    /* verilator unroll_disable */
+    foreach (keys[index]) begin
+      stim.push_row(index % 2, keys[index]);
+    end
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < 8; bank++) begin
+      stim.push_row(bank % 2, stim.key_with(1, bank, chain_partition[bank], chain_offset[bank]));
+    end
+    drain_and_wait();
   endtask
 
   task automatic test_backpressure();
+    logic [127:0] keys [$];
     fabric_mode = FABRIC_BURSTY;
     wait_ready();
     stim.push_packet(0, SET_THRESHOLD, 8'd8);
@@ -1451,6 +1655,47 @@ module dedup_tb;
     wait_cycles(300);
     fabric_mode = FABRIC_ALWAYS;
     wait_markers();
+
+    // Each bank's input queue held full behind spill rows that the held fabric port keeps in the
+    // bank. The port then takes one word at a time, and each word lets rows leave the full queue
+    // and as many enter it, so that its oldest entry moves on. Rows move two at a time here. One
+    // repeat of a key inserted before the freeze drops without waiting for the port, which moves
+    // the oldest entry on by one more, so that the full queue starts from each of its entries.
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < 8; bank++) begin
+      keys.delete();
+      stim.push_packet(0, SET_THRESHOLD, 8'd127);
+      stim.push_packet(0, SET_LEVEL, 8'd0);
+      stim.push_sync();
+      /* verilator unroll_disable */
+      for (int partition = 0; partition < 8; partition++) begin
+        keys.push_back(stim.key_with(0, bank, partition, -1));
+        stim.push_row(partition % 2, keys[partition]);
+      end
+      stim.push_packet(0, SET_THRESHOLD, 8'd0);
+      stim.push_sync();
+      /* verilator unroll_disable */
+      for (int partition = 0; partition < 8; partition++) begin
+        stim.push_row(partition % 2, stim.key_with(0, bank, partition, -1));
+      end
+      wait_settled();
+      fabric_mode = FABRIC_HELD;
+      /* verilator unroll_disable */
+      for (int index = 0; index < 100; index++) begin
+        stim.push_row(index % 2, index == QUEUE_REPEAT_ROW ? keys[$urandom_range(7)] : stim.key_with(0, bank, -1, -1));
+      end
+      wait_cycles(150);
+      /* verilator unroll_disable */
+      for (int step = 0; step < QUEUE_STEPS; step++) begin
+        if (!(row0_ready == 1'b0 && lane_offering[0]) && !(row1_ready == 1'b0 && lane_offering[1])) begin
+          fail($sformatf("the lanes did not stall behind bank %0d with the fabric port held, so its input queue was not full", bank));
+        end
+        fabric_pulses = 1;
+        wait_cycles(QUEUE_STEP_CYCLES);
+      end
+      fabric_mode = FABRIC_ALWAYS;
+      drain_and_wait();
+    end
   endtask
 
   task automatic test_config();
@@ -1870,13 +2115,16 @@ module dedup_tb;
   // sooner than in functional mode (two synchronizer flops and the bank's reset register). After
   // a fabric reset the core side writes the FIFO two core cycles sooner, which the phases of the
   // two clocks can blur by less than that, so the first word must only come sooner. The rest of
-  // the run keeps test_mode at 1.
+  // the run keeps test_mode at 1. The lanes are timed after a reset of both domains, because after
+  // a core reset alone they wait for a marker that crosses to the fabric port and back. The fabric
+  // reset is held over two fabric edges, so that a core edge sees both domains in reset even in
+  // test mode, where no synchronizer stretches it.
   task automatic test_mode_resets();
     int functional_latency;
     real functional_fabric;
     real test_fabric;
     fabric_mode = FABRIC_ALWAYS;
-    core_reset(3);
+    both_reset(4, 2);
     wait_ready();
     @(negedge clk_core);
     functional_latency = ready_latency;
@@ -1884,7 +2132,7 @@ module dedup_tb;
 
     @(negedge clk_core);
     test_mode = 1'b1;
-    core_reset(3);
+    both_reset(4, 2);
     wait_ready();
     @(negedge clk_core);
     $display("reset to ready: %0d cycles in functional mode, %0d in test mode", functional_latency, ready_latency);
@@ -1995,6 +2243,655 @@ module dedup_tb;
     wait_markers();
   endtask
 
+  // DRAIN BESIDE A WORD ON LANE 1
+  // Pushes a drain on lane 0 and a word on lane 1 for one cycle. With ahead at 1, a row on lane 0
+  // goes in the cycle before them, and with ahead at 2 a row on lane 1 as well. The counts
+  // returned are those of the drain and of the word among the accepted words of each lane. With
+  // rows ahead the lanes pause first, so that no stall of earlier rows holds a ready low in the
+  // cycle of the drain. Without them the drain follows the rows of the pass directly.
+  task automatic push_drain_beside(int ahead, logic [127:0] key0, logic [127:0] key1, int kind, logic [127:0] word,
+                                   output int count0, output int count1);
+    logic [31:0] pointer;
+    stim.push_sync();
+    if (ahead >= 1) begin
+      stim.push_delay(0, 8);
+      stim.push_delay(1, 8);
+      stim.push_sync();
+      pointer = stim.new_pointer();
+      together[pointer] = 1;
+      stim.push(0, ROW, key0, pointer, stim.lane_pushed[1], 0);
+    end
+    if (ahead >= 2) begin
+      pointer = stim.new_pointer();
+      together[pointer] = 1;
+      stim.push(1, ROW, key1, pointer, stim.lane_pushed[0] - 1, 0);
+    end
+    pointer = stim.new_pointer();
+    together[pointer] = 1;
+    stim.push(0, PACKET, stim.packet_key(DRAIN, 8'h00), pointer, ahead == 0 ? stim.lane_pushed[1] : 0, 0);
+    pointer = stim.new_pointer();
+    together[pointer] = 1;
+    stim.push(1, kind, word, pointer, stim.lane_pushed[0] - 1, 0);
+    count0 = stim.lane_pushed[0];
+    count1 = stim.lane_pushed[1];
+  endtask
+
+  // The drain and the word must be accepted in one cycle, and the rows ahead in the cycle before,
+  // or the case was not reached. The drain must then end with its marker, and both lanes must
+  // come back.
+  task automatic check_drain_beside(int ahead, int count0, int count1, output bit reached);
+    int start;
+    int cycle;
+    int segment;
+    reached = 0;
+    start = core_cycle;
+    while ((lane_accepted[0] < count0 || lane_accepted[1] < count1) && core_cycle - start < 4000) begin
+      @(negedge clk_core);
+    end
+    if (lane_accepted[0] < count0 || lane_accepted[1] < count1) begin
+      fail("the drain on lane 0 and the word beside it on lane 1 were not both accepted within 4000 cycles");
+      return;
+    end
+    cycle = lane_accept_cycles[0][count0 - 1];
+    reached = lane_accept_cycles[1][count1 - 1] == cycle
+              && (ahead < 1 || lane_accept_cycles[0][count0 - 2] == cycle - 1)
+              && (ahead < 2 || lane_accept_cycles[1][count1 - 2] == cycle - 1);
+    if (!reached) begin
+      $display("drain_beside: drain in cycle %0d and word on lane 1 in cycle %0d, or a row ahead in another cycle; the case is tried again",
+               cycle, lane_accept_cycles[1][count1 - 1]);
+    end
+
+    // The pass that the drain closed must end with its marker
+    segment = drain_segment;
+    start = fabric_cycle;
+    while (!segment_taken[segment] && !segment_lost[segment] && fabric_cycle - start < 20000) begin
+      @(negedge clk_fabric);
+    end
+    if (!segment_taken[segment]) begin
+      fail($sformatf("deadlock: no end-of-pass marker for the drain beside a word on lane 1 within 20000 fabric cycles (segment %0d)", segment));
+      give_up_marker(segment);
+      return;
+    end
+    start = core_cycle;
+    while ((lane_ready_cycle[0] <= taken_core_cycle || lane_ready_cycle[1] <= taken_core_cycle) && core_cycle - start < 200) begin
+      @(negedge clk_core);
+    end
+    if (lane_ready_cycle[0] <= taken_core_cycle || lane_ready_cycle[1] <= taken_core_cycle) begin
+      fail($sformatf("deadlock: row0_ready %0s and row1_ready %0s within 200 core cycles after the marker of the drain beside a word",
+                     lane_ready_cycle[0] > taken_core_cycle ? "came back" : "stayed 0",
+                     lane_ready_cycle[1] > taken_core_cycle ? "came back" : "stayed 0"));
+    end
+  endtask
+
+  // A region that none of the given keys falls in, and keys of it
+  task automatic empty_region(logic [127:0] keys [$], int key_level, int count, ref logic [127:0] region [$]);
+    bit used [64];
+    int bank;
+    int partition;
+    /* verilator unroll_disable */
+    foreach (used[index]) begin
+      used[index] = 0;
+    end
+    /* verilator unroll_disable */
+    foreach (keys[index]) begin
+      used[stim.bank_of(keys[index], key_level) * 8 + stim.partition_of(keys[index], key_level)] = 1;
+    end
+    do begin
+      bank = $urandom_range(7);
+      partition = $urandom_range(7);
+    end while (used[bank * 8 + partition]);
+    region.delete();
+    /* verilator unroll_disable */
+    for (int index = 0; index < count; index++) begin
+      region.push_back(stim.key_with(key_level, bank, partition, -1));
+    end
+  endtask
+
+  task automatic test_drain_beside();
+    logic [127:0] pass_keys [$];
+    logic [127:0] next_keys [$];
+    logic [127:0] region [$];
+    logic [127:0] key0;
+    logic [127:0] key1;
+    logic [127:0] word;
+    int kind;
+    int ahead;
+    int count0;
+    int count1;
+    int current_level;
+    int hold_cycles;
+    bit reached;
+    fabric_mode = FABRIC_RANDOM;
+    fabric_percent = 70;
+    wait_ready();
+    stim.push_packet(0, SET_THRESHOLD, 8'd127);
+    stim.push_sync();
+    current_level = 0;
+
+    // Each round is tried again, as a pass of its own, if a lane stalled so that the words did not
+    // meet in the cycles asked for
+    /* verilator unroll_disable */
+    for (int round = 0; round < 12; round++) begin
+      reached = 0;
+      /* verilator unroll_disable */
+      for (int attempt = 0; attempt < 3 && !reached; attempt++) begin
+        fabric_mode = $urandom_range(FABRIC_BURSTY);
+        fabric_percent = $urandom_range(90, 30);
+        hold_cycles = 0;
+
+        // Rows of the pass, some of them repeats
+        pass_keys = next_keys;
+        next_keys.delete();
+        /* verilator unroll_disable */
+        for (int index = 0; index < (round == 11 ? 90 : 16); index++) begin
+          pass_keys.push_back(stim.random_key());
+        end
+        /* verilator unroll_disable */
+        foreach (pass_keys[index]) begin
+          stim.push_row($urandom_range(1), pass_keys[index]);
+          if ($urandom_range(3) == 0) begin
+            stim.push_row($urandom_range(1), pass_keys[$urandom_range(index)]);
+          end
+        end
+        key0 = stim.random_key();
+        key1 = stim.random_key();
+        ahead = round % 3;
+        kind = ROW;
+        case (round)
+          // A row of a key of the ending pass beside the drain, which must survive again in the
+          // next pass. With a row ahead, that row carries the same key.
+          0, 1, 2: begin
+            word = pass_keys[$urandom_range(pass_keys.size() - 1)];
+            key0 = word;
+            key1 = pass_keys[0];
+          end
+
+          // A row of a new key, with the same key in the cycle ahead on lane 0
+          3, 4, 5: begin
+            word = stim.random_key();
+            key0 = word;
+          end
+
+          // Set level beside the drain: the level is that of the next pass
+          6, 7, 8: begin
+            kind = PACKET;
+            current_level = (current_level + 1 + round % 3) % 4;
+            word = stim.packet_key(SET_LEVEL, 8'(current_level));
+          end
+
+          // Lower threshold beside the drain. The row ahead brings its region to exactly the old
+          // threshold of 4, which freezes nothing unless the new threshold of 1 acts early.
+          9: begin
+            ahead = 1;
+            stim.push_sync();
+            stim.push_packet(0, SET_THRESHOLD, 8'd4);
+            empty_region(pass_keys, current_level, 4, region);
+            /* verilator unroll_disable */
+            for (int index = 0; index < 3; index++) begin
+              stim.push_row(index % 2, region[index]);
+            end
+            key0 = region[3];
+            kind = PACKET;
+            word = stim.packet_key(SET_THRESHOLD, 8'd1);
+          end
+
+          // Raise threshold beside the drain. The row ahead takes its region past the threshold
+          // of 4, which freezes the partition in the ending pass unless the new threshold acts early.
+          10: begin
+            ahead = 1;
+            stim.push_sync();
+            stim.push_packet(0, SET_THRESHOLD, 8'd4);
+            empty_region(pass_keys, current_level, 5, region);
+            /* verilator unroll_disable */
+            for (int index = 0; index < 4; index++) begin
+              stim.push_row(index % 2, region[index]);
+            end
+            key0 = region[4];
+            kind = PACKET;
+            word = stim.packet_key(SET_THRESHOLD, 8'd127);
+          end
+
+          // An unknown opcode beside a drain that the fabric holds up: its error word follows the marker
+          default: begin
+            ahead = 2;
+            kind = PACKET;
+            word = stim.packet_key(8'h7F, 8'h00);
+            hold_cycles = 300;
+          end
+        endcase
+        if (hold_cycles > 0) begin
+          wait_lanes();
+          fabric_mode = FABRIC_HELD;
+        end
+        push_drain_beside(ahead, key0, key1, kind, word, count0, count1);
+
+        // Rows that follow, which open the next pass: the row beside the drain again, which must
+        // drop there, and keys of the ending pass, which must survive again
+        if (kind == ROW) begin
+          stim.push_row(1, word);
+          stim.push_row(0, word);
+          next_keys.push_back(word);
+        end
+        if (round == 9) begin
+          stim.push_packet(0, SET_THRESHOLD, 8'd127);
+        end
+        /* verilator unroll_disable */
+        for (int index = 0; index < 4; index++) begin
+          next_keys.push_back(pass_keys[$urandom_range(pass_keys.size() - 1)]);
+        end
+        next_keys.push_back(key0);
+        if (hold_cycles > 0) begin
+          wait_cycles(hold_cycles);
+          fabric_mode = FABRIC_RANDOM;
+        end
+        check_drain_beside(ahead, count0, count1, reached);
+      end
+      if (!reached) begin
+        fail($sformatf("round %0d of drain_beside did not reach its case in 3 passes", round));
+      end
+    end
+    /* verilator unroll_disable */
+    foreach (next_keys[index]) begin
+      stim.push_row(index % 2, next_keys[index]);
+    end
+    drain_and_wait();
+  endtask
+
+  // MARKERS AND SINGLE-DOMAIN RESETS
+  // Waits for the marker of a segment to be taken, and gives the segment up if it does not come
+  task automatic wait_marker(int segment, int limit, string rule);
+    int start;
+    start = fabric_cycle;
+    while (!segment_taken[segment] && !segment_lost[segment] && fabric_cycle - start < limit) begin
+      @(negedge clk_fabric);
+    end
+    if (!segment_taken[segment] && !segment_lost[segment]) begin
+      fail($sformatf("%s: no end-of-pass marker for segment %0d within %0d fabric cycles", rule, segment, limit));
+      if (out_segment == segment) begin
+        give_up_marker(segment);
+      end
+    end
+  endtask
+
+  // A pass of a few keys at a given level, decided before the caller goes on
+  task automatic short_pass(int pass_level, int keys);
+    stim.push_packet(0, SET_LEVEL, 8'(pass_level));
+    stim.push_sync();
+    stim.random_rows(keys, 0, 0);
+    wait_lanes();
+    wait_cycles(40);
+  endtask
+
+  // A drain while the fabric port is held, so that its marker waits in the output FIFO. Rows
+  // offered behind the drain show whether the lanes open too early. Returns the segment that the
+  // drain closed.
+  task automatic drain_while_held(int lane, int cycles, output int segment);
+    fabric_mode = FABRIC_HELD;
+    segment = in_segment;
+    drain(lane);
+    stim.random_rows(20, 10, 0);
+    wait_cycles(cycles);
+  endtask
+
+  task automatic expect_marker_at_port(string what);
+    if (!(fab_valid && fab_data[169:168] == END_OF_PASS)) begin
+      fail($sformatf("%s: no end-of-pass marker waits at the fabric port, so the case was not reached", what));
+    end
+  endtask
+
+  // The lanes stay closed until the marker is taken, not only written into the FIFO
+  task automatic marker_reset_barrier();
+    int segment;
+    int start;
+    fabric_mode = FABRIC_ALWAYS;
+    short_pass(1, 4);
+    drain_while_held(0, SCAN_CYCLES + $urandom_range(200), segment);
+    if (!fab_valid) begin
+      fail("the fabric port shows no word after the drain of four keys, so the case was not reached");
+    end
+    start = fabric_cycle;
+    fabric_mode = FABRIC_ALWAYS;
+    wait_marker(segment, 200, "drain held at the fabric port");
+    if (segment_taken[segment] && fabric_cycle - start > FIFO_WORDS + 8) begin
+      fail($sformatf("the marker of four keys left %0d fabric cycles after fab_ready rose, so it was not in the output FIFO while the port was held",
+                     fabric_cycle - start));
+    end
+    drain_and_wait();
+
+    // A drain with no pass open puts its marker straight into the output register
+    drain_while_held(1, SCAN_CYCLES + $urandom_range(100), segment);
+    expect_marker_at_port("drain with no pass open, held at the fabric port");
+    fabric_mode = FABRIC_ALWAYS;
+    wait_marker(segment, 40, "drain with no pass open, held at the fabric port");
+
+    // A slow fabric port over a whole pass
+    fabric_mode = FABRIC_RANDOM;
+    fabric_percent = $urandom_range(30, 10);
+    stim.random_rows(80, 20, 0);
+    segment = in_segment;
+    drain(0);
+    stim.random_rows(40, 20, 0);
+    wait_marker(segment, 4000, "drain with a slow fabric port");
+    drain_and_wait();
+    fabric_mode = FABRIC_ALWAYS;
+  endtask
+
+  // A fabric reset alone empties the FIFO while the marker of a drained pass waits there,
+  // so that marker is written again, flagged and at its own level. The next pass, at another
+  // level, must close unflagged.
+  task automatic marker_reset_fabric_drained();
+    int segment;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 3; round++) begin
+      short_pass(2 - round % 2, round == 1 ? 40 : 4);
+      fabric_mode = FABRIC_HELD;
+      segment = in_segment;
+      drain(round % 2);
+      stim.push_packet(0, SET_LEVEL, 8'd3);
+      stim.push_sync();
+      stim.random_rows(30, 10, 0);
+
+      // With 40 keys the reset comes during the scan, before the marker is written
+      wait_cycles(round == 1 ? 60 + $urandom_range(40) : SCAN_CYCLES + $urandom_range(150));
+      fabric_mode = FABRIC_ALWAYS;
+      fabric_reset($urandom_range(20, 2));
+      wait_marker(segment, round == 1 ? 3 * SCAN_CYCLES : 100, "marker of a drained pass after a fabric reset alone");
+      fabric_mode = FABRIC_RANDOM;
+      fabric_percent = $urandom_range(90, 40);
+      drain_and_wait();
+    end
+
+    // The marker of a drain with no pass open, held in the output register
+    fabric_mode = FABRIC_ALWAYS;
+    stim.push_packet(1, SET_LEVEL, 8'd1);
+    stim.push_sync();
+    drain_while_held(0, SCAN_CYCLES + $urandom_range(100), segment);
+    expect_marker_at_port("drain with no pass open before a fabric reset");
+    fabric_mode = FABRIC_ALWAYS;
+    fabric_reset($urandom_range(12, 1));
+    wait_marker(segment, 100, "marker of an empty pass after a fabric reset alone");
+    stim.random_rows(60, 10, 0);
+    drain_and_wait();
+  endtask
+
+  // A fabric reset alone inside an open pass flags that pass's marker and no later one
+  task automatic marker_reset_fabric_open();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      fabric_mode = FABRIC_RANDOM;
+      fabric_percent = $urandom_range(90, 50);
+      stim.push_packet(0, SET_LEVEL, 8'd2);
+      stim.push_packet(1, SET_THRESHOLD, round == 0 ? 8'd6 : 8'd127);
+      stim.push_sync();
+      stim.random_rows(300, 20, 0);
+      wait_cycles($urandom_range(250, 60));
+      fabric_reset($urandom_range(30, 2));
+      drain_and_wait();
+      stim.random_rows(80, 10, 0);
+      drain_and_wait();
+    end
+  endtask
+
+  // A core reset alone writes a marker of its own, flagged and at level 0, after the clearing
+  // sweep. The port is held past the sweep, so the marker waits there and the lanes must stay
+  // closed. Rows are offered across the reset, so the first cycle that shows ready transfers.
+  task automatic marker_reset_core();
+    int segment;
+
+    // No pass open, and a level set for the next one, which the reset returns to 0
+    wait_markers();
+    stim.push_packet(0, SET_LEVEL, 8'd2);
+    stim.push_sync();
+    wait_lanes();
+    wait_cycles(20);
+    fabric_mode = FABRIC_HELD;
+    core_reset($urandom_range(8, 2));
+    segment = in_segment - 1;
+    stim.random_rows(40, 10, 0);
+    wait_cycles(SWEEP_CYCLES + 40 + $urandom_range(200));
+    expect_marker_at_port("core reset alone with no pass open");
+    fabric_mode = FABRIC_ALWAYS;
+    wait_marker(segment, 40, "core reset alone with no pass open");
+    drain_and_wait();
+
+    // Mid-traffic, with spill rows on their way out
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      fabric_mode = FABRIC_RANDOM;
+      fabric_percent = $urandom_range(90, 50);
+      stim.push_packet(0, SET_LEVEL, 8'd3);
+      stim.push_packet(1, SET_THRESHOLD, 8'd10);
+      stim.push_sync();
+      stim.random_rows(400, 20, 0);
+      wait_cycles($urandom_range(150, 60));
+      core_reset($urandom_range(6, 2));
+      segment = in_segment - 1;
+      stim.random_rows(100, 10, 0);
+      wait_marker(segment, 1200, "core reset alone in an open pass");
+      drain_and_wait();
+    end
+
+    // A spill row held in the output register leaves before the marker of the reset
+    fabric_mode = FABRIC_ALWAYS;
+    stim.push_packet(0, SET_THRESHOLD, 8'd0);
+    stim.push_sync();
+    stim.random_rows(300, 0, 0);
+    wait_cycles(80);
+    fabric_mode = FABRIC_HELD;
+    wait_cycles(40);
+    if (!fab_valid) begin
+      fail("no spill row waits at the held fabric port, so the case was not reached");
+    end
+    core_reset(3);
+    segment = in_segment - 1;
+    wait_cycles(SWEEP_CYCLES + 40 + $urandom_range(100));
+    fabric_mode = FABRIC_ALWAYS;
+    wait_marker(segment, 60, "core reset alone with a word in the output register");
+    stim.random_rows(60, 10, 0);
+    drain_and_wait();
+
+    // The marker of a drained pass held in the output register leaves first
+    drain_while_held(1, SCAN_CYCLES, segment);
+    expect_marker_at_port("marker in the output register before a core reset");
+    core_reset(4);
+    segment = in_segment - 1;
+    wait_cycles(SWEEP_CYCLES + 40 + $urandom_range(100));
+    fabric_mode = FABRIC_ALWAYS;
+    wait_marker(segment, 60, "core reset alone with a marker in the output register");
+    drain_and_wait();
+  endtask
+
+  // Resets of both domains together write no marker and flag nothing. A short fabric reset inside
+  // a core reset is together with it in functional mode, and in test mode only across a core edge.
+  task automatic marker_reset_both();
+    int segment;
+
+    // Mid-traffic, released in either order
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      fabric_mode = FABRIC_RANDOM;
+      fabric_percent = $urandom_range(90, 50);
+      stim.push_packet(0, SET_LEVEL, 8'd1);
+      stim.push_packet(1, SET_THRESHOLD, 8'd8);
+      stim.push_sync();
+      stim.random_rows(300, 20, 0);
+      wait_cycles($urandom_range(120, 50));
+      both_reset($urandom_range(10, 2), $urandom_range(10, 2));
+      stim.random_rows(100, 10, 0);
+      wait_ready();
+      wait_lanes();
+      wait_cycles(200);
+      drain_and_wait();
+    end
+
+    // A marker waiting in the FIFO is lost with it
+    fabric_mode = FABRIC_ALWAYS;
+    short_pass(3, 4);
+    drain_while_held(0, SCAN_CYCLES, segment);
+    both_reset($urandom_range(6, 2), $urandom_range(6, 2));
+    fabric_mode = FABRIC_ALWAYS;
+    wait_ready();
+    wait_lanes();
+    wait_cycles(200);
+    drain_and_wait();
+
+    // A short fabric reset inside a core reset, in test mode and in functional mode
+    /* verilator unroll_disable */
+    for (int round = 0; round < 4; round++) begin
+      fabric_mode = FABRIC_RANDOM;
+      fabric_percent = $urandom_range(90, 50);
+      stim.push_packet(0, SET_LEVEL, 8'(1 + round % 3));
+      stim.push_sync();
+      stim.random_rows(200, 20, 0);
+      wait_cycles($urandom_range(100, 40));
+      case (round)
+        0: core_reset_fabric_pulse(1, 0, 0, $urandom_range(4, 1), segment);
+        1: core_reset_fabric_pulse(1, 0, $urandom_range(3, 1), $urandom_range(4, 1), segment);
+        2: core_reset_fabric_pulse(1, 1, $urandom_range(3, 1), $urandom_range(4, 1), segment);
+        default: core_reset_fabric_pulse(0, 0, $urandom_range(3), $urandom_range(4, 1), segment);
+      endcase
+      stim.random_rows(60, 10, 0);
+      if (segment >= 0) begin
+        wait_marker(segment, 2 * SCAN_CYCLES, "core reset alone with a fabric reset pulse between two core edges in test mode");
+      end
+      wait_ready();
+      wait_lanes();
+      wait_cycles(300);
+      drain_and_wait();
+    end
+  endtask
+
+  // Next rising edge of clk_fabric at or after a given time
+  function automatic real fabric_edge_after(real when);
+    return FABRIC_PHASE_NS + fabric_period_ns / 2.0
+           + $ceil((when - FABRIC_PHASE_NS - fabric_period_ns / 2.0) / fabric_period_ns) * fabric_period_ns;
+  endfunction
+
+  // A core reset with a fabric reset pulse inside it. Counting core edges from the one before
+  // rst_core_n falls, the pulse lies between core edges pulse_edge and pulse_edge + 1 and holds one
+  // fabric edge (at pulse_edge 0 both pins fall at one instant), or with across set it holds core
+  // edge pulse_edge and two fabric edges. In functional mode a reset counts as asserted until the
+  // second core edge after its pin rises, so the two resets overlap and are together. In test mode
+  // a reset counts only at the core edges at which its pin is low, so they are together only across
+  // a core edge. Otherwise the core domain does not see the pulse, the core reset is alone, and
+  // segment returns the segment of its aborted marker (else -1).
+  task automatic core_reset_fabric_pulse(bit in_test_mode, bit across, int pulse_edge, int edges_after, output int segment);
+    bit both_domains;
+    string mode_name;
+    string outcome;
+    real start;
+    real first_edge;
+    real fall;
+    real rise;
+    both_domains = !in_test_mode || across;
+    if (across && pulse_edge < 1) begin
+      pulse_edge = 1;
+    end
+    @(negedge clk_core);
+    test_mode = in_test_mode;
+    wait_cycles(2);
+
+    // A core edge from which the pulse fits, with no pin moving within 0.1 ns of a clock edge
+    do begin
+      @(posedge clk_core);
+      start = $realtime + pulse_edge * core_period_ns;
+      if (across) begin
+        first_edge = fabric_edge_after(start - 0.8);
+        fall = first_edge - 0.15;
+        rise = first_edge + fabric_period_ns + 0.15;
+      end else begin
+        first_edge = fabric_edge_after(start + 0.25);
+        fall = pulse_edge == 0 ? start + 0.1 : first_edge - 0.15;
+        rise = first_edge + 0.15;
+      end
+    end while (across ? first_edge > start - 0.2 : first_edge > start + core_period_ns - 0.3);
+
+    // Core pin
+    #0.1;
+    rst_core_n = 1'b0;
+    core_in_reset = 1;
+    core_reset_moved = 1;
+    held_at_core_reset = fab_valid && !fabric_in_reset;
+    held_word_at_core_reset = fab_data;
+    last_reset_both = both_domains;
+    #0.001;
+    if (row0_ready || row1_ready) begin
+      fail("row ready just after rst_core_n was asserted");
+    end
+    lose_core_state();
+    segment = -1;
+    if (!both_domains) begin
+      close_for_core_reset();
+      segment = in_segment - 1;
+    end
+
+    // Fabric pulse. It empties the output register, so no word of the lost passes may follow.
+    if (fall > $realtime) begin
+      #(fall - $realtime);
+    end
+    rst_fabric_n = 1'b0;
+    fabric_in_reset = 1;
+    fabric_reset_moved = 1;
+    held_at_core_reset = 0;
+    lost_window_end = fabric_cycle;
+    lost_late_words = 1;
+    #0.001;
+    if (fab_valid) begin
+      fail("fab_valid just after rst_fabric_n was asserted");
+    end
+    fabric_low_core_edges = 0;
+    both_low_core_edges = 0;
+    fabric_low_fabric_edges = 0;
+    #(rise - $realtime);
+    rst_fabric_n = 1'b1;
+    fabric_in_reset = 0;
+    fabric_reset_moved = 1;
+    fabric_release_time = $realtime;
+    fabric_first_word_time = -1.0;
+    mode_name = in_test_mode ? "test" : "functional";
+    outcome = both_domains ? "a reset of both domains together" : "a core reset alone";
+    $display("%s mode: rst_fabric_n low from %0.3f to %0.3f ns inside a core reset, over %0d core edges and %0d fabric edges: %s",
+             mode_name, fall, rise, fabric_low_core_edges, fabric_low_fabric_edges, outcome);
+    if (fabric_low_core_edges != (across ? 1 : 0) || both_low_core_edges != fabric_low_core_edges || fabric_low_fabric_edges == 0) begin
+      fail($sformatf("the fabric reset pulse held %0d core edges (%0d with rst_core_n low) and %0d fabric edges, so the case was not reached",
+                     fabric_low_core_edges, both_low_core_edges, fabric_low_fabric_edges));
+    end
+
+    repeat (edges_after) @(posedge clk_core);
+    #(core_period_ns * reset_phase());
+    rst_core_n = 1'b1;
+    core_in_reset = 0;
+    core_reset_moved = 1;
+    core_release_cycle = core_cycle;
+    core_sweep_check = 1;
+    wait_cycles(4);
+    test_mode = 1'b0;
+  endtask
+
+  task automatic test_marker_reset();
+    string part;
+    if (!$value$plusargs("part=%s", part)) begin
+      part = "all";
+    end
+    fabric_mode = FABRIC_ALWAYS;
+    wait_ready();
+    if (part == "all" || part == "a") begin
+      marker_reset_barrier();
+    end
+    if (part == "all" || part == "b") begin
+      marker_reset_fabric_drained();
+    end
+    if (part == "all" || part == "c") begin
+      marker_reset_fabric_open();
+    end
+    if (part == "all" || part == "d") begin
+      marker_reset_core();
+    end
+    if (part == "all" || part == "e") begin
+      marker_reset_both();
+    end
+  endtask
+
   // HASH SELF CHECK
   task automatic check_hash();
     logic [47:0] value;
@@ -2041,7 +2938,7 @@ module dedup_tb;
     if (!$value$plusargs("fabric_period_ns=%f", fabric_period_ns)) begin
       fabric_period_ns = 1.0;
     end
-    #0.237;
+    #(FABRIC_PHASE_NS);
     forever begin
       #(fabric_period_ns / 2.0);
       clk_fabric = ~clk_fabric;
@@ -2074,8 +2971,17 @@ module dedup_tb;
     threshold = DEFAULT_THRESHOLD;
     pass_open = 0;
     out_segment = 0;
-    aborted_expected = 0;
     markers_seen = 0;
+    taken_core_cycle = 0;
+    taken_time = 0.0;
+    edges_since_take = 0;
+    drain_held_packet = 0;
+    held_at_core_reset = 0;
+    held_word_at_core_reset = '0;
+    fabric_low_core_edges = 0;
+    both_low_core_edges = 0;
+    fabric_low_fabric_edges = 0;
+    last_reset_both = 1;
     words_seen = 0;
     lost_low = 0;
     lost_high = -1;
@@ -2107,6 +3013,7 @@ module dedup_tb;
     fabric_mode = FABRIC_ALWAYS;
     fabric_percent = 100;
     fabric_burst = 0;
+    fabric_pulses = 0;
     hold_valid = 0;
     hold_data = '0;
     ready_between = '0;
@@ -2122,9 +3029,11 @@ module dedup_tb;
       lane_offering[lane] = 0;
       lane_delay[lane] = 0;
       lane_accepted[lane] = 0;
+      lane_ready_cycle[lane] = 0;
       lane_offer[lane] = '0;
       drive_offer[lane] = '0;
       drive_valid[lane] = 0;
+      lane_shown[lane] = 0;
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2169,6 +3078,8 @@ module dedup_tb;
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "random": test_random();
+      "drain_beside": test_drain_beside();
+      "marker_reset": test_marker_reset();
       default: fail($sformatf("unknown +test=%s", test_name));
     endcase
 

@@ -15,7 +15,9 @@ MODELS := probe_pipeline freeze_drain
 FAULTS := probe_pipeline.FORWARD_FROM_DECIDE \
           probe_pipeline.EVICT_AFTER_PENDING \
           freeze_drain.DRAIN_NEEDS_MAP_ECHO \
-          freeze_drain.HOLD_BEHIND_CONFIG
+          freeze_drain.HOLD_BEHIND_CONFIG \
+          freeze_drain.RELEASE_AT_TAKE \
+          freeze_drain.REWRITE_LOST_MARKER
 
 .PHONY: all fault clean $(addprefix run-,$(MODELS)) $(addprefix fault-,$(FAULTS))
 .SECONDARY:

@@ -5,29 +5,32 @@ const
   CREDIT_COUNT : 1;               -- credits per bank, spine and input queue together
   OUTPUT_DEPTH : 1;               -- bank output queue toward the merge
   FRONT_DEPTH : 2;                -- rows accepted and not yet sliced, one per lane
-  ROW_LIMIT : 3;
+  ROW_LIMIT : 2;                  -- 3 runs past five minutes with the resets
   DRAIN_LIMIT : 2;
   SET_LEVEL_LIMIT : 1;
-  -- Both rules hold in the design, and make fault clears each in turn.
+  RESET_LIMIT : 1;                -- resets of one domain or both, in all
+  -- Each rule holds in the design, and setting one false must give a counterexample.
   DRAIN_NEEDS_MAP_ECHO : true;
   HOLD_BEHIND_CONFIG : true;
+  RELEASE_AT_TAKE : true;
+  REWRITE_LOST_MARKER : true;
 
 type
   Bank : 0 .. BANK_COUNT - 1;
   Partition : 0 .. PARTITION_COUNT - 1;
   Key : 0 .. KEY_COUNT - 1;
   Level : 0 .. SET_LEVEL_LIMIT;
-  Pass : 0 .. DRAIN_LIMIT;
+  Pass : 0 .. DRAIN_LIMIT + RESET_LIMIT;
   Map : array [Partition] of boolean;
 
   -- lane choice: 0 idle, 1 .. KEY_COUNT a row, then set level, then drain
   LaneItem : 0 .. KEY_COUNT + 2;
 
   ItemKind : enum { NoItem, DataRow, SetLevel, Drain };
-  OutKind : enum { Survivor, Spill, EndToken };
+  OutKind : enum { Survivor, Spill, EndToken, Marker };
   BankState : enum { BankRunning, BankDraining, BankClearing };
   RowOutcome : enum { Drop, SpillRow, InsertRow };
-  ControlState : enum { ControlRunning, ControlWaitDrain, ControlDraining };
+  ControlState : enum { ControlRunning, ControlWaitDrain, ControlDraining, ControlWord, ControlPort };
 
   Row : record
     key : Key;
@@ -48,6 +51,17 @@ type
     kind : OutKind;
     key : Key;
     pass : Pass;
+  end;
+
+  -- The output FIFO and the port register, one word deep
+  PortWord : record
+    valid : boolean;
+    kind : OutKind;
+    key : Key;
+    pass : Pass;                  -- checker: pass of the row, or the pass a marker closes
+    level : Level;
+    aborted : boolean;
+    fresh : boolean;              -- a marker written since the last core reset
   end;
 
   Status : record
@@ -105,11 +119,24 @@ var
   mapMessage : array [Bank] of MapMessage;
   drainMessage : array [Bank] of boolean;
   errorPending : boolean;
+  aborted : boolean;
+  coreResetAlone : boolean;       -- outlives a core reset alone
+  sweepDone : boolean;
+  restarting : boolean;           -- the marker in hand follows a core reset
+  markerPass : Pass;              -- checker: the pass that the marker in hand closes
 
-  -- MERGE
+  -- MERGE, OUTPUT FIFO AND PORT
   tokens : array [Bank] of boolean;
+  port : PortWord;
+  takeMessage : boolean;          -- a marker was taken, on its way to the core
+  fabricResetMessage : boolean;   -- a fabric reset, on its way to the core
 
   -- CHECKER STATE
+  resets : 0 .. RESET_LIMIT;
+  acceptPass : Pass;
+  passLost : array [Pass] of boolean;
+  flagCause : boolean;            -- a reset of one domain since the last marker written
+  wordSinceMarker : boolean;
   rowsAccepted : 0 .. ROW_LIMIT;
   drainsAccepted : 0 .. DRAIN_LIMIT;
   setLevelsAccepted : 0 .. SET_LEVEL_LIMIT;
@@ -118,6 +145,7 @@ var
   seen : array [Pass] of array [Key] of boolean;
   passLevel : array [Pass] of Level;
   portPass : Pass;
+  passFrozen : Map;               -- frozen map of the pass whose marker is on its way
   survivors : array [Key] of 0 .. 2;
   spills : array [Key] of 0 .. 2;
 
@@ -250,7 +278,7 @@ begin
 
   item.kind := kind;
   undefine item.key;
-  item.pass := drainsAccepted;
+  item.pass := acceptPass;
   item.expectedLevel := acceptedLevel;
   item.expectError := false;
   switch kind
@@ -258,10 +286,10 @@ begin
     item.key := choice - 1;
     rowsAccepted := rowsAccepted + 1;
     if !acceptedPassOpen then
-      passLevel[drainsAccepted] := acceptedLevel;
+      passLevel[acceptPass] := acceptedLevel;
     end;
     acceptedPassOpen := true;
-    seen[drainsAccepted][choice - 1] := true;
+    seen[acceptPass][choice - 1] := true;
   case SetLevel:
     setLevelsAccepted := setLevelsAccepted + 1;
     item.expectError := acceptedPassOpen;
@@ -270,6 +298,7 @@ begin
     end;
   case Drain:
     drainsAccepted := drainsAccepted + 1;
+    acceptPass := acceptPass + 1;
     acceptedPassOpen := false;
   endswitch;
 
@@ -302,6 +331,70 @@ begin
   ClearItem(held);
 end;
 
+procedure ClearPort();
+begin
+  port.valid := false;
+  undefine port.kind;
+  undefine port.key;
+  undefine port.pass;
+  undefine port.level;
+  undefine port.aborted;
+  undefine port.fresh;
+end;
+
+-- Everything in the core domain returns to its reset state, the banks' tables too. The bank
+-- and controller pass counters stand for a parity in the design, and restart at the checker's
+-- pass so that status of a pass before the reset cannot be taken for a later one.
+procedure ResetCore();
+begin
+  frontCount := 0;
+  undefine front;
+  ClearItem(config);
+  ClearItem(held);
+  passOpen := false;
+  hashLevel := 0;
+  for b : Bank do
+    credits[b] := CREDIT_COUNT;
+    spineCount[b] := 0;
+    undefine spine[b];
+    banks[b].state := BankRunning;
+    banks[b].pass := acceptPass;
+    banks[b].entryValid := false;
+    undefine banks[b].entry;
+    for k : Key do
+      banks[b].inserted[k] := false;
+      undefine banks[b].region[k];
+    end;
+    for p : Partition do
+      banks[b].frozen[p] := false;
+      banks[b].evicted[p] := false;
+      banks[b].request[p] := false;
+    end;
+    banks[b].scanActive := false;
+    undefine banks[b].scanPartition;
+    undefine banks[b].cursor;
+    banks[b].creditReturns := 0;
+    banks[b].outCount := 0;
+    undefine banks[b].out;
+    view[b] := CurrentStatus(b);
+    mapMessage[b].valid := false;
+    undefine mapMessage[b].value;
+    drainMessage[b] := false;
+    tokens[b] := false;
+  end;
+  control := ControlRunning;
+  controlPass := acceptPass;
+  for p : Partition do
+    frozenMap[p] := false;
+  end;
+  errorPending := false;
+  aborted := false;
+  restarting := false;
+  undefine markerPass;
+  acceptedLevel := 0;
+  acceptedPassOpen := false;
+end;
+
 function Quiet() : boolean;
 begin
   return frontCount = 0
@@ -309,6 +402,11 @@ begin
          & held.kind = NoItem
          & control = ControlRunning
          & !errorPending
+         & !port.valid
+         & !takeMessage
+         & !fabricResetMessage
+         & sweepDone
+         & !coreResetAlone
          & (forall b : Bank do
               spineCount[b] = 0
               & banks[b].outCount = 0
@@ -326,6 +424,7 @@ ruleset lane0 : LaneItem; lane1 : LaneItem do
 rule "accept"
   config.kind = NoItem
   & frontCount = 0
+  & sweepDone
   & !(lane0 = 0 & lane1 = 0)
   & (lane0 = 0 | lane0 > KEY_COUNT | rowsAccepted < ROW_LIMIT)
   & (lane1 = 0 | lane1 > KEY_COUNT | rowsAccepted + (lane0 >= 1 & lane0 <= KEY_COUNT ? 1 : 0) < ROW_LIMIT)
@@ -586,8 +685,9 @@ end;
 
 -- MERGE
 
+-- Rows wait for the output FIFO, end words pass without it.
 rule "merge takes row"
-  banks[b].outCount > 0
+  banks[b].outCount > 0 & (banks[b].out[0].kind = EndToken | !port.valid)
 ==>
 var row : OutRow;
 begin
@@ -599,13 +699,10 @@ begin
     tokens[b] := true;
   else
     assert !tokens[b] "row behind its bank's end token";
-    assert row.pass >= portPass "row of a pass after its marker";
-    assert row.pass <= portPass "row of the next pass in the ending pass";
-    if row.kind = Survivor then
-      survivors[row.key] := (survivors[row.key] = 2 ? 2 : survivors[row.key] + 1);
-    else
-      spills[row.key] := (spills[row.key] = 2 ? 2 : spills[row.key] + 1);
-    end;
+    port.valid := true;
+    port.kind := row.kind;
+    port.key := row.key;
+    port.pass := row.pass;
   end;
 end;
 
@@ -614,38 +711,23 @@ end;
 rule "end-of-pass marker"
   forall b : Bank do tokens[b] end
 ==>
-var p : Partition;
 begin
   assert control = ControlDraining "marker without a drain";
-  for k : Key do
-    if seen[portPass][k] then
-      p := PartitionOf(passLevel[portPass], k);
-      if frozenMap[p] then
-        assert survivors[k] = 0 & spills[k] >= 1 "key of a frozen partition without spill row or with a survivor";
-      else
-        assert survivors[k] = 1 & spills[k] = 0 "key of an open partition not exactly one survivor";
-      end;
-    else
-      assert survivors[k] = 0 & spills[k] = 0 "row for a key not sent in the pass";
-    end;
-    survivors[k] := 0;
-    spills[k] := 0;
-  end;
+  assert config.kind = Drain "marker without a drain packet";
   for b : Bank do
     tokens[b] := false;
     assert !mapMessage[b].valid "frozen map still in flight at the marker";
   end;
-  portPass := portPass + 1;
 
-  -- map cleared and barrier released only after the marker
+  -- map cleared only after the marker
+  passFrozen := frozenMap;
   for q : Partition do
     frozenMap[q] := false;
   end;
   controlPass := controlPass + 1;
-  control := ControlRunning;
   passOpen := false;
-  assert config.kind = Drain "marker without a drain packet";
-  ReleaseBarrier();
+  markerPass := config.pass;
+  control := ControlWord;
 end;
 
 rule "configuration error row"
@@ -656,61 +738,219 @@ begin
   ReleaseBarrier();
 end;
 
+-- After a core reset alone the controller writes a flagged marker once the sweep is done, and
+-- the lanes stay closed until it has been taken.
+rule "marker after a core reset"
+  coreResetAlone & control = ControlRunning
+==>
+begin
+  coreResetAlone := false;
+  restarting := true;
+  aborted := true;
+  markerPass := acceptPass - 1;
+  control := ControlWord;
+end;
+
+-- The merge grants the controller's word only while the core sees the fabric out of reset.
+rule "write marker"
+  control = ControlWord & !port.valid & !fabricResetMessage
+==>
+begin
+  assert !aborted | flagCause "marker flagged without a reset of one domain";
+  if restarting then
+    assert hashLevel = 0 "marker after a core reset not at level 0";
+  elsif RELEASE_AT_TAKE then
+    assert hashLevel = config.expectedLevel "marker written with another level";
+  end;
+  port.valid := true;
+  port.kind := Marker;
+  port.pass := markerPass;
+  port.level := hashLevel;
+  port.aborted := aborted;
+  port.fresh := true;
+  aborted := false;
+  flagCause := false;
+  control := ControlPort;
+  if !RELEASE_AT_TAKE & !restarting & config.kind = Drain then
+    ReleaseBarrier();
+  end;
+end;
+
+-- FABRIC PORT, always ready
+
+rule "port takes word"
+  port.valid
+==>
+var p : Partition;
+begin
+  if port.kind = Marker then
+    if port.pass + 1 = portPass then
+      assert port.aborted "repeated marker not flagged";
+      assert !wordSinceMarker "word between a marker and its repeat";
+    else
+      assert port.pass = portPass "marker of another pass";
+      assert port.aborted | !passLost[portPass] "pass that lost words closed without the flag";
+      for k : Key do
+        if seen[portPass][k] then
+          p := PartitionOf(passLevel[portPass], k);
+          if port.aborted then
+            assert survivors[k] <= 1 & (survivors[k] = 0 | spills[k] = 0) "key left twice as a survivor, or as a survivor and a spill row";
+          elsif passFrozen[p] then
+            assert survivors[k] = 0 & spills[k] >= 1 "key of a frozen partition without spill row or with a survivor";
+          else
+            assert survivors[k] = 1 & spills[k] = 0 "key of an open partition not exactly one survivor";
+          end;
+        else
+          assert survivors[k] = 0 & spills[k] = 0 "row for a key not sent in the pass";
+        end;
+        survivors[k] := 0;
+        spills[k] := 0;
+        seen[portPass][k] := false;
+      end;
+
+      -- the closed pass's checker state is dropped, so that equal futures give equal states
+      undefine passLevel[portPass];
+      passLost[portPass] := false;
+      undefine passFrozen;
+      portPass := portPass + 1;
+    end;
+    wordSinceMarker := false;
+    if port.fresh then
+      assert !takeMessage "second marker taken before the core saw the first";
+      takeMessage := true;
+    end;
+  else
+    assert port.pass >= portPass "row of a pass after its marker";
+    assert port.pass <= portPass "row of the next pass in the ending pass";
+    wordSinceMarker := true;
+    if port.kind = Survivor then
+      survivors[port.key] := (survivors[port.key] = 2 ? 2 : survivors[port.key] + 1);
+    else
+      spills[port.key] := (spills[port.key] = 2 ? 2 : spills[port.key] + 1);
+    end;
+  end;
+  ClearPort();
+end;
+
+-- The marker parity reaches the core through a synchronizer, and only then do the lanes open.
+rule "core sees the marker taken"
+  takeMessage
+==>
+begin
+  assert control = ControlPort "marker taken while none is outstanding";
+  takeMessage := false;
+  control := ControlRunning;
+  undefine markerPass;
+  if restarting then
+    restarting := false;
+    sweepDone := true;
+  elsif RELEASE_AT_TAKE then
+    assert config.kind = Drain "marker without a drain packet";
+    ReleaseBarrier();
+  end;
+end;
+
+-- RESETS
+-- Each reset is one step. A reset of one domain alone is followed by the other domain's view of
+-- it, and overlapping resets of both domains are one reset of both.
+
+rule "fabric reset alone"
+  resets < RESET_LIMIT
+==>
+begin
+  resets := resets + 1;
+  if port.valid then
+    passLost[port.pass] := true;
+  end;
+  ClearPort();
+  takeMessage := false;
+  fabricResetMessage := true;
+  flagCause := true;
+end;
+
+rule "core sees the fabric reset"
+  fabricResetMessage
+==>
+begin
+  fabricResetMessage := false;
+  aborted := true;
+  if control = ControlPort & REWRITE_LOST_MARKER then
+    control := ControlWord;
+  end;
+end;
+
+-- The port register keeps its word, and a marker there no longer counts as outstanding.
+rule "core reset alone"
+  resets < RESET_LIMIT
+==>
+var tag : Pass;
+begin
+  resets := resets + 1;
+  tag := portPass;
+  if port.valid then
+    if port.kind = Marker then
+      tag := portPass + 1;
+    end;
+    port.fresh := false;
+  end;
+  passLost[tag] := true;
+  for q : Pass do
+    if q > tag then
+      for k : Key do
+        seen[q][k] := false;
+      end;
+      undefine passLevel[q];
+    end;
+  end;
+  acceptPass := tag + 1;
+  ResetCore();
+  takeMessage := false;
+  fabricResetMessage := false;
+  coreResetAlone := true;
+  sweepDone := false;
+  flagCause := true;
+end;
+
+rule "reset of both domains"
+  resets < RESET_LIMIT
+==>
+begin
+  resets := resets + 1;
+  acceptPass := acceptPass + 1;
+  portPass := acceptPass;
+  ResetCore();
+  ClearPort();
+  takeMessage := false;
+  fabricResetMessage := false;
+  coreResetAlone := false;
+  sweepDone := true;
+  flagCause := false;
+  wordSinceMarker := false;
+  for k : Key do
+    survivors[k] := 0;
+    spills[k] := 0;
+  end;
+end;
+
 startstate "reset"
 begin
-  frontCount := 0;
-  for i : 0 .. FRONT_DEPTH - 1 do
-    undefine front[i];
+  acceptPass := 0;
+  ResetCore();
+  coreResetAlone := false;
+  sweepDone := true;
+  ClearPort();
+  takeMessage := false;
+  fabricResetMessage := false;
+
+  resets := 0;
+  for n : Pass do
+    passLost[n] := false;
   end;
-  ClearItem(config);
-  ClearItem(held);
-  passOpen := false;
-  hashLevel := 0;
-
-  for b : Bank do
-    credits[b] := CREDIT_COUNT;
-    spineCount[b] := 0;
-    undefine spine[b];
-
-    banks[b].state := BankRunning;
-    banks[b].pass := 0;
-    banks[b].entryValid := false;
-    undefine banks[b].entry;
-    for k : Key do
-      banks[b].inserted[k] := false;
-      undefine banks[b].region[k];
-    end;
-    for p : Partition do
-      banks[b].frozen[p] := false;
-      banks[b].evicted[p] := false;
-      banks[b].request[p] := false;
-    end;
-    banks[b].scanActive := false;
-    undefine banks[b].scanPartition;
-    undefine banks[b].cursor;
-    banks[b].creditReturns := 0;
-    banks[b].outCount := 0;
-    undefine banks[b].out;
-
-    view[b] := CurrentStatus(b);
-    mapMessage[b].valid := false;
-    undefine mapMessage[b].value;
-    drainMessage[b] := false;
-    tokens[b] := false;
-  end;
-
-  control := ControlRunning;
-  controlPass := 0;
-  for p : Partition do
-    frozenMap[p] := false;
-  end;
-  errorPending := false;
-
+  flagCause := false;
+  wordSinceMarker := false;
   rowsAccepted := 0;
   drainsAccepted := 0;
   setLevelsAccepted := 0;
-  acceptedLevel := 0;
-  acceptedPassOpen := false;
   for n : Pass do
     for k : Key do
       seen[n][k] := false;
@@ -718,6 +958,7 @@ begin
     undefine passLevel[n];
   end;
   portPass := 0;
+  undefine passFrozen;
   for k : Key do
     survivors[k] := 0;
     spills[k] := 0;
@@ -737,6 +978,10 @@ invariant "frozen map in a bank is the controller's or older"
       banks[b].state = BankRunning & banks[b].pass = controlPass & banks[b].frozen[p] -> frozenMap[p]
     end
   end;
+
+invariant "an outstanding marker is at the port, taken, or known lost"
+  control = ControlPort
+  -> (port.valid & port.kind = Marker & port.pass = markerPass) | takeMessage | fabricResetMessage;
 
 liveness "every accepted row and packet completes"
   Quiet();
@@ -770,3 +1015,15 @@ cover "drain waits for a map echo"
 
 cover "second pass ends"
   portPass = DRAIN_LIMIT;
+
+cover "marker deleted by a fabric reset before the core sees it"
+  control = ControlPort & !port.valid & !takeMessage & fabricResetMessage;
+
+cover "marker taken twice"
+  port.valid & port.kind = Marker & port.pass + 1 = portPass;
+
+cover "marker of the closed pass left in the port register by a core reset"
+  port.valid & port.kind = Marker & !port.fresh;
+
+cover "lanes closed behind the marker of a core reset"
+  restarting & control = ControlPort & !sweepDone;
