@@ -181,6 +181,10 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/stamps/gds
 		|| { tail -20 $(BUILD)/$(1)/logs/gds.log; echo "$(1): gds failed, see $(BUILD)/$(1)/logs/gds.log"; rm -f $$@; exit 1; }
 	@echo "$(1): gds done in $$$$(cat $(BUILD)/$(1)/logs/gds.time)"
 
+# Picture of the final layout, smaller than the placement's since fill and wiring fill it.
+$(BUILD)/$(1)/$(1)_final.png: $(BUILD)/$(1)/6_final.odb flow/stages/image.tcl
+	$$(call run_stage,$(1),env STAGE=6_final IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen $(OPENROAD),image)
+
 # HAND-OFF VIEWS
 # GDS, LEF, one Liberty view a corner (each in a session of its own), netlist, SPEF, SDC and the
 # pin order, under $(BUILD)/views/BLOCK.
@@ -205,13 +209,14 @@ endef
 
 # back_end_targets(short name, block): NAME-cts, NAME-route, NAME-final, NAME-gds and NAME-views
 define back_end_targets
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-views
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
 $(1)-cts: $(BUILD)/$(2)/4_cts.odb
 $(1)-grt: $(BUILD)/$(2)/5_1_grt.odb
 $(1)-route: $(BUILD)/$(2)/5_route.odb
 $(1)-final: $(BUILD)/$(2)/6_final.odb
 $(1)-gds: $(BUILD)/$(2)/6_final.gds
 $(1)-views: $$($(2)_VIEWS) $(BUILD)/views/$(2)/$(2).gds
+$(1)-picture: $(BUILD)/$(2)/$(2)_final.png
 endef
 
 # Layout views and cell layouts of the kit, for streaming

@@ -26,6 +26,18 @@ global_connect
 check_placement -verbose
 check_supply_pins
 
+# NAMES
+# Verilog keeps nets and instances in one name space, and hold mending named a few nets like
+# their buffers, so such a net is renamed.
+set block_db [ord::get_db_block]
+foreach net [$block_db getNets] {
+  set name [$net getName]
+  if {[$block_db findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "finish: net $name renamed ${name}_net"
+  }
+}
+
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $out/6_final.odb
 write_def $out/6_final.def

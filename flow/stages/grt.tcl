@@ -45,7 +45,12 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 mend_hold BUFx2_ASAP7_75t_R -global_routing
 set_case_analysis 0 $test_ports
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_timing.rpt
+# On the top the incremental route stopped with GRT-0228 (an edge usage of 65533 against 3300),
+# an overrun inside the router. The design is then routed again from the start.
+if {[catch {global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_timing.rpt} message]} {
+  puts "grt: incremental route stopped ($message), routing again from the start"
+  global_route -congestion_report_file $out/reports/5_1_congestion_timing.rpt -verbose
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -4,7 +4,10 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
 read_db $::env(BUILD)/$block/$stage.odb
 
 # PICTURE
-# Placement without the supply straps, so that cells, macros and pins show.
-save_image -width $image_width \
+# Cells, macros and pins without the supply straps and the signal wires, which at this width
+# would cover everything. Clock wires stay.
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : $image_width}]
+save_image -width $width \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} \
   $::env(BUILD)/$block/${block}_[regsub {^\d+(_\d+)?_} $stage {}].png
