@@ -466,6 +466,24 @@ Chain    Flops
 Floorplan
 ---------
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 8139e50. The bank's modules are unchanged since commit 8e986b1. The
+outlines below were fixed on the frozen netlists, and after the freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit message.
+
+=====  ========================  ========================  ==========
+Level  Core (um)                 Die (um)                  Die area
+=====  ========================  ========================  ==========
+bank   142.182 x 94.770          144.342 x 96.930          13,991 um2
+top    631.260 x 314.550         633.420 x 316.710         200,610 um2
+=====  ========================  ========================  ==========
+
+The bank core is sized by the flow for 54% utilization at 1.5:1 from the synthesized area, the
+scan swap and a repair allowance. Its placed utilization was 53.3% (commit c9f6a7c). The top is
+four bank dies, three 11.898 um channels and a 10 um margin at each end wide, at 2:1.
+
 Bank
 ~~~~
 

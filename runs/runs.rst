@@ -112,6 +112,18 @@ below names the command and the commit its figures come from.
      - 13,841 router markers after the first pass (unfinished)
      - 24,600, about 4,008
 
+   * - `bank second pass`_
+     - c9f6a7c
+     - bank
+     - final database, GDS, views (detailed route stopped after iteration 1)
+     - +35.7 (extracted)
+     - 0
+     - +40.1 SS, +4.9 FF (extracted)
+     - 0
+     - 1,996 router markers, 74 shorts in the sign-off run
+     - 22,695, 3,874
+
+.. _bank second pass: bank_second_pass.rst
 .. _first synthesis: first_synthesis.rst
 .. _bank tree and global route: bank_cts_route.rst
 .. _merge and FIFO fix: merge_fifo_timing.rst

@@ -7,49 +7,49 @@ the pass drains or as a spill row for the next recursion level. It is built on A
 900 MHz core clock and a 1.0 GHz fabric clock, as one top (`dedup_top`) over eight copies of a
 hardened bank partition (`dedup_bank`), each bank holding 512 slots in four SRAM macros.
 
-![Placed top: eight bank abstracts facing the spine](runs/dedup_top_place.png)
+![Routed bank: four macros, the north pin edge and the clock tree](runs/dedup_bank_final.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review of the plan in
 `doc/design_review.rst`, and integration notes in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full size with the
-RTL of commit 8e986b1, and both meet setup at placement. The clock-tree, routing, GDS and view
-stages are written (commit 964ec3c) but no level has been routed to a final database yet, so no
-whole sign-off run exists. What is open stands in `signoff/pending`: the top's clock insertion
-(685.6 ps estimated against 595 ps), the setup that the row inputs' hold buffers cost at the
-global-route estimate, the top channels 42 nm over 12 um, and the own checks that need routed
-databases.
+The design is **not signed off**. The RTL is frozen at commit 8139e50 (the bank's modules are
+unchanged since 8e986b1). The bank has been taken to a final database, GDS and hand-off views and
+through one whole sign-off run, which fails only on routing, DRC and LVS, because detailed routing
+was stopped after two iterations to end within the session and left 1,996 router markers
+(`runs/bank_second_pass.rst`). The top is routed the same way on the bank's abstract; its whole
+sign-off run is listed below where it exists. What is open stands in `signoff/pending`.
+
+Outlines at RTL freeze: the bank core is 142.182 x 94.770 um (die 144.342 x 96.930 um, 13,991 um2),
+sized for 54% utilization at 1.5:1; the top die is 633.420 x 316.710 um (200,610 um2) at 2:1.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload`, 8e986b1 |
-| Bank cells (placed, without taps, fill, decap) | plan 21,000, locked ceiling 42,000 | 20,213 at `IN_FLIGHT_PROBES` = 12 | `runs/merge_fifo_timing.rst`, 8e986b1 |
-| Top cells (placed) | plan 16,000, locked ceiling 32,000 | 26,078 (63% over the plan) | `runs/merge_fifo_timing.rst`, 8e986b1 |
-| Bank placed WNS, clk_core, SS | no worse than -55 ps at placement | +57.1 ps | `runs/merge_fifo_timing.rst`, 8e986b1 |
-| Top placed WNS, clk_core / clk_fabric, SS | no worse than -55 ps at placement | +6.1 ps / +8.4 ps | `runs/merge_fifo_timing.rst`, 8e986b1 |
-| Bank macro-to-decision path, SS | positive | +194.7 ps | `runs/merge_fifo_timing.rst`, 8e986b1 |
-| Bank utilization at placement | 54% | 53.0% | `scripts/level_figures.tcl`, 8e986b1 |
-| Bank outline | 1.5:1 | 142.56 x 95.04 um core | `runs/first_synthesis.rst`, 7aef524 |
-| SLVT share | at most 25% per level | bank 0.00%, top 0.00% | `scripts/level_figures.tcl`, 8e986b1 |
-| Top channels | at most 12 um | 11.898 to 12.042 um (open) | `scripts/level_figures.tcl`, 8e986b1 |
-| Banned cells of the kit update | 0 after the ECO | bank 2, top 6 (before the ECO) | `runs/merge_fifo_timing.rst`, 8e986b1 |
-| Kit update margin at the global-route estimate | ECO changes at most 10% | bank -26.7 ps, top -127.3 ps with the raised capacitance | `runs/merge_fifo_timing.rst`, 8e986b1 |
-| Insertion to every sink / skew | 595 ps / 100 ps | 685.6 ps estimated before routing (open) / not measured | top tree development run, 964ec3c |
-| Setup, hold in every mode and corner, extracted | no negative slack | not run (no routed database) | |
-| Static IR, bank 0.8% + top 2.2% | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| Coverage, lines and branches | 90% | 100% at both levels | `scripts/ci.sh` on a clean clone, 964ec3c |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | bank 27 / 19, top 29 / 20 | `scripts/ci.sh` on a clean clone, 964ec3c |
+| Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload`, 8139e50 |
+| Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 22,695 (synthesis 20,056) at `IN_FLIGHT_PROBES` = 12 | bank sign-off run, b3c2b7c |
+| Top cells | plan 16,000, locked ceiling 32,000 | 30,574 after global route (63% over the plan at placement) | `runs/top_first_pass.rst`, b3c2b7c |
+| Bank setup / hold, extracted, every mode and corner | no negative slack | +35.7 ps (SS) / +4.9 ps (FF) | bank sign-off run, b3c2b7c |
+| Bank static IR | 0.8% (bank share of 3%) | 0.53% | bank sign-off run, b3c2b7c |
+| Bank power on the sustained workload | | 22.08 mW, 19.3 mW of it in the macros | bank sign-off run, b3c2b7c |
+| Bank routing, DRC, LVS | clean | 1,665 router markers, 39 DRC errors, 74 shorts (open) | bank sign-off run, b3c2b7c |
+| Bank insertion / skew (bank alone, SS) | plan shares 220 ps / 45 ps | 232.5 ps / 64.0 ps | `runs/bank_second_pass.rst`, b3c2b7c |
+| Insertion to every sink / skew, flat, SS, late derate | 595 ps / 100 ps | about 614 ps estimated before routing (bank pins 407 ps plus the bank's 207 ps); flat figure open | `runs/top_first_pass.rst`, b3c2b7c |
+| Bank utilization at placement | 54% | 53.3% | flow report, c9f6a7c |
+| SLVT share | at most 25% per level | bank 4.33%, top 4.0% (clock trees) | flow reports, b3c2b7c |
+| Top channels | at most 12 um | 11.898 um | top floorplan, c9f6a7c |
+| Coverage, lines and branches | 90% | 100% at both levels | bank sign-off run and function checks, 8139e50 |
+| Mutants caught, all / control | 85% / 70% | bank 28/30, 19/20; top 29/30, 20/20 | function checks, 8139e50 |
+| Banned cells of the kit update | 0 after the ECO | bank 2, top 6 (before the ECO, at 8e986b1) | `runs/merge_fifo_timing.rst` |
 
-The top is 63% over the plan's 16,000 cells. The merge's 2-entry buffers for eight banks, the
-output FIFO and the two hash units make most of it, and nothing was padded or cut
-(`runs/first_synthesis.rst`). Four mutants survive the bench and still need better tests: in
-the bank a stuck bit of the drain's slot counter, an inverted clock into one probe entry's gate
-and an inverted occupancy bit in the freeze compare, and at the top an inverted constant in a
-bank's region-pending match. After the clock tree, hold buffers on the row inputs took the top
-to 32,797 cells in a development run, which is above the locked 32,000.
+Known weaknesses, also in `signoff/pending` where a check covers them: four surviving mutants that
+no test can reach through the ports (their reasons are in the closing notes of the function
+checks: a drain re-read of emptied slots, an inverted payload gate clock that nothing reads in the
+loading cycle, an idle scan-slot bit that reaches only disabled macro address pins, and an
+eviction start time that the specification leaves free); a `rst_fabric_n` pulse in test mode
+that holds no core clock edge while the output FIFO holds words repeats those words, which the
+specification rules out; and the four-state reset simulation runs only on the netlists, since
+Icarus 13 rejects a replication indexed by a loop variable in `dedup_probe_engine`.
 
 ## Tools
 
@@ -75,15 +75,20 @@ empty HOME it gave `ci: 9 passed, 0 failed` in 14 minutes.
 | Command | What it does |
 |---|---|
 | `make bank-place`, `make top-place` | synthesis, floorplan, scan, placement of a level |
-| `make bank-abstract` | the bank's LEF and Liberty for the top |
+| `make bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-gds` (and `top-...`) | clock tree, global route, detailed route, fill and extraction, GDS |
+| `make bank-views`, `make views` | hand-off views under `build/views/<level>`: GDS, LEF, Liberty per corner (each in its own session), netlist, SPEF, SDC, bank pin order |
+| `make bank-picture`, `make top-picture` | a picture of the final layout |
+| `make bank-abstract` | the bank's LEF and Liberty after its tree; `BANK_VIEW_DIR=build/dedup_bank/abstract` starts the top on it before the bank is routed |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own checks (hours) |
+| `make signoff-bank`, `make signoff-top` | one level's whole sign-off run |
 | `make bank-kit-update`, `make top-kit-update` | banned-cell count and timing with the kit update's wire capacitance |
-| `make views`, `make signoff-bank` | the hand-off views of both levels, and the bank's whole sign-off run (after routing) |
 | `make check-reset`, `check-scan`, `check-flat-timing`, `check-levels`, `check-ir` | the project's own checks of what the sign-off command does not measure |
 | `make model` | the Murphi models (outside CI) |
 | `scripts/check_faults.sh` | shows each own check failing on a damaged input |
 
 Every stage saves a database under `build/<level>/` and is redone when the content of its inputs
-changes. `build/` is not committed.
+changes. `build/` is not committed. `ROUTE_END_ITERATION=N` stops detailed routing after that
+iteration for a time-boxed run; the routes recorded in `runs/` name the value they used.
 
 ## Repository
 
