@@ -67,8 +67,9 @@ It runs, two groups side by side: `signoff run --only lock,design,bench,coverage
 levels, the macro model test, the bank flow through global placement (`make ci-flow`) with
 `signoff run --early` on its database and the floorplan check (and that check failing on a
 damaged copy), and the top's synthesis with `signoff run --early` on its netlist. It ends with a
-line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of 964ec3c with an
-empty HOME it gave `ci: 9 passed, 0 failed` in 14 minutes.
+line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of b3c2b7c with an
+empty HOME (`CI_THREADS=2`, `CI_SIGNOFF_THREADS=4`, on a machine busy with other runs) it gave
+`ci: 9 passed, 0 failed` in about 25 minutes.
 
 ## Building
 
