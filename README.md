@@ -36,8 +36,10 @@ sized for 54% utilization at 1.5:1; the top die is 633.420 x 316.710 um (200,610
 | Bank insertion / skew (bank alone, SS) | plan shares 220 ps / 45 ps | 232.5 ps / 64.0 ps | `runs/bank_second_pass.rst`, b3c2b7c |
 | Insertion to every sink / skew, flat, SS, late derate | 595 ps / 100 ps | about 614 ps estimated before routing (bank pins 407 ps plus the bank's 207 ps); flat figure open | `runs/top_first_pass.rst`, b3c2b7c |
 | Bank utilization at placement | 54% | 53.3% | flow report, c9f6a7c |
-| SLVT share | at most 25% per level | bank 4.33%, top 4.0% (clock trees) | flow reports, b3c2b7c |
-| Top channels | at most 12 um | 11.898 um | top floorplan, c9f6a7c |
+| SLVT share | at most 25% per level | bank 4.33%, top 4.01% (clock trees) | `make check-levels`, b3c2b7c |
+| Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, b3c2b7c |
+| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops) | `make check-scan`, b3c2b7c |
+| No control output unknown after reset (four-state, Icarus) | none | fails: `scan_out` unknown in functional mode (open) | `make check-reset`, b3c2b7c |
 | Coverage, lines and branches | 90% | 100% at both levels | bank sign-off run and function checks, 8139e50 |
 | Mutants caught, all / control | 85% / 70% | bank 28/30, 19/20; top 29/30, 20/20 | function checks, 8139e50 |
 | Banned cells of the kit update | 0 after the ECO | bank 2, top 6 (before the ECO, at 8e986b1) | `runs/merge_fifo_timing.rst` |
