@@ -123,7 +123,19 @@ below names the command and the commit its figures come from.
      - 1,996 router markers, 74 shorts in the sign-off run
      - 22,695, 3,874
 
+   * - `top first pass`_
+     - b3c2b7c
+     - top
+     - final database and GDS (detailed route stopped after iteration 0), on the bank's abstract
+     - -27.8 (extracted, flow report)
+     - -603.0
+     - -33.1 SS, -52.9 FF (extracted, flow report)
+     - 0
+     - 11,245 router markers
+     - 30,574, 5,082
+
 .. _bank second pass: bank_second_pass.rst
+.. _top first pass: top_first_pass.rst
 .. _first synthesis: first_synthesis.rst
 .. _bank tree and global route: bank_cts_route.rst
 .. _merge and FIFO fix: merge_fifo_timing.rst

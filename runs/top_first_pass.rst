@@ -61,10 +61,19 @@ Three faults were found and fixed:
 Figures at global route (estimated parasitics): setup -40.9 ps at SS (TNS -46.7 ps), hold
 -15.3 ps at SS and -30.7 ps at FF (TNS -110.9 ps), 30,574 cells, 921,637 um of wire, SLVT 4.0%.
 
-Detailed route
---------------
+Detailed route and final database
+---------------------------------
 
-Time-boxed to iteration 0 (``ROUTE_END_ITERATION=0``), so the layout keeps the router's markers.
+Time-boxed to iteration 0 (``ROUTE_END_ITERATION=0``, 23 minutes at 6 threads), so the layout
+keeps the router's markers::
+
+    [INFO DRT-0199]   Number of violations = 11245.
+
+Fill put 2,291,018 filler cells into the sparse top, and finishing took 18 minutes. The final
+flow report on extracted parasitics gives setup -27.8 ps at SS (TNS -603.0 ps), hold -33.1 ps at
+SS and -52.9 ps at FF (TNS -274.5 ps), and 573.7 ps of insertion to the top's own registers at
+SS, 60 ps less than the estimate after the tree: the trunk and H-tree run at double width on M6
+and M7, which the estimate does not know.
 
 What is still open
 ------------------

@@ -177,19 +177,11 @@ if {[catch {
     }
   }
 
-  # read_spef splits names at the session's divider, so it is set to the one each file declares
+  # The SPEF files declare | as their divider, but their names are those of the netlists, which
+  # the session reads with /. Switching the session's divider to the file's left every bank net
+  # unannotated, so the files are read with the session's own.
   proc read_parasitics {file args} {
-    set divider /
-    set handle [open $file]
-    while {[gets $handle line] >= 0} {
-      if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-        break
-      }
-    }
-    close $handle
-    sta::set_path_divider $divider
     read_spef {*}$args $file
-    sta::set_path_divider /
   }
   if {$parasitics eq "extracted"} {
     read_parasitics $spef
@@ -198,11 +190,36 @@ if {[catch {
     }
 
     # A bank SPEF read under the wrong path, or a stale one, leaves nets unannotated
+    # Outputs that reach no load, such as the clock tree's dummy loads, have nothing to annotate.
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
       finish FAIL "cannot read the parasitic annotation report"
+    }
+    set unannotated 0
+    foreach line [lrange [split $annotation \n] 1 end] {
+      set name [string trim $line]
+      if {$name eq "" || [string match Found* $name]} {
+        continue
+      }
+      set object [get_pins -quiet $name]
+      if {$object eq ""} {
+        set object [get_ports -quiet $name]
+      }
+      if {$object eq ""} {
+        incr unannotated
+        continue
+      }
+      set net [get_nets -quiet -of_objects $object]
+      if {$net eq ""} {
+        continue
+      }
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {$loads eq "" && [get_ports -quiet -of_objects $net] eq ""} {
+        continue
+      }
+      incr unannotated
     }
     if {$unannotated > 0} {
       finish FAIL "$unannotated drivers have no parasitics"

@@ -18,8 +18,11 @@ The design is **not signed off**. The RTL is frozen at commit 8139e50 (the bank'
 unchanged since 8e986b1). The bank has been taken to a final database, GDS and hand-off views and
 through one whole sign-off run, which fails only on routing, DRC and LVS, because detailed routing
 was stopped after two iterations to end within the session and left 1,996 router markers
-(`runs/bank_second_pass.rst`). The top is routed the same way on the bank's abstract; its whole
-sign-off run is listed below where it exists. What is open stands in `signoff/pending`.
+(`runs/bank_second_pass.rst`). The top is routed the same way (one iteration, 11,245 markers) on
+the bank's abstract after its tree, and has a final database and GDS; its whole sign-off run
+did not finish in the session (function, equivalence, crossings and placement passed before it
+was stopped), so the top's timing figures below are the flow's own, on extracted parasitics
+(`runs/top_first_pass.rst`). What is open stands in `signoff/pending`.
 
 Outlines at RTL freeze: the bank core is 142.182 x 94.770 um (die 144.342 x 96.930 um, 13,991 um2),
 sized for 54% utilization at 1.5:1; the top die is 633.420 x 316.710 um (200,610 um2) at 2:1.
@@ -30,11 +33,13 @@ sized for 54% utilization at 1.5:1; the top die is 633.420 x 316.710 um (200,610
 | Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 22,695 (synthesis 20,056) at `IN_FLIGHT_PROBES` = 12 | bank sign-off run, b3c2b7c |
 | Top cells | plan 16,000, locked ceiling 32,000 | 30,574 after global route (63% over the plan at placement) | `runs/top_first_pass.rst`, b3c2b7c |
 | Bank setup / hold, extracted, every mode and corner | no negative slack | +35.7 ps (SS) / +4.9 ps (FF) | bank sign-off run, b3c2b7c |
+| Top setup / hold, extracted | no negative slack | -27.8 ps (SS) / -52.9 ps (FF) (open) | top final flow report, b3c2b7c |
 | Bank static IR | 0.8% (bank share of 3%) | 0.53% | bank sign-off run, b3c2b7c |
 | Bank power on the sustained workload | | 22.08 mW, 19.3 mW of it in the macros | bank sign-off run, b3c2b7c |
 | Bank routing, DRC, LVS | clean | 1,665 router markers, 39 DRC errors, 74 shorts (open) | bank sign-off run, b3c2b7c |
 | Bank insertion / skew (bank alone, SS) | plan shares 220 ps / 45 ps | 232.5 ps / 64.0 ps | `runs/bank_second_pass.rst`, b3c2b7c |
-| Insertion to every sink / skew, flat, SS, late derate | 595 ps / 100 ps | about 614 ps estimated before routing (bank pins 407 ps plus the bank's 207 ps); flat figure open | `runs/top_first_pass.rst`, b3c2b7c |
+| Insertion to every sink / skew, flat, SS, late derate | 595 ps / 100 ps | 573.7 ps / 125.4 ps (skew open) | `make check-flat-timing` on the sign-off parasitics, b3c2b7c |
+| Flat timing across the hierarchy, func, SS | no negative slack | setup -75.1 ps (TNS -2,161 ps), hold -23.8 ps (open) | `make check-flat-timing`, b3c2b7c |
 | Bank utilization at placement | 54% | 53.3% | flow report, c9f6a7c |
 | SLVT share | at most 25% per level | bank 4.33%, top 4.01% (clock trees) | `make check-levels`, b3c2b7c |
 | Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, b3c2b7c |
