@@ -39,7 +39,7 @@ sized for 54% utilization at 1.5:1; the top die is 633.420 x 316.710 um (200,610
 | Bank routing, DRC, LVS | clean | 1,665 router markers, 39 DRC errors, 74 shorts (open) | bank sign-off run, b3c2b7c |
 | Bank insertion / skew (bank alone, SS) | plan shares 220 ps / 45 ps | 232.5 ps / 64.0 ps | `runs/bank_second_pass.rst`, b3c2b7c |
 | Insertion to every sink / skew, flat, SS, late derate | 595 ps / 100 ps | 573.7 ps / 125.4 ps (skew open) | `make check-flat-timing` on the sign-off parasitics, b3c2b7c |
-| Flat timing across the hierarchy, func, SS | no negative slack | setup -75.1 ps (TNS -2,161 ps), hold -23.8 ps (open) | `make check-flat-timing`, b3c2b7c |
+| Flat timing across the hierarchy, func | no negative slack | setup -75.1 ps at SS (TNS -2,161 ps), hold -23.8 ps at SS and -39.9 ps at FF (open); shift not finished | `make check-flat-timing`, b3c2b7c |
 | Bank utilization at placement | 54% | 53.3% | flow report, c9f6a7c |
 | SLVT share | at most 25% per level | bank 4.33%, top 4.01% (clock trees) | `make check-levels`, b3c2b7c |
 | Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, b3c2b7c |
