@@ -191,13 +191,17 @@ module dedup_probe_engine #(
   // probe decided in the previous cycle is qualified here, by its insert.
   assign forward_hit = forward_pending | (forward_decided & decided_insert);
 
-  always_comb begin
-    forward_key = '0;
-    for (int j = 0; j < ENTRIES; j++) begin
-      for (int c = 0; c < 4; c++) begin
-        forward_key[32*c +: 32] = forward_key[32*c +: 32] | (entry_key[j][32*c +: 32] & {32{forward_select[c][j]}});
+  // One process a slice, so that the slice index is a constant: Icarus rejects a select of
+  // forward_select by a loop variable inside a replication.
+  for (genvar c = 0; c < 4; c++) begin : g_forward_slice
+    logic [31:0] slice_key;
+    always_comb begin
+      slice_key = '0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        slice_key = slice_key | (entry_key[j][32*c +: 32] & {32{forward_select[c][j]}});
       end
     end
+    assign forward_key[32*c +: 32] = slice_key;
   end
 
   assign forward_equal = forward_key == decide_key;
