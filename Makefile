@@ -231,7 +231,7 @@ BANK_ABSTRACT := $(BUILD)/dedup_bank/abstract/dedup_bank.lef \
 	$(foreach corner,SS TT FF,$(BUILD)/dedup_bank/abstract/dedup_bank_$(corner).lib)
 
 # The top reads the bank's hand-off views, or with BANK_VIEW_DIR=$(BUILD)/dedup_bank/abstract the
-# abstract of the bank after its clock tree, which lets the top start before the bank is routed.
+# abstract of the bank after its global route, which lets the top start before the bank is routed.
 BANK_VIEW_DIR ?= $(BUILD)/views/dedup_bank
 export BANK_VIEW_DIR
 BANK_VIEWS := $(BANK_VIEW_DIR)/dedup_bank.lef $(foreach corner,SS TT FF,$(BANK_VIEW_DIR)/dedup_bank_$(corner).lib)
@@ -253,7 +253,7 @@ bank-place: $(BUILD)/dedup_bank/3_place.odb
 bank-kit-update: $(BUILD)/dedup_bank/reports/kit_update.rpt
 bank-image: $(BUILD)/dedup_bank/dedup_bank_place.png
 
-$(BUILD)/dedup_bank/stamps/abstract: $(BUILD)/dedup_bank/4_cts.odb flow/stages/abstract.tcl $(dedup_bank_COMMON) FORCE
+$(BUILD)/dedup_bank/stamps/abstract: $(BUILD)/dedup_bank/5_1_grt.odb flow/stages/abstract.tcl $(dedup_bank_COMMON) FORCE
 	$(stamp)
 
 bank-abstract: $(BANK_ABSTRACT)

@@ -4,6 +4,8 @@ import sys
 
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+# The gate that ends a chain: the chain enters on A, and B is scan_en, high in shift.
+END_GATE = re.compile(r"^AND2x")
 SCAN_FLOP = re.compile(r"^SDF")
 
 
@@ -108,7 +110,8 @@ class Tracer:
                     found.append(("block", instance, inverted))
             elif SCAN_FLOP.match(master) and pin == "SI":
                 found.append(("flop", instance, inverted))
-            elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A" and instance not in seen:
+            elif (BUFFER.match(master) or INVERTER.match(master) or END_GATE.match(master)) \
+                    and pin == "A" and instance not in seen:
                 seen.add(instance)
                 output = module.instances[instance][1].get("Y")
                 if output:

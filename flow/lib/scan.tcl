@@ -112,8 +112,10 @@ proc u_order {points in_port {band 5.4}} {
 
 # CHAIN STITCHING
 # Flops are stitched in U order. Each QN feeds the next SI, so the shifted data inverts at every
-# stage. The scan output port, tied low in the RTL, is driven instead by a buffer beside the port.
-proc scan_stitch {flops in_port out_port index} {
+# stage. The scan output port, tied low in the RTL, is driven instead by an AND gate beside the
+# port, of the chain's last QN and scan_en: out of shift the port stays low as in the RTL, and is
+# known after reset even where the last flop of the chain has no reset.
+proc scan_stitch {flops in_port out_port index {enable_port scan_en}} {
   set block [ord::get_db_block]
   set points {}
   foreach inst $flops {
@@ -133,8 +135,9 @@ proc scan_stitch {flops in_port out_port index} {
       remove_tie_driver [$iterm getInst]
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_end_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_end_$index]
   [$buffer findITerm A] connect $previous
+  [$buffer findITerm B] connect [[$block findBTerm $enable_port] getNet]
   [$buffer findITerm Y] connect $port_net
   set core [$block getCoreArea]
   set box [$out getBBox]

@@ -16,6 +16,9 @@ set ::clock_tree_built 1
 load_stage 6_final $corner
 read_constraints [sdc_files func]
 read_spef [build_dir]/6_final.spef
+# The scan enable is left free in the view, so that it keeps the arc from the clock to scan_out,
+# whose end gate scan_en holds low in functional mode, and the top can time its chains in shift.
+unset_case_analysis [get_ports scan_en]
 
 # TIMING VIEW
 # The block's own 5% and 10% derates are removed here, because the parent's constraints derate
