@@ -473,6 +473,13 @@ The RTL is frozen at commit 8139e50. The bank's modules are unchanged since comm
 outlines below were fixed on the frozen netlists, and after the freeze an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message.
 
+Changes after the freeze:
+
+- 3669f43, ``dedup_probe_engine``: the forward-key select is one process a slice. Reason: the
+  four-state reset simulation could not build the RTL view, since Icarus 13 rejects a select by a
+  loop variable inside a replication. The function is the same (synthesis gives 20,058 cells
+  against 20,056), and the outlines stand.
+
 =====  ========================  ========================  ==========
 Level  Core (um)                 Die (um)                  Die area
 =====  ========================  ========================  ==========
