@@ -158,14 +158,17 @@ $(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/5_1_grt.odb flow/stages/route.tcl $$($
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
 	$$(call run_stage,$(1),$(OPENROAD),route)
 
+# A level that names a timing ECO script ($(1)_ECO) runs it after finishing, on the final database
+# and its parasitics, and the ECO writes the final files again.
 $(BUILD)/$(1)/stamps/finish: $(BUILD)/$(1)/5_route.odb flow/stages/finish.tcl flow/$(1)/clock.tcl \
-		$$($(1)_COMMON) FORCE
+		$$($(1)_COMMON) $$($(1)_ECO) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef \
 		$(BUILD)/$(1)/6_final.sdc &: \
 		$(BUILD)/$(1)/stamps/finish
 	$$(call run_stage,$(1),$(OPENROAD),finish)
+	$$(if $$($(1)_ECO),$$(call run_stage,$(1),$(OPENROAD),eco))
 
 # The GDS is streamed from the final DEF with the kit's cell layouts and those of the hardened
 # blocks (the block's GDS_FILES). LEF_FILES are the layout views that the DEF was placed with.
@@ -239,6 +242,10 @@ BANK_VIEWS := $(BANK_VIEW_DIR)/dedup_bank.lef $(foreach corner,SS TT FF,$(BANK_V
 # The top's layout holds the banks: their LEF as the top was placed with it, and their GDS.
 dedup_top_LEF_FILES := $(BANK_VIEW_DIR)/dedup_bank.lef
 dedup_top_GDS_FILES := $(BUILD)/dedup_bank/6_final.gds
+
+# The top's timing ECO after finishing (flow/stages/eco.tcl); the bank needs none.
+dedup_bank_ECO :=
+dedup_top_ECO := flow/stages/eco.tcl
 
 $(eval $(call block_rules,dedup_bank,))
 $(eval $(call block_rules,dedup_top,$(BANK_VIEWS)))

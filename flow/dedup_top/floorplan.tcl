@@ -69,6 +69,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # macro grid drops short M7 landings from M8 onto the bank's M6 supply pins. pdngen's default via
 # arrays break the kit's cut spacing at V6 and V8, so those joins have a cut pitch. M8 and M9 get
 # the extraction rules' resistance, since the platform gives them none.
+# The M7 landings stand 6.25 um apart and the M8 straps 12.5 um: with both at twice those pitches
+# the banks' supply pins dropped 3.66% below VDD in the sign-off run of the first such top, over
+# the top's 2.2% share; a grid model of the floorplan with the banks' power read 3.61% for that
+# grid and 1.78% for this one.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -80,8 +84,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 12.5 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 6.25 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -92,7 +96,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells dedup_bank -grid_over_boundary \
   -halo [list $bank_halo $bank_halo $bank_halo $bank_halo]
-add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.544 -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.544 -pitch 6.25 -offset 2.0
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid banks -layers {M7 M8}
 pdngen

@@ -46,7 +46,12 @@ set hold_margin 8
 # the H-tree's nodes overflowed until the router dropped their rule (GRT-0273).
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.0}
 set antenna_diode {}
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# The top's rows are 93% empty. Filled with the two filler cells alone they took 2.29 million
+# instances (finishing 18 minutes); decap cells of up to 22 sites fill them with about a tenth.
+set fill_cells {
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+}
 
 # PICTURE
 # Cells show as single pixels at this width across the 635 um die.
