@@ -248,6 +248,10 @@ if {[catch {
     puts "FIGURE flat_${check}_wns_ps_${mode}_$corner [ps $worst]"
     puts "FIGURE flat_${check}_tns_ps_${mode}_$corner [ps $total]"
     lappend results $check [expr {$worst >= 0}] "$check WNS [ps $worst] ps, TNS [ps $total] ps"
+    # The worst endpoints and the worst path, for the log
+    puts "worst $check endpoints:"
+    report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format end
+    report_checks -path_delay $side -format full_clock_expanded -digits 4
   }
 
   # OpenSTA still propagates delay through an ideal clock network to the register pins, which a

@@ -262,7 +262,7 @@ proc build_clock_tree {} {
   # on it cancels between spine flops. From the chain a second H-tree with the same structure
   # runs along the axis to a tap per column and kind of sink.
   # Its nodes stand spine_tree_offset below the bank H-tree's, since both trees' inverters and
-  # their double-width nets on one spot overflowed global routing there (GRT-0273).
+  # their wide nets on one spot overflowed global routing there (GRT-0273).
   set spine_tree_y [expr {$spine_y - $spine_tree_offset}]
   set spine_root [clock_buffer clock_spine $clock_delay_buffer $centre_x $spine_tree_y $trunk 0]
   set tap_nets {}
@@ -302,11 +302,13 @@ proc build_clock_tree {} {
   set_dont_touch [get_nets $held_names]
 
   # NON-DEFAULT RULE
-  # Double width and spacing on the trunk and H-tree, which the router keeps on M6 and M7 with the
-  # other clock nets that drive no register.
-  create_ndr -name clock_double -width {M6:M7 *2} -spacing {M6:M7 *2}
+  # Triple width and double spacing on the trunk and H-tree, which the router keeps on M6 and M7
+  # with the other clock nets that drive no register. The kit forbids widths of an even multiple
+  # of the minimum on these layers (M6.W.3, M7.W.3), which double width broke at 47 places in the
+  # first top's sign-off run.
+  create_ndr -name clock_wide -width {M6:M7 *3} -spacing {M6:M7 *2}
   foreach name $held_names {
-    assign_ndr -ndr clock_double -net $name
+    assign_ndr -ndr clock_wide -net $name
   }
 
   # LOCAL TREES

@@ -42,8 +42,8 @@ set clock_layers M6-M7
 set setup_margin 10
 set hold_margin 8
 # Global route keeps a quarter of M2 to M5 free, the platform's share. M6 and M7 carry the clock
-# trunk and H-tree at double width and spacing and few signals, and with a quarter kept there too
-# the H-tree's nodes overflowed until the router dropped their rule (GRT-0273).
+# trunk and H-tree at triple width and double spacing and few signals, and with a quarter kept
+# there too the H-tree's nodes overflowed until the router dropped their rule (GRT-0273).
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.0}
 set antenna_diode {}
 # The top's rows are 93% empty. Filled with the two filler cells alone they took 2.29 million

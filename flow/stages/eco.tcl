@@ -15,6 +15,8 @@ set_thread_count $::env(NUM_THREADS)
 #   about twice the fast corner's hold that extraction shows, and each costs about three times its
 #   fast-corner delay at the slow corner.
 # - An endpoint short of hold at either corner gets buffers ahead of its pin.
+# - repair_design mends the slew and capacitance limits on the extracted wires (the first top's
+#   sign-off run found 15 pins over the 320 ps slew limit at SS, all in the crossbar).
 # Then the changed nets are routed again, the rows refilled and the design extracted again.
 load_stage 6_final {SS FF}
 set ::clock_tree_built 1
@@ -133,10 +135,26 @@ note "endpoints short of hold: [llength $hold_fixes]"
 # EDITS
 # The timing above is done before any edit. Fillers come out, the buffers are taken out through
 # the database (the loads of each buffer's output move to its input net), and the hold buffers go
-# in by insert_buffer with explicit names.
+# in by insert_buffer with explicit names. Every net whose pins change is routed again, found by
+# comparing each net's pins before and after the edits.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
 remove_fillers
 global_route -start_incremental
 set block_db [ord::get_db_block]
+set pins_before [net_pins]
 set touched {}
 foreach name $removals {
   set inst [$block_db findInst $name]
@@ -168,7 +186,16 @@ foreach fix $hold_fixes {
   note [format "  %-48s %6.1f ps, %d buffers" $pin_name $slack $count]
 }
 note "taken out [llength $removals] hold buffers, put in $added"
+set before_design [llength [$block_db getInsts]]
+repair_design
+note "repair_design: [expr {[llength [$block_db getInsts]] - $before_design}] cells added"
 detailed_placement
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend touched $name
+  }
+}
+note "nets routed again: [llength [lsort -unique $touched]]"
 check_placement -verbose
 
 # ROUTING
