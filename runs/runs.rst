@@ -134,6 +134,30 @@ below names the command and the commit its figures come from.
      - 11,245 router markers
      - 30,574, 5,082
 
+   * - `bank third pass`_
+     - 9681c07
+     - bank
+     - final database, GDS, views, whole sign-off run (SIGNOFF PASS); full detailed route
+     - +39.1 (extracted)
+     - 0
+     - +36.1 SS, +5.9 FF (extracted)
+     - 0
+     - 0 router markers, 0 DRC (36 windows), LVS clean
+     - 22,618, 3,867
+   * - `top second pass`_
+     - 0d4da95
+     - top
+     - final database, GDS, whole sign-off run (SIGNOFF FAIL: ir, drc, slack, electrical); full
+       detailed route
+     - -50.4 (extracted, flow report); -53.2 in the sign-off run
+     - -952.9
+     - +21.2 SS, -20.5 FF (extracted, flow report)
+     - 0
+     - 0 router markers, 47 DRC (M6.W.3, M7.W.3 on the clock trunk)
+     - 30,559, 5,092
+
+.. _bank third pass: bank_third_pass.rst
+.. _top second pass: top_second_pass.rst
 .. _bank second pass: bank_second_pass.rst
 .. _top first pass: top_first_pass.rst
 .. _first synthesis: first_synthesis.rst

@@ -141,8 +141,8 @@ else
 fi
 
 # IR SUM
-# The top's drop on VDD is raised until bank and top together are 0.1 points over 3%, and a
-# missing report must fail.
+# The top's drop on VDD is raised until bank and top together are 0.1 points over 3%, with VSS
+# set 0.1 points under it so that VDD is the only fault, and a missing report must fail.
 mkdir -p "$work/ir"
 python3 - "$bank_report" "$top_report" "$work/ir" <<'PYTHON' || failures=$((failures + 1))
 import json
@@ -164,11 +164,12 @@ if os.path.exists(bank_path) and os.path.exists(top_path):
 else:
     bank, top = made_up(0.6, 0.8), made_up(1.9, 2.2)
     print("ir fault planted in a made-up pair of reports (no sign-off reports yet)")
-bank_vdd = next(float(item["text"].split()[0]) for item in bank["checks"]["ir"]["items"] if item["name"] == "drop/VDD")
-raised = 3.1 - bank_vdd
+bank_drop = {item["name"]: float(item["text"].split()[0]) for item in bank["checks"]["ir"]["items"]}
 for item in top["checks"]["ir"]["items"]:
     if item["name"] == "drop/VDD":
-        item["text"] = f"{raised:.5g} % (at most 2.2), raised"
+        item["text"] = f"{3.1 - bank_drop['drop/VDD']:.5g} % (at most 2.2), raised"
+    elif item["name"] == "drop/VSS":
+        item["text"] = f"{2.9 - bank_drop['drop/VSS']:.5g} % (at most 2.2), set under the sum's limit"
 top["figures"]["ir_drop_pct"] = max(float(item["text"].split()[0]) for item in top["checks"]["ir"]["items"]
                                     if item["name"].startswith("drop/"))
 json.dump(bank, open(f"{folder}/bank.json", "w"))

@@ -63,7 +63,8 @@ proc signal_pins {} {
 }
 
 # The next scan elements on a net: SI pins of scan flops, a hardened block's scan input, or the
-# chain's output port. Buffers, inverters and lockup latches pass the chain on.
+# chain's output port. Buffers, inverters and lockup latches pass the chain on, and so does the
+# AND gate that ends each chain, from its A pin (its B pin is scan_en).
 proc scan_successors {net out_port {seen {}}} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -82,7 +83,8 @@ proc scan_successors {net out_port {seen {}}} {
       lappend found [list flop $inst]
     } elseif {[$master isBlock] && $pin eq "scan_in"} {
       lappend found [list block $inst]
-    } elseif {[regexp {^(BUF|HB|INV|DLL|DHL)} [$master getName]] && [$inst getName] ni $seen} {
+    } elseif {([regexp {^(BUF|HB|INV|DLL|DHL)} [$master getName]] \
+        || ([regexp {^AND2x} [$master getName]] && $pin eq "A")) && [$inst getName] ni $seen} {
       lappend seen [$inst getName]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

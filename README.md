@@ -83,10 +83,10 @@ empty HOME (`CI_THREADS=2`, `CI_SIGNOFF_THREADS=4`, on a machine busy with other
 | Command | What it does |
 |---|---|
 | `make bank-place`, `make top-place` | synthesis, floorplan, scan, placement of a level |
-| `make bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-gds` (and `top-...`) | clock tree, global route, detailed route, fill and extraction, GDS |
+| `make bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-gds` (and `top-...`) | clock tree, global route, detailed route, fill and extraction (at the top followed by the timing ECO, `flow/stages/eco.tcl`), GDS |
 | `make bank-views`, `make views` | hand-off views under `build/views/<level>`: GDS, LEF, Liberty per corner (each in its own session), netlist, SPEF, SDC, bank pin order |
 | `make bank-picture`, `make top-picture` | a picture of the final layout |
-| `make bank-abstract` | the bank's LEF and Liberty after its tree; `BANK_VIEW_DIR=build/dedup_bank/abstract` starts the top on it before the bank is routed |
+| `make bank-abstract` | the bank's LEF and Liberty after its global route; `BANK_VIEW_DIR=build/dedup_bank/abstract` starts the top on it before the bank is routed |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own checks (hours) |
 | `make signoff-bank`, `make signoff-top` | one level's whole sign-off run |
 | `make bank-kit-update`, `make top-kit-update` | banned-cell count and timing with the kit update's wire capacitance |
@@ -96,7 +96,8 @@ empty HOME (`CI_THREADS=2`, `CI_SIGNOFF_THREADS=4`, on a machine busy with other
 
 Every stage saves a database under `build/<level>/` and is redone when the content of its inputs
 changes. `build/` is not committed. `ROUTE_END_ITERATION=N` stops detailed routing after that
-iteration for a time-boxed run; the routes recorded in `runs/` name the value they used.
+iteration for a time-boxed run; the routes recorded in `runs/` name the value they used. Both
+levels route clean without it (bank 30 minutes at 10 threads, top 23 minutes at 8).
 
 ## Repository
 
