@@ -156,6 +156,19 @@ below names the command and the commit its figures come from.
      - 0 router markers, 47 DRC (M6.W.3, M7.W.3 on the clock trunk)
      - 30,559, 5,092
 
+   * - `top second pass`_, rebuilt
+     - baea8dc
+     - top
+     - final database after the timing ECO, GDS, whole sign-off run (SIGNOFF FAIL: routing,
+       electrical; slack open)
+     - -10.5 (sign-off run)
+     - -14.2
+     - +6.75 FF (sign-off run)
+     - 0
+     - 0 router markers, 3 M6 spacing in sign-off's routing check, 0 DRC (410 windows), LVS
+       clean
+     - 30,485, 5,086
+
 .. _bank third pass: bank_third_pass.rst
 .. _top second pass: top_second_pass.rst
 .. _bank second pass: bank_second_pass.rst

@@ -122,3 +122,68 @@ Wider M8 straps (3.2 um) are over the layer's 2.0 um maximum. The top was rebuil
 landings every 6.25 um and M8 straps every 12.5 um, at the widths used before. The model is
 an experiment of this pass and not one of the project's checks; sign-off's ir check judges the
 rebuilt top.
+
+Rebuild with the new grid, clock rule and ECO
+---------------------------------------------
+
+``make top-final top-gds top-picture NUM_THREADS=10`` from synthesis, on the flow of baea8dc
+(setup.tcl's comment changed, so the top was rebuilt whole; the bank was not touched). At global
+route: setup +2.9 ps at SS, hold +8.3 ps at FF, no overflow. Detailed routing converged in five
+iterations (11,210, 1,926, 1,148, 13, 0 markers, 21 minutes). Finishing, then the ECO::
+
+    before: setup SS -55.4 ps (tns -1075.8), hold SS 29.5 ps, setup FF 238.6 ps, hold FF -13.6 ps (tns -23.8)
+    hold buffers to take off setup-failing paths: 141 on 59 endpoints
+    endpoints short of hold: 40
+    taken out 141 hold buffers, put in 42
+    repair_design: 4 cells added
+    nets routed again: 206
+    router markers after the ECO: 0    (872, 50, 20, 0)
+    after: setup SS -8.3 ps (tns -8.3), hold SS 40.5 ps, setup FF 240.0 ps, hold FF 5.8 ps
+
+Final database after the ECO (flow report): 30,485 cells, SLVT 3.85%, insertion 556.1 ps at SS
+(derate on both sides; 160.0 ps between the earliest and the latest sink, banks' views
+included).
+
+Whole sign-off run of the rebuilt top
+-------------------------------------
+
+``signoff run signoff/dedup_top.toml -j 10 --record`` (46 minutes; DRC on 410 of the 2,048
+windows took most of it)::
+
+    OPEN  slack        35 of 36 items passed, 382 s
+            fail setup/func/SS: -0.0105 ns (at least 0), row0_key[59] to u_ingress0/main_key[59]_reg/D;
+                 4 of 14536 endpoints miss, by 0.01416 ns in all
+    FAIL  electrical   11 of 13 items passed, 366 s
+            fail slew/func/SS: 2 pins over; worst u_spill_control/_1143_/C 0.3294 ns (at most 0.32),
+                 u_spill_control/wire21571/Y 0.3237 ns (at most 0.32)
+    PASS  ir           2 of 2 items passed, 1024 s
+    FAIL  routing      5 of 6 items passed, 1209 s
+            fail rules/Metal_Spacing/M6: 3 in .../routing/violations.txt: clock_trunk_1_net and
+                 row0_key[41] at 0.804 156.832 um, ... row0_key[42], ... row0_key[43]
+    PASS  drc          3 of 3 items passed, 2738 s
+    SIGNOFF FAIL dedup_top (not signed off): 26 passed; failed: routing, electrical; open: slack
+
+Figures: hold +6.75 ps at FF (func and shift), IR drop 1.78% (12.5 mV; the grid model had read
+1.78%), power 187.43 mW, clock latency at the port registers 476 ps, port skew 24.6 ps, clock
+slew 41.9 ps, 0 DRC errors on the drawn windows, LVS clean, coverage 100%, mutants 96.7% (all)
+and 100% (control), 30,485 placed cells.
+
+The hold buffers the ECO left on the failing row inputs are those the skid register's hold
+needs; the two slew misses are 3% over, one on a buffer that the ECO's repair_design put in with
+no margin; the spacing markers lie where the trunk, now three times the minimum width, passes
+the row pins on the west edge. All three stand in ``signoff/pending`` with their next steps.
+
+Own checks on this build
+------------------------
+
+- ``make check-flat-timing`` (top and eight banks with their own parasitics from the two
+  sign-off runs): FAIL. Func at SS: setup -53.7 ps (TNS -932.4 ps), the worst path from
+  ``u_crossbar/spine_payload[331]_reg`` into ``u_bank3/in_partition_q[0]_reg`` through the top's
+  wire to the bank pin and the bank's own input hold buffers; hold +34.3 ps. Func at FF: hold
+  +1.9 ps. Shift passes setup and hold at both corners. Insertion 566.4 ps at SS (limit 595);
+  skew 138.4 ps at SS and 115.3 ps at FF (limit 100), from ``u_bank1/in_key_q[99]_reg`` (latest)
+  to the output FIFO's words at the top (earliest).
+- ``make check-ir``: PASS, bank 0.59% + top 1.78% = 2.38% on VDD, 0.62% + 1.76% = 2.38% on VSS.
+- ``make check-scan``: PASS on all ten chains. ``make check-reset``: PASS on the RTL and the
+  netlists. ``make check-levels``: PASS (top SLVT 3.85%, channels 11.898 um; banned cells of the
+  kit update: bank 1, top 4). ``scripts/check_faults.sh``: PASS, every planted fault caught.

@@ -14,49 +14,58 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, the review of th
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 8139e50 (the bank's modules are
-unchanged since 8e986b1). The bank has been taken to a final database, GDS and hand-off views and
-through one whole sign-off run, which fails only on routing, DRC and LVS, because detailed routing
-was stopped after two iterations to end within the session and left 1,996 router markers
-(`runs/bank_second_pass.rst`). The top is routed the same way (one iteration, 11,245 markers) on
-the bank's abstract after its tree, and has a final database and GDS; its whole sign-off run
-did not finish in the session (function, equivalence, crossings and placement passed before it
-was stopped), so the top's timing figures below are the flow's own, on extracted parasitics
-(`runs/top_first_pass.rst`). What is open stands in `signoff/pending`.
+The bank is **signed off**: its whole run gives SIGNOFF PASS (flow of 9681c07, RTL of 3669f43,
+`runs/bank_third_pass.rst`). The top is **not signed off**; its latest whole run is described
+below and in `runs/top_second_pass.rst`, and what is open stands in `signoff/pending`. Figures
+name the run and the commit whose flow built them.
 
-Outlines at RTL freeze: the bank core is 142.182 x 94.770 um (die 144.342 x 96.930 um, 13,991 um2),
-sized for 54% utilization at 1.5:1; the top die is 633.420 x 316.710 um (200,610 um2) at 2:1.
+The RTL is frozen at commit 8139e50 (the bank's modules unchanged since 8e986b1), with one change
+after the freeze, 3669f43, which lets Icarus build the RTL view of the reset simulation
+(`doc/plan.rst`, RTL freeze). Outlines at the freeze: the bank core is 142.182 x 94.770 um (die
+144.342 x 96.930 um, 13,991 um2), sized for 54% utilization at 1.5:1; the top die is 633.420 x
+316.710 um (200,610 um2) at 2:1.
+
+The top's latest whole run (flow of baea8dc, built on the bank's final views, routed to 0 router
+markers and finished with the timing ECO of `flow/stages/eco.tcl`) gives SIGNOFF FAIL with 26
+checks passed:
+routing fails on 3 M6 spacing markers where the clock trunk passes the row pins on the west
+edge, electrical on 2 pins 3% over the slew limit at SS, and slack is open at -10.5 ps of setup
+on 4 row-input endpoints. DRC, LVS, IR, hold at every corner, power, clocks and port skew,
+equivalence, crossings, coverage and mutants pass. Flat timing across the hierarchy still misses
+setup into the banks' input registers and the skew limit. The routing and slew misses were put
+on the pending list with their reasons after that run, so the next run reads them as open.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload`, 8139e50 |
-| Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 22,695 (synthesis 20,056) at `IN_FLIGHT_PROBES` = 12 | bank sign-off run, b3c2b7c |
-| Top cells | plan 16,000, locked ceiling 32,000 | 30,574 after global route (63% over the plan at placement) | `runs/top_first_pass.rst`, b3c2b7c |
-| Bank setup / hold, extracted, every mode and corner | no negative slack | +35.7 ps (SS) / +4.9 ps (FF) | bank sign-off run, b3c2b7c |
-| Top setup / hold, extracted | no negative slack | -27.8 ps (SS) / -52.9 ps (FF) (open) | top final flow report, b3c2b7c |
-| Bank static IR | 0.8% (bank share of 3%) | 0.53% | bank sign-off run, b3c2b7c |
-| Bank power on the sustained workload | | 22.08 mW, 19.3 mW of it in the macros | bank sign-off run, b3c2b7c |
-| Bank routing, DRC, LVS | clean | 1,665 router markers, 39 DRC errors, 74 shorts (open) | bank sign-off run, b3c2b7c |
-| Bank insertion / skew (bank alone, SS) | plan shares 220 ps / 45 ps | 232.5 ps / 64.0 ps | `runs/bank_second_pass.rst`, b3c2b7c |
-| Insertion to every sink / skew, flat, SS, late derate | 595 ps / 100 ps | 573.7 ps / 125.4 ps (skew open) | `make check-flat-timing` on the sign-off parasitics, b3c2b7c |
-| Flat timing across the hierarchy, func | no negative slack | setup -75.1 ps at SS (TNS -2,161 ps), hold -23.8 ps at SS and -39.9 ps at FF (open); shift not finished | `make check-flat-timing`, b3c2b7c |
-| Bank utilization at placement | 54% | 53.3% | flow report, c9f6a7c |
-| SLVT share | at most 25% per level | bank 4.33%, top 4.01% (clock trees) | `make check-levels`, b3c2b7c |
-| Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, b3c2b7c |
-| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops) | `make check-scan`, b3c2b7c |
-| No control output unknown after reset (four-state, Icarus) | none | fails: `scan_out` unknown in functional mode (open) | `make check-reset`, b3c2b7c |
-| Coverage, lines and branches | 90% | 100% at both levels | bank sign-off run and function checks, 8139e50 |
-| Mutants caught, all / control | 85% / 70% | bank 28/30, 19/20; top 29/30, 20/20 | function checks, 8139e50 |
-| Banned cells of the kit update | 0 after the ECO | bank 2, top 6 (before the ECO, at 8e986b1) | `runs/merge_fifo_timing.rst` |
+| Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload` in both sign-off runs |
+| Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 22,618 (synthesis 20,058) | bank sign-off run, 9681c07 |
+| Top cells | plan 16,000, locked ceiling 32,000 | 30,485 after the ECO (synthesis 20,904) | top sign-off run, baea8dc |
+| Bank setup / hold, extracted, every mode and corner | no negative slack | +39.1 ps (SS) / +5.9 ps (FF) | bank sign-off run, 9681c07 |
+| Top setup / hold, extracted, every mode and corner | no negative slack | -10.5 ps (SS, 4 endpoints, open) / +6.75 ps (FF) | top sign-off run, baea8dc |
+| Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors (36 windows), LVS clean | bank sign-off run, 9681c07 |
+| Top routing, DRC, LVS | clean | 3 M6 spacing markers (open), 0 DRC errors (410 windows), LVS clean | top sign-off run, baea8dc |
+| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | 0.62% / 1.78% / 2.38% (VDD; VSS 2.38%) | bank and top sign-off runs, `make check-ir` |
+| Power on the sustained workload | | bank 22.08 mW (19.31 mW in the macros); top 187.43 mW with the eight banks | sign-off runs |
+| Bank insertion / skew (bank alone, SS, derate on both sides) | plan shares 220 ps / 45 ps | 238.8 ps / 72.5 ps (over the shares) | flow report of the final bank, 9681c07 |
+| Insertion to every sink / skew, flat, SS, late derate | 595 ps / 100 ps | 566.4 ps / 138.4 ps (skew open; 115.3 ps at FF) | `make check-flat-timing`, baea8dc |
+| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | func SS setup -53.7 ps (TNS -932.4 ps, open), hold +34.3 ps SS and +1.9 ps FF; shift passes | `make check-flat-timing`, baea8dc |
+| Bank utilization at placement | 54% | 53.2% | `make check-levels`, 9681c07 |
+| SLVT share | at most 25% per level | bank 4.31%, top 3.85% (clock trees) | `make check-levels`, baea8dc |
+| Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, baea8dc |
+| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops) | `make check-scan`, baea8dc |
+| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views (330 core cycles) | `make check-reset`, baea8dc |
+| Coverage, lines and branches | 90% | 100% at both levels | sign-off runs |
+| Mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0%; top 96.7% / 100% | sign-off runs |
+| Banned cells of the kit update | 0 after the ECO | bank 1, top 4 (before the kit-update ECO) | `make check-levels`, baea8dc |
 
-Known weaknesses, also in `signoff/pending` where a check covers them: four surviving mutants that
-no test can reach through the ports (their reasons are in the closing notes of the function
-checks: a drain re-read of emptied slots, an inverted payload gate clock that nothing reads in the
-loading cycle, an idle scan-slot bit that reaches only disabled macro address pins, and an
-eviction start time that the specification leaves free); a `rst_fabric_n` pulse in test mode
-that holds no core clock edge while the output FIFO holds words repeats those words, which the
-specification rules out; and the four-state reset simulation runs only on the netlists, since
-Icarus 13 rejects a replication indexed by a loop variable in `dedup_probe_engine`.
+Known weaknesses, also in `signoff/pending` where a check covers them: the surviving mutants that
+no test reaches through the ports (bank numbers 1, 8 and 106: a drain re-read of emptied slots,
+an inverted payload gate clock that nothing reads in the loading cycle, an idle scan-slot bit
+that reaches only disabled macro address pins; their reasons are in the closing notes of the
+function checks); a `rst_fabric_n` pulse in test mode that holds no core clock edge while the
+output FIFO holds words repeats those words, which the specification rules out; the bank's clock
+tree spreads its sinks over more than its plan share (the macros' clock pins and the gated
+registers earliest, the input registers latest), which keeps the flat skew over its limit.
 
 ## Tools
 
@@ -74,9 +83,9 @@ It runs, two groups side by side: `signoff run --only lock,design,bench,coverage
 levels, the macro model test, the bank flow through global placement (`make ci-flow`) with
 `signoff run --early` on its database and the floorplan check (and that check failing on a
 damaged copy), and the top's synthesis with `signoff run --early` on its netlist. It ends with a
-line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of b3c2b7c with an
-empty HOME (`CI_THREADS=2`, `CI_SIGNOFF_THREADS=4`, on a machine busy with other runs) it gave
-`ci: 9 passed, 0 failed` in about 25 minutes.
+line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of baea8dc with an
+empty HOME and no flow variables set (`CI_THREADS=2`, `CI_SIGNOFF_THREADS=2`, on a machine busy
+with other runs) it gave `ci: 9 passed, 0 failed` in 26 minutes.
 
 ## Building
 
