@@ -72,6 +72,13 @@ build/platform/ready:
 	@cp $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib build/platform/lib/
 	@touch $@
 
+# KIT UPDATE RULES
+# The kit's extraction rules with the kit update's wire capacitance, written by a generator and
+# never committed.
+$(BUILD)/kit_update/rcx_patterns.rules: scripts/kit_update_rules.py flow/lib/kit_update.tcl \
+		$(PLATFORM_DIR)/rcx_patterns.rules
+	scripts/kit_update_rules.py $(PLATFORM_DIR)/rcx_patterns.rules $@
+
 # CONTENT STAMPS
 # A stamp holds the sha256 of a stage's inputs and is rewritten only when they change, so a stage
 # reruns on new content and never on a new date alone.
@@ -121,8 +128,8 @@ $(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/3_1_gpl.odb flow/stages/place.tcl $$($
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/stamps/place
 	$$(call run_stage,$(1),$(OPENROAD),place)
 
-$(BUILD)/$(1)/stamps/kit_update: $(BUILD)/$(1)/3_place.odb flow/stages/kit_update.tcl flow/$(1)/eco.tcl \
-		$$($(1)_COMMON) FORCE
+$(BUILD)/$(1)/stamps/kit_update: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef \
+		$(BUILD)/kit_update/rcx_patterns.rules flow/stages/kit_update.tcl flow/$(1)/eco.tcl $$($(1)_COMMON) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/reports/kit_update.rpt: $(BUILD)/$(1)/stamps/kit_update

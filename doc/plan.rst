@@ -22,15 +22,17 @@ under the top.
 Level           Module          Copies  Cells    Macros
 ==============  ==============  ======  =======  ==========================================
 bank partition  ``dedup_bank``  8       21,000   2 ``fakeram_256x128``, 2 ``fakeram7_256x34``
-top             ``dedup_top``   1       16,000   the eight banks
-unit                                    184,000  32
+top             ``dedup_top``   1       21,000   the eight banks
+unit                                    189,000  32
 ==============  ==============  ======  =======  ==========================================
 
 The key macros hold the keys, and the meta macros the pointer and the valid bit. The bank's size
 is set by ``IN_FLIGHT_PROBES``, the number of probe entries (planned 8, accepted 6 to 12). It is
-12, the value chosen from the first placement, and the top never overrides it. The locked cell
-counts (42,000 for the bank, 32,000 for the top) are ceilings at twice the estimates, because
-synthesis settings alone move the count by half. The cell counts of each stage are figures from
+12, the value chosen from the first placement, and the top never overrides it. The top was first
+planned at 16,000 cells. Its synthesis at RTL freeze gave about 20,900, because that estimate left
+out the output FIFO's storage (16 words of 170 bits) and the merge's buffering, so the planned size
+is now 21,000. The cell ceilings are 42,000 at both levels, twice the estimates, because synthesis
+settings alone move the count by half. The cell counts of each stage are figures from
 runs, which are in the run records and the README.
 
 Data flow
@@ -581,12 +583,15 @@ Clocking
 
 The core clock enters at the southwest corner, where the chip's clock spine ends.
 
-- A buffered trunk, placed by script, runs from the pin up the west margin into the spine and
-  along it to the centre, about 154 + 303 = 457 um.
+- A buffered trunk, placed by script, runs from the pin east along the south margin below the
+  banks and north up the channel between the two middle bank columns to the centre, about
+  311 + 156 = 467 um. It keeps off the west edge, where the row pins stand along the whole spine.
 - From the centre a balanced H-tree on M7/M6 with non-default rules reaches the eight bank clock
   pins at the middle of their pin edges, 152 + 76 + 50 = 278 um on every branch, and feeds the
   local trees of the spine. The longest path from the pin to a bank is about 457 + 278 = 735 um.
-- Inside a bank a stock tree is built, with the macros' clock pins on the register tree.
+- Inside a bank a stock tree is built, with the macros' clock pins on the register tree. At both
+  levels every leaf whose sinks arrive more than 10 ps before the 90th percentile of all sinks
+  then gets one stage more, which narrows the spread without raising the insertion.
 - Clock buffers and clock gates are LVT at both levels. Clock wires are estimated on M5
   (``set_wire_rc -clock``), because the platform's default clock estimate is about 2.7 times as
   resistive as M5 and would oversize the tree.
@@ -642,11 +647,58 @@ Ports                                            Outside      Inside, less setup
 ``row*_ready``                                   450 ps out   628 ps
 ``fab_ready``                                    500 ps in    1,000 - 500 - 30 = 470 ps
 ``fab_valid``, ``fab_data``                      500 ps out   470 ps
-bank pins, inside the top                        500 ps top   1,111 - 500 - 33 = 578 ps
+bank pins, inside the top                        see below    see below
 ===============================================  ===========  ===========================
 
-Every bank pin has a flop beside it, so the top takes most of the cycle. Its longest wire runs
-from the mid-span spine register to the pin edge of an end bank, about 305 + 50 = 355 um.
+Bank pin budgets
+~~~~~~~~~~~~~~~~
+
+The bank's budgets are taken from the top as it is placed and clocked, not from a fixed share.
+A first budget of 0 ps minimum and 500 ps maximum on every pin made the bank put hold buffers on
+each input that the top's real launch does not need, and flat timing then failed setup by 53.7 ps
+from the crossbar into the banks' input registers (the top's 700 ps from its register to the bank
+pin, including a 219 ps last wire, plus 115 ps of the bank's own hold buffers).
+
+We measure (``scripts/port_budgets.tcl``, one run a corner) on flat timing of the top and its eight
+banks with sign-off parasitics. Every figure counts from the mean clock
+arrival at the bank's own registers (the middle of early and late), and is read at the bank's first
+cell behind each pin. For an input, the shortest arrival at FF, less a few ps and rounded down to 5
+ps, gives the minimum and the longest at SS the maximum. For an output, the latest time until which the top needs the old value is read at
+FF, and the longest time that the top still needs after the pin, at SS, gives the maximum. The
+maximum gets 20 ps more for the kit update, which adds 8% to the capacitance of the top's longest M5
+to M7 wire (219 ps). Figures below are from the flat timing of the top build of commit baea8dc and
+the bank build of commit 9681c07.
+
+==============================================  =========  =========  ========  ========
+Pins                                            FF         SS         -min      -max
+==============================================  =========  =========  ========  ========
+``in_key``, ``in_ptr``                          18.2       891.9      15        900
+``in_offset``                                   24.0       824.1      20        900
+``in_level``, ``in_partition``                  27.3       885.1      25        900
+``in_valid``                                    20.9       625.5      15        650
+``ctl_frozen``                                  52.4       809.8      45        830
+``ctl_drain``                                   28.7       546.1      25        570
+``rst_core_n``                                  39.4       676.9      35        700
+``ctl_threshold``, ``ctl_level``                -3.7       620.5      0         640
+``out_credit``                                  -10.4      382.4      0         500
+``out_key``, ``out_ptr``, ``out_partition``,    14.9       493.8      0         520
+``out_level``, ``out_kind``
+``out_valid``                                   -65.8      550.4      0         570
+``ctl_idle``                                    -89.8      695.6      0         720
+``in_credit``                                   -35.4      721.4      0         740
+``ctl_freeze_request``                          -113.8     756.4      0         770
+``ctl_drain_done``                              -110.4     764.6      0         780
+``ctl_frozen_echo``                             -83.5      846.4      0         860
+==============================================  =========  =========  ========  ========
+
+Where the shortest input arrives before the bank's mean clock, the minimum stays at 0 and the top
+repairs the rest against the bank's Liberty view. The outputs keep a minimum of 0. The top's payload
+captures need the old value until 14.9 ps after the bank's mean clock, and the top's own hold repair
+covers that against the bank's Liberty view. The data inputs' maximum of 900 ps leaves the bank
+1,111 - 900 - 33 = 178 ps for its port buffer, wire and setup, which it meets because every input is
+registered beside the pin. The signed-off bank's timing views then carry these budgets to the top,
+and flat timing judges both levels together. The figures come from the measurement in the run record
+of the closure pass.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~

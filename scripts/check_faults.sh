@@ -180,6 +180,23 @@ expect "ir_sum with the top's VDD drop raised" "VDD over 3.0%" "$work/ir/raised.
 expect "ir_sum without the top's report" "cannot read" "$work/ir/missing.log" \
   scripts/ir_sum.py "$work/ir/bank.json" "$work/ir/missing.json"
 
+# KIT UPDATE RULES
+# One copy of the kit's extraction rules ends before the first M5 section, and in another one
+# capacitance of an M3 table is no longer a number.
+mkdir -p "$work/kit_rules"
+kit_rules=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/rcx_patterns.rules
+sed '/^Metal 5 RESOVER$/,$d' "$kit_rules" > "$work/kit_rules/short.rules"
+expect "kit_update_rules on rules without M5-M7" "no capacitance table for M5, M6, M7" \
+  "$work/kit_rules/short.log" scripts/kit_update_rules.py "$work/kit_rules/short.rules" "$work/kit_rules/short.out"
+cp "$kit_rules" "$work/kit_rules/damaged.rules"
+if plant "$work/kit_rules/damaged.rules" '/^Metal 3 OVER 1$/,/^END DIST$/{/^0\.036 /s/e-0/e-O/}'; then
+  expect "kit_update_rules on a damaged M3 table" "cannot parse as a table row of Metal 3" \
+    "$work/kit_rules/damaged.log" \
+    scripts/kit_update_rules.py "$work/kit_rules/damaged.rules" "$work/kit_rules/damaged.out"
+else
+  failures=$((failures + 1))
+fi
+
 if [ $failures -ne 0 ]; then
   echo "$name: $failures faults not caught"
   echo "$name: FAIL"

@@ -25,7 +25,8 @@ name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
 
 # PORT BUDGETS
-# The top's side of each pin takes 500 ps of the 1.111 ns cycle, derived in the bank's constraints.
+# The top's side of each pin, as the bank's constraints derive it from the placed top: no input
+# minimum above 45 ps and no maximum under 500 ps.
 [[timing.port]]
 name = "clk_core"
 driver = "BUFx8_ASAP7_75t_R"
@@ -34,7 +35,7 @@ driver = "BUFx8_ASAP7_75t_R"
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
-input_ns = [0.0, 0.500]
+input_ns = [0.045, 0.500]
 output_ns = [0.0, 0.500]
 
 # SCAN

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 42000
 
 [limits]
 ir_drop_pct = 2.2
@@ -57,3 +57,7 @@ output_ns = [0.0, 0.500]
 [[goal]]
 figure = "bench_sustained_rows_per_cycle"
 min = 1.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 200611

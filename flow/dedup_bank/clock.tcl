@@ -9,6 +9,7 @@ set clock_hung_macros {fakeram_256x128 fakeram7_256x34}
 set clock_insertion_ps 220    ;# bank share of the 595 ps insertion limit
 set clock_gate_buffer BUFx2_ASAP7_75t_L
 set clock_gate_tolerance_ps 10
+set clock_leaf_tolerance_ps 10   ;# leaves this far before the 90th percentile get a stage more
 set clock_skew_ps 45          ;# sinks within the bank, derate included
 
 proc build_clock_tree {} {

@@ -43,6 +43,10 @@ set report_paths {macro_to_decision u_pair*_key/u_macro/rd_out*}
 # parasitics and the flat timing of the top.
 set setup_margin 10
 set hold_margin 8
+# repair_design aims this far (percent) inside the slew and capacitance limits, so that extracted
+# wires stay under them.
+set slew_margin 10
+set cap_margin 10
 # Global route keeps these shares of each layer free. The first detailed route with 0.25 on every
 # layer left M2 and M3 at 38% and 40% use and M5 and M6 at 10%, and 13,841 markers after its first
 # pass (5,895 of them M2 end-of-line keep-outs in the dense north band), so M2 and M3 give way to

@@ -15,6 +15,7 @@ set clock_pin_skew_ps 25      ;# between the eight bank clock pins
 set clock_insertion_ps 595    ;# to every sink, the banks' own insertion included
 set clock_gate_buffer BUFx2_ASAP7_75t_L
 set clock_gate_tolerance_ps 10
+set clock_leaf_tolerance_ps 10   ;# leaves this far before the 90th percentile get a stage more
 set clock_skew_ps 100
 
 # One clock buffer or inverter at (x, y) um, driven by net input. Returns the net it drives, and
@@ -137,7 +138,7 @@ proc add_delay {knobs target} {
 # loaded, at the slow corner.
 proc build_clock_tree {} {
   global clock_buffers clock_root_buffer clock_pin_buffer clock_tap_inverter clock_pin_load
-  global clock_pin_skew_ps clock_delay_buffer extra_libs bank_channel
+  global clock_pin_skew_ps clock_delay_buffer extra_libs
   global clock_held_nets clock_inversions spine_tree_offset
   set clock_held_nets {}
   set clock_inversions [dict create]
@@ -149,11 +150,9 @@ proc build_clock_tree {} {
   # The banks are the block instances with a clk_core pin. Each column holds one bank of each row,
   # with both pins at the same x, facing each other across the spine.
   set bank_pins {}
-  set bank_west_x 1e9
   foreach inst [$block_db getInsts] {
     set iterm [$inst findITerm clk_core]
     if {[[$inst getMaster] isBlock] && $iterm ne "NULL" && [$iterm getNet] eq $core_net} {
-      set bank_west_x [expr {min($bank_west_x, [[$inst getBBox] xMin] / double($dbu))}]
       set box [$iterm getBBox]
       lappend bank_pins [list $iterm [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
     }
@@ -211,16 +210,29 @@ proc build_clock_tree {} {
   }
 
   # TRUNK
-  # clk_core enters on the south edge near the southwest corner. The trunk turns into the rows of
-  # the west margin, runs north along them to the spine's axis and east along the axis to the
-  # centre, so that the H-tree starts from the middle of the eight banks.
+  # clk_core enters on the south edge near the southwest corner. The trunk runs east along the
+  # south margin, below the banks, and north up the channel between the two middle bank columns
+  # to the spine's axis, so that the H-tree starts from the middle of the eight banks. It keeps
+  # clear of the west edge, where the row pins stand at the M6 pitch along the whole spine and the
+  # wide trunk broke the spacing rule against them.
   set core [$block_db getCoreArea]
   set root_box [[$block_db findBTerm clk_core] getBBox]
   set root_x [expr {[$root_box xCenter] / double($dbu)}]
   set start_y [expr {[$core yMin] / double($dbu) + 1.0}]
-  set margin_x [expr {([$core xMin] / double($dbu) + $bank_west_x - $bank_channel / 2.0) / 2.0}]
+  set bank_edges {}
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] < [expr {round($spine_y * $dbu)}]} {
+      lappend bank_edges [list [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]]
+    }
+  }
+  set bank_edges [lsort -real -index 0 $bank_edges]
+  if {[llength $bank_edges] != 4} {
+    error "clock: expected 4 banks below the spine, found [llength $bank_edges]"
+  }
+  set channel_x [expr {([lindex $bank_edges 1 1] + [lindex $bank_edges 2 0]) / 2.0}]
+  puts [format "clock: trunk up the channel at x %.2f um" $channel_x]
   set trunk [clock_path clock_trunk $core_net \
-    [list $root_x $start_y $margin_x $start_y $margin_x $spine_y $centre_x $spine_y] 1]
+    [list $root_x $start_y $channel_x $start_y $channel_x $spine_y $centre_x $spine_y] 1]
 
   # H-TREE
   # From the centre to the middle of each half, on to each column on the spine's axis, and across

@@ -41,6 +41,10 @@ set clock_layers M6-M7
 # parasitics.
 set setup_margin 10
 set hold_margin 8
+# repair_design aims this far (percent) inside the slew and capacitance limits, so that extracted
+# wires stay under them.
+set slew_margin 10
+set cap_margin 10
 # Global route keeps a quarter of M2 to M5 free, the platform's share. M6 and M7 carry the clock
 # trunk and H-tree at triple width and double spacing and few signals, and with a quarter kept
 # there too the H-tree's nodes overflowed until the router dropped their rule (GRT-0273).

@@ -286,3 +286,100 @@ proc mend_hold {buffer_master estimate {rounds 4}} {
   }
   return $added
 }
+
+# LEAF BALANCE
+# The tree builder leaves its leaves spread over about 45 ps at SS in the bank, with the macros'
+# own leaves and the gated branches earliest. Every leaf net whose sinks arrive on average more
+# than the tolerance before the target (a high percentile of all sinks, so that insertion does
+# not grow) gets a copy of its own driver after the driver, which adds about one stage. Rounds
+# repeat until no leaf is early. Held nets (a script's own trunk) are left alone. Needs
+# propagated clocks. Returns the buffers added.
+proc balance_leaves {tolerance {percentile 0.9} {rounds 4}} {
+  set block [ord::get_db_block]
+  set added 0
+  set targets [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set early 0
+    foreach clock [all_clocks] {
+      if {![llength [get_property $clock sources]]} {
+        continue
+      }
+      set leaves [dict create]
+      set arrivals {}
+      # Macros are no registers to the timer, so their clock pins are added by hand.
+      set sinks [all_registers -clock [get_property $clock name] -clock_pins]
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && ![string match dedup_* [[$inst getMaster] getName]]} {
+          lappend sinks {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"]
+        }
+      }
+      foreach pin $sinks {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        set sink_master [[[$iterm getInst] getMaster] getName]
+        if {[string match ICG* $sink_master] || [string match dedup_* $sink_master]} {
+          continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "INF" || $arrival eq "-INF"} {
+          continue
+        }
+        lappend arrivals $arrival
+        dict lappend leaves [[$iterm getNet] getName] $arrival
+      }
+      if {[llength $arrivals] < 2} {
+        continue
+      }
+      # The target is set in the first round, before any leaf has moved.
+      set clock_name [get_property $clock name]
+      if {![dict exists $targets $clock_name]} {
+        set arrivals [lsort -real $arrivals]
+        dict set targets $clock_name [lindex $arrivals [expr {int($percentile * ([llength $arrivals] - 1))}]]
+      }
+      set target [dict get $targets $clock_name]
+      set clock_early 0
+      dict for {name values} $leaves {
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$mean > $target - $tolerance} {
+          continue
+        }
+        set net [$block findNet $name]
+        if {[$net isDoNotTouch]} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set driver_inst [$driver getInst]
+        set master [$driver_inst getMaster]
+        if {![regexp {^(BUF|ICG)} [$master getName]]} {
+          continue
+        }
+        if {[string match ICG* [$master getName]]} {
+          set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [$driver_inst getLocation] x y
+        set buffer [insert_buffer -buffer_cell [$master getName] -net [get_nets $name] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name clkbuf_leaf_delay_$added -net_name clknet_leaf_delay_$added]
+        [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+        incr added
+        incr clock_early
+      }
+      puts [format "clock: leaf round %d, %s, target %.1f ps, %d of %d leaves early" \
+        $round [get_property $clock name] $target $clock_early [dict size $leaves]]
+      incr early $clock_early
+    }
+    if {$early == 0} {
+      break
+    }
+  }
+  global_connect
+  puts "clock: $added buffers ahead of early leaves"
+  return $added
+}

@@ -4,6 +4,7 @@
 #   (the last "x", as in NAND2xp33 or BUFx12f) and drives order as p25 < p33 < p5 < 1 < 1p5 < 2
 # - every AOI and OAI cell, in any Vt, with more than four input pins
 # It raises wire capacitance 15% on M1-M4 and 8% on M5-M7.
+# scripts/kit_update_rules.py reads the factors from this line for the extraction rules.
 set kit_update_scale {1.15 1.08}
 
 proc drive_strength {suffix} {

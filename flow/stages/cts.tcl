@@ -23,15 +23,28 @@ estimate_parasitics -placement
 # scan enable and test mode left free, so the scan shift paths (QN straight into the next SI) are
 # repaired too. The margin covers the step from estimated to extracted parasitics and the flat
 # timing of the top.
+# Setup is repaired on the kit update's wire capacitance, which took 52 ps of setup from the
+# first closed top, so that the signed-off design keeps that margin for the update's ECO. Hold is
+# repaired on the current capacitance.
+set_wire_parasitics {*}$kit_update_scale
+estimate_parasitics -placement
 foreach step {{RVT} {RVT LVT} {RVT LVT SLVT}} {
   allow_vt $step
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 8
 }
+set_wire_parasitics
+estimate_parasitics -placement
 set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
 allow_vt {RVT}
+# Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67 in RVT), which the platform's
+# ban on fractional drives keeps from the rest of the flow. At the top's row inputs one such cell
+# replaced a string of up to four buffers, 3,391 hold buffers becoming 1,011 cells.
+set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 mend_hold BUFx2_ASAP7_75t_R -placement
+set_dont_use $delay_cells
 set_case_analysis 0 $test_ports
 
 detailed_placement

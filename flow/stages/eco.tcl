@@ -9,7 +9,9 @@ set_thread_count $::env(NUM_THREADS)
 
 # TIMING ECO ON THE FINAL DATABASE
 # Run after finish, on its database and extracted parasitics, and written back over the final
-# database, DEF, netlist, SDC and SPEF. Two kinds of edit, both found on extracted timing:
+# database, DEF, netlist, SDC and SPEF. The edits, all found on extracted timing:
+# - Where a setup-failing row input shares its hold buffer chain with the skid register, the main
+#   register's mux input moves up the chain as far as its own hold margin allows.
 # - Hold buffers come out of a setup-failing path where every endpoint behind them keeps its hold
 #   margin at both corners. Repair puts them in on estimated wires, where a row input needed
 #   about twice the fast corner's hold that extraction shows, and each costs about three times its
@@ -44,10 +46,139 @@ proc eco_slack_line {} {
 }
 note "before: [eco_slack_line]"
 
+# SETUP-FAILING PATHS
+# Endpoints are taken within the setup margin at SS, because sign-off times the row inputs about
+# 2 ps worse than this session does. Path objects do not outlive the next timing query, so each
+# path is kept as its slack and its pin names from the start on.
+set failing {}
+foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $setup_margin -sort_by_slack] {
+  set names {}
+  foreach pin [lreverse [[$path_end path] pins]] {
+    lappend names [get_full_name $pin]
+  }
+  lappend failing [list [get_property $path_end slack] $names]
+}
+
+# HOLD DELAY PER BRANCH
+# A row input feeds the skid register and the main register's mux from the end of one chain of
+# hold buffers, which the skid register needs for hold and the mux input does not. On a failing
+# path the first pin after such a chain moves up to the earliest chain net at which the worst hold
+# slack behind it, less the delay that it bypasses, keeps the hold margin at every corner and edge.
+# Slack and arrivals are those of the worst hold path through the pin on the extracted wires, and
+# the chain stays whole for the other loads.
+proc hold_buffer {name} {
+  # Repair names its hold buffers holdN and the port buffers inputN, at the top of the hierarchy.
+  if {![regexp {^(hold|eco_hold_|input)\d+$} $name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  return [expr {$inst ne "NULL" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}]
+}
+
+set moves {}
+set moved_loads {}
+set kept {}
+foreach entry $failing {
+  lassign $entry slack names
+  set links {}
+  set load {}
+  set previous {}
+  foreach name $names {
+    if {[regexp {^(.*)/(A|Y)$} $name -> inst_name pin_name] && [hold_buffer $inst_name]} {
+      if {$pin_name eq "A"} {
+        lappend links $inst_name
+      }
+    } elseif {[llength $links] && $previous eq "[lindex $links end]/Y"} {
+      set stem [[[[ord::get_db_block] findInst [lindex $links end]] findITerm Y] getNet]
+      set shared [expr {[$stem getITermCount] + [$stem getBTermCount] > 2}]
+      if {$shared && [lsearch -regexp $links {^(eco_)?hold}] >= 0} {
+        set load $name
+        break
+      }
+      set links {}
+    } else {
+      set links {}
+    }
+    set previous $name
+  }
+  if {$load eq "" || $load in $moved_loads} {
+    continue
+  }
+
+  set rooms {}
+  foreach scene [sta::scenes] {
+    foreach through {-rise_through -fall_through} {
+      set path_end [lindex [find_timing_paths -path_delay min -scenes $scene $through [get_pins $load] \
+        -sort_by_slack] 0]
+      if {$path_end eq ""} {
+        continue
+      }
+      set arrival [dict create]
+      foreach point [get_property $path_end points] {
+        dict set arrival [get_full_name [get_property $point pin]] [get_property $point arrival]
+      }
+      lappend rooms [list [get_property $path_end slack] $arrival]
+    }
+  }
+  if {![llength $rooms]} {
+    continue
+  }
+  foreach target $links {
+    # A move that bypasses a port buffer alone leaves a hold buffer to drive the port buffer's long
+    # wire, which costs more setup than it saves.
+    set bypassed_links [lrange $links [lsearch $links $target] end]
+    if {[lsearch -regexp $bypassed_links {^(eco_)?hold}] < 0} {
+      break
+    }
+    set least 1e9
+    foreach room $rooms {
+      lassign $room hold arrival
+      set bypassed [expr {[dict get $arrival $load] - [dict get $arrival $target/A]}]
+      set least [expr {min($least, $hold - $bypassed)}]
+    }
+    if {$least >= $hold_margin} {
+      lappend moves [list $load $target]
+      lappend moved_loads $load
+      lappend kept {*}$links
+      note [format "  %-40s setup %6.1f ps, to the input of %s, %d buffers bypassed, hold %.1f ps left" \
+        $load $slack $target [llength $bypassed_links] $least]
+      break
+    }
+  }
+}
+note "loads moved up their hold chains: [llength $moves]"
+
+# Hold buffers on the row inputs, counted from each row port through buffers.
+proc row_hold_buffers {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match row* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          if {[regexp {^(eco_)?hold} [$inst getName]]} {
+            incr count
+          }
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return $count
+}
+note "hold buffers on the row inputs before the ECO: [row_hold_buffers]"
+
 # HOLD BUFFERS OFF SETUP-FAILING PATHS
 # For each endpoint that fails setup at SS, the hold buffers on its worst path are taken from the
 # start of the path on: a buffer comes out while the worst hold slack at every pin after it, less
-# the fast-corner delay of the buffers already taken and its own, stays at the hold margin.
+# the fast-corner delay of the buffers already taken and its own, stays at the hold margin. A path
+# whose load moved above keeps its buffers, because its slack does not count the move.
 proc pin_delay_min {a y} {
   set delay 0.0
   foreach edge {rise fall} {
@@ -61,27 +192,33 @@ proc pin_delay_min {a y} {
 }
 
 set removals {}
-set failing [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 \
-  -slack_max 0 -sort_by_slack]
-# Path objects do not outlive the next timing query, so the buffers' names are gathered first.
 set chains {}
-foreach path_end $failing {
+foreach entry $failing {
+  lassign $entry slack names
+  set moved 0
+  foreach load $moved_loads {
+    if {$load in $names} {
+      set moved 1
+    }
+  }
+  if {$slack >= 0 || $moved} {
+    continue
+  }
   set chain {}
-  foreach pin [lreverse [[$path_end path] pins]] {
-    # Repair names its hold buffers holdN, at the top of the hierarchy.
-    if {[regexp {^(hold\d+)/Y$} [get_full_name $pin] -> name]} {
-      lappend chain $name
+  foreach name $names {
+    if {[regexp {^(hold\d+)/Y$} $name -> inst_name]} {
+      lappend chain $inst_name
     }
   }
   lappend chains $chain
 }
-set endpoint_count [llength $failing]
-unset failing
+set endpoint_count [llength $chains]
 foreach chain $chains {
   set links {}
   foreach name $chain {
     set inst [[ord::get_db_block] findInst $name]
-    if {$name ni $removals && $inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+    if {$name ni $removals && $name ni $kept && $inst ne "NULL"
+        && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       lappend links [list $name [get_pins $name/A] [get_pins $name/Y]]
     }
   }
@@ -156,6 +293,14 @@ global_route -start_incremental
 set block_db [ord::get_db_block]
 set pins_before [net_pins]
 set touched {}
+foreach move $moves {
+  lassign $move load target
+  set iterm [sta::sta_to_db_pin [get_pins $load]]
+  set net [[[$block_db findInst $target] findITerm A] getNet]
+  lappend touched [[$iterm getNet] getName] [$net getName]
+  $iterm disconnect
+  $iterm connect $net
+}
 foreach name $removals {
   set inst [$block_db findInst $name]
   set in_net [[$inst findITerm A] getNet]
@@ -185,9 +330,13 @@ foreach fix $hold_fixes {
   }
   note [format "  %-48s %6.1f ps, %d buffers" $pin_name $slack $count]
 }
-note "taken out [llength $removals] hold buffers, put in $added"
+note "moved [llength $moves] loads, taken out [llength $removals] hold buffers, put in $added"
 set before_design [llength [$block_db getInsts]]
-repair_design
+# Repair keeps to RVT without the barred cells, as in the earlier stages. The extracted wires leave
+# no room under the 320 ps slew limit at SS, where a buffer that repair sized to the limit itself
+# failed sign-off, so repair aims 10% inside the slew and capacitance limits.
+allow_vt {RVT}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 note "repair_design: [expr {[llength [$block_db getInsts]] - $before_design}] cells added"
 detailed_placement
 dict for {name pins} [net_pins] {
@@ -243,6 +392,7 @@ foreach corner [sta::scenes] {
   read_spef -corner $corner $out/6_final.spef
 }
 note "after: [eco_slack_line]"
+note "hold buffers on the row inputs after the ECO: [row_hold_buffers]"
 close $report
 
 write_summary $out/reports/6_eco_summary.rpt 6_eco

@@ -28,21 +28,34 @@ allow_vt {RVT}
 set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_design.rpt
 set_case_analysis 0 $test_ports
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+# Setup is repaired on the kit update's wire capacitance, which took 52 ps of setup from the
+# first closed top, so that the signed-off design keeps that margin for the update's ECO. Hold is
+# repaired on the current capacitance.
+set_wire_parasitics {*}$kit_update_scale
+estimate_parasitics -global_routing
 foreach step {{RVT} {RVT LVT} {RVT LVT SLVT}} {
   allow_vt $step
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 8
 }
+set_wire_parasitics
+estimate_parasitics -global_routing
 unset_case_analysis $test_ports
 allow_vt {RVT}
+# Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67 in RVT), which the platform's
+# ban on fractional drives keeps from the rest of the flow. At the top's row inputs one such cell
+# replaced a string of up to four buffers, 3,391 hold buffers becoming 1,011 cells.
+set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 mend_hold BUFx2_ASAP7_75t_R -global_routing
+set_dont_use $delay_cells
 set_case_analysis 0 $test_ports
 detailed_placement
 # On the top the incremental route stopped with GRT-0228 (an edge usage of 65533 against 3300),

@@ -20,7 +20,7 @@ write_summary $out/reports/3_1_gpl_summary.rpt 3_1_gpl
 allow_vt {RVT}
 set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 $test_ports
 
 # TIMING REPAIR
