@@ -175,7 +175,7 @@ $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BU
 		$(BUILD)/$(1)/6_final.sdc &: \
 		$(BUILD)/$(1)/stamps/finish
 	$$(call run_stage,$(1),$(OPENROAD),finish)
-	$$(if $$($(1)_ECO),$$(call run_stage,$(1),$(OPENROAD),eco))
+	$$(if $$($(1)_ECO),$$(call run_stage,$(1),$(OPENROAD),$$(basename $$(notdir $$($(1)_ECO)))))
 
 # The GDS is streamed from the final DEF with the kit's cell layouts and those of the hardened
 # blocks (the block's GDS_FILES). LEF_FILES are the layout views that the DEF was placed with.
@@ -250,8 +250,9 @@ BANK_VIEWS := $(BANK_VIEW_DIR)/dedup_bank.lef $(foreach corner,SS TT FF,$(BANK_V
 dedup_top_LEF_FILES := $(BANK_VIEW_DIR)/dedup_bank.lef
 dedup_top_GDS_FILES := $(BUILD)/dedup_bank/6_final.gds
 
-# The top's timing ECO after finishing (flow/stages/eco.tcl); the bank needs none.
-dedup_bank_ECO :=
+# After finishing, the bank's routing check and repair (flow/stages/drc_repair.tcl) and the top's
+# timing ECO (flow/stages/eco.tcl).
+dedup_bank_ECO := flow/stages/drc_repair.tcl
 dedup_top_ECO := flow/stages/eco.tcl
 
 $(eval $(call block_rules,dedup_bank,))
@@ -292,16 +293,17 @@ top-image: $(BUILD)/dedup_top/dedup_top_place.png
 views: bank-views top-views
 
 # Both levels from RTL to GDS and views, the sign-off command on each, then the project's own
-# checks. Sign-off reads the build under build/, so this runs with the default BUILD. With -k every
-# check runs, and make fails if any of them failed.
+# checks. Sign-off reads the build under build/, so this runs with the default BUILD, and each run
+# is recorded in runs/signoff.csv. With -k every check runs, and make fails if any of them failed.
 signoff:
-	$(MAKE) -k signoff-bank signoff-top check-reset check-scan check-flat-timing check-levels check-ir
+	$(MAKE) -k signoff-bank signoff-top check-reset check-scan check-flat-timing check-levels check-ir \
+		check-faults
 
 signoff-bank: $(BUILD)/dedup_bank/6_final.odb $(BUILD)/dedup_bank/6_final.gds
-	signoff run signoff/dedup_bank.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/dedup_bank
+	signoff run signoff/dedup_bank.toml -j $(NUM_THREADS) --record --out $(BUILD)/signoff/dedup_bank
 
 signoff-top: $(BUILD)/dedup_top/6_final.odb $(BUILD)/dedup_top/6_final.gds bank-views signoff-bank
-	signoff run signoff/dedup_top.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/dedup_top
+	signoff run signoff/dedup_top.toml -j $(NUM_THREADS) --record --out $(BUILD)/signoff/dedup_top
 
 # CI
 # The bank from RTL through global placement. The floorplan stage stops on an illegal macro or an
@@ -314,6 +316,9 @@ clean-bank:
 
 clean-top:
 	rm -rf $(BUILD)/dedup_top
+
+# The kit-update ECO builds (flow/eco.mk)
+include flow/eco.mk
 
 FORCE:
 

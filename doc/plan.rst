@@ -591,7 +591,8 @@ The core clock enters at the southwest corner, where the chip's clock spine ends
   local trees of the spine. The longest path from the pin to a bank is about 457 + 278 = 735 um.
 - Inside a bank a stock tree is built, with the macros' clock pins on the register tree. At both
   levels every leaf whose sinks arrive more than 10 ps before the 90th percentile of all sinks
-  then gets one stage more, which narrows the spread without raising the insertion.
+  then gets a small buffer ahead of its driver, which narrows the spread without raising the
+  insertion and adds little clock power.
 - Clock buffers and clock gates are LVT at both levels. Clock wires are estimated on M5
   (``set_wire_rc -clock``), because the platform's default clock estimate is about 2.7 times as
   resistive as M5 and would oversize the tree.

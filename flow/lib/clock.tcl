@@ -291,11 +291,14 @@ proc mend_hold {buffer_master estimate {rounds 4}} {
 # The tree builder leaves its leaves spread over about 45 ps at SS in the bank, with the macros'
 # own leaves and the gated branches earliest. Every leaf net whose sinks arrive on average more
 # than the tolerance before the target (a high percentile of all sinks, so that insertion does
-# not grow) gets a copy of its own driver after the driver, which adds about one stage. Rounds
-# repeat until no leaf is early. Held nets (a script's own trunk) are left alone. Needs
-# propagated clocks. Returns the buffers added.
-proc balance_leaves {tolerance {percentile 0.9} {rounds 4}} {
+# not grow) gets a small buffer ahead of its driver's clock input. The buffer drives one pin, so
+# it costs little power. A copy of the driver after it, tried first, put strong buffers side by
+# side and raised the bank's IR drop from 0.62% to 0.84%. Rounds repeat until no leaf is early.
+# Held nets (a script's own trunk) are left alone. Needs propagated clocks. Returns the buffers
+# added.
+proc balance_leaves {buffer_master tolerance {percentile 0.9} {rounds 4}} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
   set added 0
   set targets [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
@@ -355,19 +358,24 @@ proc balance_leaves {tolerance {percentile 0.9} {rounds 4}} {
           continue
         }
         set driver_inst [$driver getInst]
-        set master [$driver_inst getMaster]
-        if {![regexp {^(BUF|ICG)} [$master getName]]} {
+        set driver_master [[$driver_inst getMaster] getName]
+        if {[string match ICG* $driver_master]} {
+          set input [$driver_inst findITerm CLK]
+        } elseif {[regexp {^BUF} $driver_master]} {
+          set input [$driver_inst findITerm A]
+        } else {
           continue
         }
-        if {[string match ICG* [$master getName]]} {
-          set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-        }
-        set dbu [$block getDbUnitsPerMicron]
-        lassign [$driver_inst getLocation] x y
-        set buffer [insert_buffer -buffer_cell [$master getName] -net [get_nets $name] \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name clkbuf_leaf_delay_$added -net_name clknet_leaf_delay_$added]
-        [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+        set parent [$input getNet]
+        set buffer [odb::dbInst_create $block $master clkbuf_leaf_delay_$added]
+        set net [odb::dbNet_create $block clknet_leaf_delay_$added]
+        $net setSigType CLOCK
+        $input disconnect
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        $input connect $net
+        $buffer setLocation {*}[$driver_inst getLocation]
+        $buffer setPlacementStatus PLACED
         incr added
         incr clock_early
       }

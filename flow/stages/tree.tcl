@@ -36,7 +36,7 @@ set ::clock_tree_built 1
 read_constraints [sdc_files func]
 hang_macro_clocks $hooks
 balance_gated_branches $clock_gate_buffer $clock_gate_tolerance_ps
-balance_leaves $clock_leaf_tolerance_ps
+balance_leaves $clock_gate_buffer $clock_leaf_tolerance_ps
 
 # SCAN ORDER
 foreach chain $scan_chains {

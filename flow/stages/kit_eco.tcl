@@ -1,0 +1,384 @@
+set block $::env(BLOCK)
+source flow/$block/setup.tcl
+source flow/$block/clock.tcl
+source flow/$block/eco.tcl
+foreach file [glob flow/lib/*.tcl] {
+  source $file
+}
+set_thread_count $::env(NUM_THREADS)
+
+# KIT UPDATE ECO
+# Runs on a copy of the signed-off final database and writes its own folder, so that the frozen
+# build stays as it is. Timing starts from the final routes extracted with the updated rules by
+# the kit-update measurement (kit_update.tcl). Extraction in this session would take the router's
+# patches off every wire that the ECO keeps, so it runs only once the outputs are written.
+set start [build_dir]
+set out [build_dir]_eco
+set updated_rules [file dirname $start]/kit_update/rcx_patterns.rules
+set start_spef $start/kit_update/updated.spef
+foreach file [list $start/6_final.odb $updated_rules $start_spef] {
+  if {![file exists $file]} {
+    error "kit_eco: $file is missing"
+  }
+}
+file mkdir $out/reports
+
+read_db $start/6_final.odb
+read_corner_libs {SS FF}
+set ::clock_tree_built 1
+read_constraints [sdc_files func]
+set_wire_parasitics {*}$kit_update_scale
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -global -left 1 -right 1
+
+# Parasitics of the signed-off routes with the updated rules
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $start_spef
+}
+
+# REPORT
+set report [open $out/reports/6_kit_eco.rpt w]
+proc note {text} {
+  puts "kit_eco: $text"
+  puts $::report $text
+}
+proc slack_line {} {
+  lassign [corner_slack SS max] setup setup_total
+  lassign [corner_slack FF min] hold hold_total
+  return [format "setup SS %.1f ps (tns %.1f), hold FF %.1f ps (tns %.1f)" $setup $setup_total $hold $hold_total]
+}
+proc banned_line {banned} {
+  set total 0
+  set parts {}
+  dict for {cell count} [count_banned $banned] {
+    incr total $count
+    lappend parts "$cell $count"
+  }
+  return [expr {$total ? "$total ([join $parts {, }])" : 0}]
+}
+note "kit-update ECO of $start/6_final.odb, functional mode, extraction rules $updated_rules"
+set banned [kit_update_banned]
+set banned_cells [get_lib_cells [lmap name $banned {string cat */ $name}]]
+note "banned instances before: [banned_line $banned]"
+note "before: [slack_line]"
+
+# STARTING POINT
+# Each cell's master and place, macros included, and each net's pins, to find what the ECO
+# changed.
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    dict set places [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set block_db [ord::get_db_block]
+set cells_before [dict get [cell_summary] cells]
+set places_before [cell_places]
+set pins_before [net_pins]
+
+# The incremental route starts ahead of every edit, so that it sees each net that changes.
+remove_fillers
+global_route -start_incremental
+
+# SWAPS
+# A banned cell takes an allowed master of its function with the same pin names: the same cell
+# in LVT, which has its footprint, else the next SLVT drive up, else the same cell in RVT.
+proc pin_names {master} {
+  return [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+}
+proc allowed_twin {name banned} {
+  regexp {^(.*)x([0-9p]+(?:f|DC)?)_ASAP7_75t_(R|L|SL)$} $name -> family drive vt
+  set candidates [list ${family}x${drive}_ASAP7_75t_L]
+  set stronger {}
+  foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_SL] {
+    if {[regexp {^(.*)x([0-9p]+(?:f|DC)?)_ASAP7_75t_SL$} [get_name $cell] -> other_family other]
+        && $other_family eq $family && [drive_strength $other] > [drive_strength $drive]} {
+      lappend stronger [list [drive_strength $other] [get_name $cell]]
+    }
+  }
+  foreach entry [lsort -real -index 0 -unique $stronger] {
+    lappend candidates [lindex $entry 1]
+  }
+  lappend candidates ${family}x${drive}_ASAP7_75t_R
+  set pins [pin_names [[ord::get_db] findMaster $name]]
+  foreach candidate $candidates {
+    set master [[ord::get_db] findMaster $candidate]
+    if {$candidate ni $banned && $master ne "NULL" && [pin_names $master] eq $pins} {
+      return $master
+    }
+  }
+  return NULL
+}
+
+# AOI and OAI cells with more than four inputs have no allowed master in any Vt. AOI221 is
+# !(A1 A2 + B1 B2 + C) and AOI211 is !(A1 A2 + B + C), so AOI211 with an AND2 of B1 and B2 on
+# B gives the same output for all 32 input values (checked on the Liberty functions). Both new
+# cells take the old one's Vt, LVT for an SLVT one, where AND2x2 is banned.
+proc split_aoi221 {inst index} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt
+  set vt [string map {SL L} $vt]
+  set prefix [regsub {[^/]*$} $name {}]
+  set nets [dict create]
+  foreach pin {A1 A2 B1 B2 C Y} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set location [$inst getLocation]
+  odb::dbInst_destroy $inst
+
+  set and_gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_$vt] ${prefix}kit_eco_and$index]
+  set aoi [odb::dbInst_create $block [$db findMaster AOI211x1_ASAP7_75t_$vt] ${prefix}kit_eco_aoi$index]
+  set middle [odb::dbNet_create $block ${prefix}kit_eco_net$index]
+  [$and_gate findITerm A] connect [dict get $nets B1]
+  [$and_gate findITerm B] connect [dict get $nets B2]
+  [$and_gate findITerm Y] connect $middle
+  foreach pin {A1 A2 C Y} {
+    [$aoi findITerm $pin] connect [dict get $nets $pin]
+  }
+  [$aoi findITerm B] connect $middle
+  foreach gate [list $and_gate $aoi] {
+    $gate setLocation {*}$location
+    $gate setPlacementStatus PLACED
+  }
+  return "[$and_gate getName] [$aoi getName]"
+}
+
+set swapped 0
+set split 0
+foreach inst [$block_db getInsts] {
+  set name [[$inst getMaster] getName]
+  if {$name ni $banned} {
+    continue
+  }
+  if {[regexp {^AOI221x} $name]} {
+    set inst_name [$inst getName]
+    set gates [split_aoi221 $inst $split]
+    note "  $inst_name $name split into $gates"
+    incr split
+    continue
+  }
+  set master [allowed_twin $name $banned]
+  if {$master eq "NULL" || ![$inst swapMaster $master]} {
+    error "kit_eco: no allowed master for [$inst getName] ($name)"
+  }
+  note "  [$inst getName] $name to [$master getName]"
+  incr swapped
+}
+note "banned cells swapped: $swapped, split: $split"
+
+# PARASITICS FOR REPAIR
+# Edits through odb leave the estimator's state stale, and repair then stops (EST-0104), so every
+# net is estimated from placement and the existing ones are read from the SPEF again. The nets of
+# a split cell keep their SPEF wires, whose ends at the old cell's pins are dropped with warnings
+# (STA-1648, STA-1650), until they are routed again. The estimate follows the incremental route's
+# start: the other way round, repair builds new nets from the stored guides and stops on a net
+# that they do not join (RSZ-0074).
+estimate_parasitics -placement
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $start_spef
+}
+
+# REPAIR
+# As in the flow: slew and capacitance inside the limits by the flow's margins with the scan
+# ports free, setup in Vt steps, and hold with the kit's delay cells, scan paths included. The
+# banned cells stay out of every step.
+set test_ports [get_ports -quiet {scan_en test_mode}]
+set count [llength [$block_db getInsts]]
+allow_vt {RVT}
+set_dont_use $banned_cells
+unset_case_analysis $test_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 $test_ports
+note "repair_design: [expr {[llength [$block_db getInsts]] - $count}] cells added"
+
+# Buffers stay in: taking one out merges the global routes of its two nets, and the routes read
+# back from the database do not reach every pin (GRT-0703).
+foreach step {{RVT} {RVT LVT} {RVT LVT SLVT}} {
+  allow_vt $step
+  set_dont_use $banned_cells
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 8 -skip_buffer_removal
+}
+
+allow_vt {RVT}
+set_dont_use $banned_cells
+set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
+unset_dont_use $delay_cells
+unset_case_analysis $test_ports
+set count [llength [$block_db getInsts]]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+set_case_analysis 0 $test_ports
+set_dont_use $delay_cells
+note "hold repair: [expr {[llength [$block_db getInsts]] - $count}] cells added"
+note "after repair, new nets estimated: [slack_line]"
+
+# PLACEMENT
+# Cells that the ECO left alone are locked while the new and resized ones are legalized, so that
+# only those move.
+set locked {}
+foreach inst [$block_db getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+      && [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGES
+set places_after [cell_places]
+set added {}
+set removed {}
+set resized {}
+set moved {}
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name]} {
+    lappend added $name
+    continue
+  }
+  set was [dict get $places_before $name]
+  if {[lindex $was 0] ne [lindex $place 0]} {
+    lappend resized $name
+  }
+  if {[lrange $was 1 end] ne [lrange $place 1 end]} {
+    lappend moved $name
+  }
+}
+dict for {name place} $places_before {
+  if {![dict exists $places_after $name]} {
+    lappend removed $name
+  }
+}
+set changed [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved]}]
+set limit [expr {int($eco_max_changed * $cells_before)}]
+note [format "changes: %d added, %d removed, %d resized, %d moved, %d in all (%.2f%% of %d cells, limit %d)" \
+  [llength $added] [llength $removed] [llength $resized] [llength $moved] $changed \
+  [expr {100.0 * $changed / $cells_before}] $cells_before $limit]
+if {$changed > $limit} {
+  error "kit_eco: $changed changes, over the limit of $limit"
+}
+
+# Every net whose pins changed is routed again, and so is every net on a resized or moved cell.
+set touched {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend touched $name
+  }
+}
+foreach name [concat $resized $moved] {
+  foreach iterm [[$block_db findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched [$net getName]
+    }
+  }
+}
+set touched [lsort -unique $touched]
+note "nets routed again: [llength $touched]"
+
+# ROUTING
+foreach name $touched {
+  set net [$block_db findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+# As in the global-route stage, an overrun inside the incremental router (GRT-0228) is followed by
+# a route of the whole design.
+if {[catch {global_route -end_incremental -congestion_report_file $out/reports/6_kit_eco_congestion.rpt} message]} {
+  note "incremental route stopped ($message), routing again from the start"
+  global_route -congestion_report_file $out/reports/6_kit_eco_congestion.rpt
+}
+# The router can stop on a pin without an access point on a net that the ECO left alone
+# (DRT-1231). That net's wire is destroyed too, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/reports/6_kit_eco_route_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt == 3 || ![llength $pins]} {
+    error "kit_eco: detailed route failed: $message"
+  }
+  foreach {line pin} $pins {
+    set net [[$block_db findITerm $pin] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    note "route attempt $attempt stopped at $pin, net [$net getName] routed again"
+  }
+}
+if {![design_is_routed]} {
+  error "kit_eco: nets are left unrouted"
+}
+note "router markers: [route_markers $out/reports/6_kit_eco_route_drc.rpt]"
+
+# FILL
+set fillers {}
+foreach master $fill_cells {
+  foreach vt {R L SL} {
+    lappend fillers [regsub {_(R|L|SL)$} $master _$vt]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# NAMES
+# Verilog keeps nets and instances in one name space, so a net named like an instance is renamed.
+foreach net [$block_db getNets] {
+  set name [$net getName]
+  if {[$block_db findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "kit_eco: net $name renamed ${name}_net"
+  }
+}
+
+# OUTPUTS
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+write_sdc -no_timestamp $out/6_final.sdc
+extract_parasitics -ext_model_file $updated_rules
+write_spef $out/6_final.spef
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $out/6_final.spef
+}
+note "after: [slack_line]"
+note "banned instances after: [banned_line $banned]"
+close $report
+
+write_summary $out/reports/6_kit_eco_summary.rpt 6_kit_eco
+write_corner_slack $out/reports/6_kit_eco_summary.rpt
+write_clock_report $out/reports/6_kit_eco_clock.rpt $clock_insertion_ps $clock_skew_ps
+write_timing $out/reports/6_kit_eco_timing.rpt 20
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/reports/6_kit_eco_hold.rpt
