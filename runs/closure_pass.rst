@@ -114,3 +114,64 @@ extraction rules and with a scaled copy that ``scripts/kit_update_rules.py`` wri
 top the update took 52.3 ps of setup (-8.3 -> -60.7 ps, from the crossbar into the banks through
 long-wire buffers). Setup repair at the tree and global-route stages now works on the updated wire
 capacitance, and hold repair on the current one.
+
+Routing check after finishing
+-----------------------------
+
+The first sign-off run of the rebuilt bank (the one with the low-power leaf stage) failed its
+routing check on one marker that the router's own last iteration had not reported::
+
+    FAIL  routing      5 of 6 items passed, 343 s
+            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: net1466 and net3154 at 77.067 36.421 um
+
+``flow/stages/drc_repair.tcl`` now runs after the bank's finish stage (``dedup_bank_ECO`` in the
+Makefile). It runs the router's rule check on the whole die on two global-route grids of
+different pitch, keeps the markers between signal nets found on both (a marker on a cell edge of
+one grid can be an artefact of the cut; the 13.1 um grid gave 87 markers and the 21.3 um grid 22),
+and routes those nets again. Round 0 found net1466 and net3154, which the router took through
+four iterations (213 markers, then 192, 1 and 0, 17 minutes at 12 threads, since it visits the
+whole die), and round 1 found none.
+
+Bank result
+-----------
+
+``signoff run signoff/dedup_bank.toml -j 4 --record`` on the final database (flow of f115aea)::
+
+    SIGNOFF PASS dedup_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===========================================  ==================  ==================
+Figure                                       third pass          this pass
+===========================================  ==================  ==================
+setup, worst mode and corner                 +39.1 ps            +17.0 ps
+hold, worst (SS / FF)                        +36.1 / +5.9 ps     +2.0 / +5.8 ps
+input hold cells                             651                 166 BUFx2, 10 HB4xp67
+static IR drop (worst rail)                  0.62%               0.50%
+power, sustained workload                    22.08 mW            22.04 mW
+placed cells                                 22,618              22,514
+utilization                                  55.5%               55.5%
+port skew (sign-off)                         17.9 ps             12.4 ps
+flow report, SS insertion / skew             238.8 / 72.5 ps     238.0 / 54.6 ps
+flow report, FF insertion / skew             152.6 / 45.9 ps     152.1 / 37.3 ps
+coverage, mutants (all / control)            100%, 93.3 / 95.0%  100%, 93.3 / 95.0%
+===========================================  ==================  ==================
+
+Setup is lower by design: the bank's data inputs now take a 900 ps maximum from the top, the
+measured figure, where they had 500 ps. The bank's hold at SS (+2.0 ps, on ``in_level_q[0]``)
+is the input minimum of 25 ps against the input registers' gated branch. The flow's two-corner
+report after the routing repair read -0.1 ps at SS, where a session with the slow corner alone
+reads +2.0 ps, as the sign-off run does.
+
+``make bank-kit-update`` on this database::
+
+    parasitics           capacitance setup WNS  setup TNS  hold WNS   hold TNS
+    final SPEF           current          16.1        0.0       3.4        0.0
+    extracted            current          16.1        0.0       3.4        0.0
+    extracted            updated          13.3        0.0       3.9        0.0
+    banned instances: 1 of 22514 cells (0.00%)
+      AOI221x1_ASAP7_75t_R         1
+
+The update costs this bank 2.8 ps of setup and leaves +13.3 ps. On the first bank build of this
+pass, whose setup repair had not yet seen the updated capacitance, the same measurement read
+-23.5 ps (32.6 ps lost) on ``u_probe_engine/u_hazard_table/write_entry[14]_reg`` into the far
+meta macro. Hold at FF is on the flow's two-corner session here (+3.4 ps); sign-off's FF session
+reads +5.8 ps.

@@ -169,6 +169,40 @@ below names the command and the commit its figures come from.
        clean
      - 30,485, 5,086
 
+   * - `closure pass`_, first bank
+     - a12d00b
+     - bank
+     - final database, GDS, whole sign-off run (SIGNOFF FAIL: ir, VSS 0.84%)
+     - +9.1 (sign-off run)
+     - 0
+     - +1.9 SS (sign-off run)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean
+     - 22,531, 3,918.7
+
+   * - `closure pass`_, top on the first bank
+     - a12d00b
+     - top
+     - final database after the timing ECO (flow report only)
+     - +8.8 (extracted, flow report)
+     - 0
+     - +8.1 FF (extracted, flow report)
+     - 0
+     - 0 router markers
+     - 28,258
+
+   * - `closure pass`_
+     - f115aea
+     - bank
+     - final database after the routing repair, GDS, whole sign-off run (SIGNOFF PASS)
+     - +17.0 (sign-off run)
+     - 0
+     - +2.0 SS, +5.8 FF (sign-off run)
+     - 0
+     - 0 router markers, 0 DRC (36 windows), LVS clean
+     - 22,514, 3,860.7
+
+.. _closure pass: closure_pass.rst
 .. _bank third pass: bank_third_pass.rst
 .. _top second pass: top_second_pass.rst
 .. _bank second pass: bank_second_pass.rst

@@ -1,17 +1,17 @@
 name,figure,value
 dedup_bank,bench_sustained_rows_per_cycle,1.8906
-dedup_bank,cell_area_um2,3918.67
+dedup_bank,cell_area_um2,3860.67
 dedup_bank,core_area_um2,13474.6
 dedup_bank,die_area_um2,13991.1
 dedup_bank,excepted_endpoints,0
 dedup_bank,exceptions,4
-dedup_bank,hold_slack_ns,0.001865
+dedup_bank,hold_slack_ns,0.001999
 dedup_bank,period_ns,1.111
-dedup_bank,power_mw,22.3221
-dedup_bank,setup_slack_ns,0.009054
+dedup_bank,power_mw,22.0434
+dedup_bank,setup_slack_ns,0.017047
 dedup_bank,synth_cells,20058
 dedup_bank,timed_endpoints,21933
-dedup_bank,wire_length_um,266800
+dedup_bank,wire_length_um,266357
 dedup_top,bench_sustained_rows_per_cycle,1.8906
 dedup_top,cell_area_um2,5085.69
 dedup_top,core_area_um2,198563

@@ -14,26 +14,25 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, the review of th
 
 ## Status
 
-The bank is **signed off**: its whole run gives SIGNOFF PASS (flow of 9681c07, RTL of 3669f43,
-`runs/bank_third_pass.rst`). The top is **not signed off**; its latest whole run is described
-below and in `runs/top_second_pass.rst`, and what is open stands in `signoff/pending`. Figures
-name the run and the commit whose flow built them.
+The figures below come from the closure pass (`runs/closure_pass.rst`): both levels rebuilt with
+the flow of f115aea and signed off whole with `signoff run ... --record`, then the project's own
+checks on those databases. Each figure names its run.
+
+The bank is **signed off**: SIGNOFF PASS, 28 checks passed (flow of f115aea, RTL of 3669f43). The
+top is **not signed off**: SIGNOFF FAIL on one check, electrical, where 6 pins of the crossbar's
+lane select exceed the 320 ps slew limit at SS (worst 392 ps). Each drives a bank pin about 200 um
+away with no repeater. Slack now passes at the top in every mode and corner (setup +10.3 ps at SS
+in the flow's report), the clock trunk no longer breaks the spacing rule at the row pins, and the
+row inputs carry 867 hold cells where the last top had 2,840. Flat timing across the hierarchy
+still misses setup by 23.0 ps on the same unrepeated nets into the east banks, and the flat skew
+is 114.5 ps against 100 ps. These stay open in `signoff/pending` with their causes. The kit-update
+ECO has a draft stage (`make bank-eco`) that has not yet been run through routing.
 
 The RTL is frozen at commit 8139e50 (the bank's modules unchanged since 8e986b1), with one change
 after the freeze, 3669f43, which lets Icarus build the RTL view of the reset simulation
-(`doc/plan.rst`, RTL freeze). Outlines at the freeze: the bank core is 142.182 x 94.770 um (die
-144.342 x 96.930 um, 13,991 um2), sized for 54% utilization at 1.5:1; the top die is 633.420 x
-316.710 um (200,610 um2) at 2:1.
-
-The top's latest whole run (flow of baea8dc, built on the bank's final views, routed to 0 router
-markers and finished with the timing ECO of `flow/stages/eco.tcl`) gives SIGNOFF FAIL with 26
-checks passed:
-routing fails on 3 M6 spacing markers where the clock trunk passes the row pins on the west
-edge, electrical on 2 pins 3% over the slew limit at SS, and slack is open at -10.5 ps of setup
-on 4 row-input endpoints. DRC, LVS, IR, hold at every corner, power, clocks and port skew,
-equivalence, crossings, coverage and mutants pass. Flat timing across the hierarchy still misses
-setup into the banks' input registers and the skew limit. The routing and slew misses were put
-on the pending list with their reasons after that run, so the next run reads them as open.
+(`doc/plan.rst`, RTL freeze). The outlines fixed at the freeze are in the lock as goals: the bank
+die is 144.342 x 96.930 um (13,991 um2, core 142.182 x 94.770 um), sized for 54% utilization at
+1.5:1, and the top die is 633.420 x 316.710 um (200,610 um2) at 2:1.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
