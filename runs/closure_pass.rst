@@ -1,15 +1,20 @@
 Closure pass: budgets from the placed top, balanced leaves, delay cells for hold
 =================================================================================
 
-Runs, all with the flow of a12d00b and later as named:
+Runs, in order, with the flow of the commit each names:
 
-- ``make bank-views bank-gds NUM_THREADS=10`` from the floorplan on (synthesis unchanged), then
-  ``signoff run signoff/dedup_bank.toml -j 6 --record`` and ``make bank-kit-update``;
-- a development top on the new bank's abstract after global route
-  (``make top-grt BUILD=build/topdev BANK_VIEW_DIR=...``), read at global route;
-- ``make top-gds top-picture NUM_THREADS=8`` on the bank's final views;
-- ``make signoff`` on those databases (both sign-off runs with ``--record`` and the project's
-  checks), ``make top-kit-update``.
+- ``make bank-views bank-gds NUM_THREADS=10`` (a12d00b), ``signoff run signoff/dedup_bank.toml
+  -j 6 --record`` (SIGNOFF FAIL on IR, below) and ``make bank-kit-update``;
+- a development top on that bank's abstract after global route (``make top-grt
+  BUILD=build/topdev BANK_VIEW_DIR=...``), read at global route, and a top built on that bank's
+  final views through the timing ECO, read on the flow's reports only;
+- the bank again from the floorplan (f115aea: low-power leaf stage, routing repair after
+  finishing), a quick ``signoff run --only ir,slack,electrical,clocks,routing`` on it before the
+  routing repair, then ``signoff run signoff/dedup_bank.toml -j 4 --record``;
+- ``make top-gds top-picture NUM_THREADS=11`` on the bank's final views, ``signoff run
+  signoff/dedup_top.toml -j 12 --record``;
+- ``make check-flat-timing check-scan check-reset check-levels check-faults check-ir``,
+  ``make bank-kit-update top-kit-update`` on the final databases.
 
 Two bank builds were stopped in detailed routing and started again, once to free the delay cells
 for hold (below) and once because the first derived input minimum of 15 ps on ``ctl_frozen`` made
@@ -175,3 +180,116 @@ pass, whose setup repair had not yet seen the updated capacitance, the same meas
 -23.5 ps (32.6 ps lost) on ``u_probe_engine/u_hazard_table/write_entry[14]_reg`` into the far
 meta macro. Hold at FF is on the flow's two-corner session here (+3.4 ps); sign-off's FF session
 reads +5.8 ps.
+
+Top result
+----------
+
+``make top-gds top-picture NUM_THREADS=11`` on the bank's final views (flow of f115aea), then
+``signoff run signoff/dedup_top.toml -j 12 --record`` (47 minutes, DRC on 410 windows most of
+it)::
+
+    FAIL  electrical   11 of 13 items passed, 165 s
+            fail slew/func/SS: 6 pins over; worst u_crossbar/_4061_/Y 0.3924 ns (at most 0.32), ...
+    PASS  slack        36 of 36 items passed, 166 s
+    PASS  routing      6 of 6 items passed, 983 s
+    PASS  ir           2 of 2 items passed, 1158 s
+    PASS  drc          3 of 3 items passed, 2490 s
+    SIGNOFF FAIL dedup_top (not signed off): 28 passed; failed: electrical; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+Figures of the run: setup +9.7 ps, hold +8.1 ps, IR 1.78% (VDD) and 1.75% (VSS), power
+186.79 mW, port skew 17.7 ps, clock slew 48.1 ps, 0 DRC errors, LVS clean, coverage 100%,
+mutants 96.7% / 100%, 28,162 placed cells. The three rows of the top's earlier misses were taken
+off ``signoff/pending`` before the run, and the slew row was put back after it with the new
+figures, so the next run reads it as open. The stages on the flow's own reports:
+
+==========================================  ======================  ======================
+Stage                                       top second pass         this pass
+==========================================  ======================  ======================
+hold cells put in at the tree stage         3,507 ``BUFx2``         930 (``HB4xp67``)
+setup at SS after the tree stage            -102 ps                 -133.0 ps (TNS -914.2)
+setup at SS after global route              n/a                     +20.6 ps
+before the timing ECO (setup SS / hold FF)  -55.4 / -13.6 ps        +2.1 / -4.2 ps
+after the timing ECO                        -8.3 / +5.8 ps          +10.3 / +8.1 ps
+hold cells on the row inputs after the ECO  2,840                   867
+placed cells                                30,485                  28,162
+==========================================  ======================  ======================
+
+The ECO moved 8 mux loads up their hold chains, put in 28 hold buffers where hold was short of the
+margin, and its ``repair_design`` 3 cells; 105 nets were routed again to 0 router markers.
+
+The trunk now runs up the middle channel, and the sign-off routing check passes (it had failed on
+3 M6 spacing markers at the west edge). Slack passes in every mode and corner.
+
+The electrical check fails on 6 pins over the 320 ps slew limit at SS::
+
+    u_crossbar/_4061_/Y   AO21x2  bank_in_key[922]  201.6 um to u_bank7   392.4 ps
+    u_crossbar/_5607_/Y   AO21x2  bank_in_key[418]  197.8 um to u_bank3   355.6 ps
+    u_crossbar/_5657_/Y   AO21x2  bank_in_key[395]  177.6 um to u_bank3   346.1 ps
+    u_crossbar/_3859_/Y   AO21x2  bank_in_key[970]  201.4 um to u_bank7   341.1 ps
+    u_crossbar/_3931_/Y   AO21x2  bank_in_key[953]  200.1 um to u_bank7   338.4 ps
+    u_crossbar/_4073_/Y   AO21x2  bank_in_key[919]  200.2 um to u_bank7   329.4 ps
+
+Each is the crossbar's lane select driving an east bank's pin across about 200 um with no
+repeater. ``repair_design`` judges slew on wire estimates, which read these nets under the limit
+with its 10% margin, and the timing ECO's ``repair_design`` does not read the extracted
+parasitics either. The last top had a repeater on these nets. The same nets are the last wire of
+the worst flat setup path (below). Next step: a maximum wire length for the top's repair, so
+that these nets are repeated whatever the estimate, and a repeater in the ECO on every slew miss
+of the extracted wires. This stays open in ``signoff/pending``.
+
+``make top-kit-update`` on this database::
+
+    final SPEF           current          10.3        0.0       8.1        0.0
+    extracted            updated          -2.8       -3.1       7.8        0.0
+    banned instances: 4 of 28162 cells (0.01%)
+      AOI221x1_ASAP7_75t_R         4
+
+The update costs the top 13.1 ps of setup, where it cost the last top 52.3 ps, and leaves
+-2.8 ps for the ECO to recover.
+
+Project checks
+--------------
+
+On the final databases of this pass and the two sign-off runs' netlists and parasitics:
+
+- ``make check-flat-timing``: FAIL. The top and its eight banks, each with its own parasitics,
+  one mode and corner a session:
+
+  ===============  ===============================  ==============  ===========  =========
+  Mode, corner     Setup WNS (TNS)                  Hold WNS        Insertion    Skew
+  ===============  ===============================  ==============  ===========  =========
+  func SS          -23.0 ps (-180.6), was -53.7     +32.9 ps        521.9 ps     114.5 ps
+  func FF          +252.3 ps                        +4.6 ps, was    402.7 ps     96.3 ps
+                                                    +1.9
+  shift SS         +1,814.9 ps                      +32.9 ps        521.9 ps     114.5 ps
+  shift FF         +2,249.1 ps                      +4.6 ps         402.7 ps     96.3 ps
+  ===============  ===============================  ==============  ===========  =========
+
+  The worst setup path runs from ``u_crossbar/spine_payload[197]_reg`` through four repeaters of
+  80 to 140 ps each (``BUFx2`` and ``BUFx3`` on long wires), the lane select ``_4061_`` and its
+  unrepeated 274 ps net (the worst slew miss above) into ``u_bank7/in_key_q[26]_reg``. The bank's
+  side of it is now its port buffer and one hold buffer (72 ps), where it had been four cells
+  (335 ps). The skew at SS pairs ``u_bank3/in_valid_q_reg`` (latest) with the output FIFO's words
+  at the top (earliest); it fell from 138.4 ps and passes at FF.
+- ``make check-scan``: PASS, all ten chains. ``make check-reset``: PASS on the RTL and the
+  netlists. ``make check-levels``: PASS (top channels 11.898 um).
+- ``make check-ir``: PASS, VDD 0.42% + 1.78% = 2.20%, VSS 0.50% + 1.75% = 2.25% (limit 3%).
+- ``make check-faults``: PASS, every planted fault caught, the two new ones of the
+  kit-update rules generator included (rules cut before M5, and a damaged M3 table row).
+
+Open after this pass
+--------------------
+
+- Top electrical: the 6 unrepeated lane-select nets (above). They are also the cause of the
+  flat setup miss, and a repeater on each is the next step for both.
+- Flat skew at SS, 114.5 ps: the top's leaves are balanced to the top's own 90th percentile,
+  which still leaves the output FIFO's words earliest against the banks' latest input registers.
+  Balancing the top's leaves to the banks' internal insertion is the next step.
+- The kit-update ECO (``make bank-eco``, ``flow/stages/kit_eco.tcl``): written and tried on a
+  copy of the first bank build of this pass up to detailed routing, where the router stopped
+  with DRT-1231 on a net the ECO had not touched; not yet run through, and no ECO build is
+  signed off.
+- ``make signoff`` was not run as one command from an empty build folder. Its parts were run by
+  hand on the databases that ``make`` built in this pass, in the same order and with the same
+  arguments (``--record``), and the whole chain from an empty folder is left for the release run.

@@ -202,6 +202,18 @@ below names the command and the commit its figures come from.
      - 0 router markers, 0 DRC (36 windows), LVS clean
      - 22,514, 3,860.7
 
+   * - `closure pass`_
+     - f115aea
+     - top
+     - final database after the timing ECO, GDS, whole sign-off run (SIGNOFF FAIL: electrical,
+       6 slew pins)
+     - +9.7 (sign-off run)
+     - 0
+     - +8.1 FF (sign-off run)
+     - 0
+     - 0 router markers, routing check passes, 0 DRC (410 windows), LVS clean
+     - 28,162, 4,900.0
+
 .. _closure pass: closure_pass.rst
 .. _bank third pass: bank_third_pass.rst
 .. _top second pass: top_second_pass.rst

@@ -13,16 +13,16 @@ dedup_bank,synth_cells,20058
 dedup_bank,timed_endpoints,21933
 dedup_bank,wire_length_um,266357
 dedup_top,bench_sustained_rows_per_cycle,1.8906
-dedup_top,cell_area_um2,5085.69
+dedup_top,cell_area_um2,4900.03
 dedup_top,core_area_um2,198563
 dedup_top,die_area_um2,200610
 dedup_top,excepted_endpoints,1885
 dedup_top,exceptions,11
-dedup_top,hold_slack_ns,0.00675
+dedup_top,hold_slack_ns,0.008073
 dedup_top,max_delays_ns,17.111
 dedup_top,period_ns,1.111
-dedup_top,power_mw,187.433
-dedup_top,setup_slack_ns,-0.0105
+dedup_top,power_mw,186.79
+dedup_top,setup_slack_ns,0.009738
 dedup_top,synth_cells,20904
 dedup_top,timed_endpoints,29450
-dedup_top,wire_length_um,862306
+dedup_top,wire_length_um,832620

@@ -19,14 +19,15 @@ the flow of f115aea and signed off whole with `signoff run ... --record`, then t
 checks on those databases. Each figure names its run.
 
 The bank is **signed off**: SIGNOFF PASS, 28 checks passed (flow of f115aea, RTL of 3669f43). The
-top is **not signed off**: SIGNOFF FAIL on one check, electrical, where 6 pins of the crossbar's
-lane select exceed the 320 ps slew limit at SS (worst 392 ps). Each drives a bank pin about 200 um
-away with no repeater. Slack now passes at the top in every mode and corner (setup +10.3 ps at SS
-in the flow's report), the clock trunk no longer breaks the spacing rule at the row pins, and the
-row inputs carry 867 hold cells where the last top had 2,840. Flat timing across the hierarchy
-still misses setup by 23.0 ps on the same unrepeated nets into the east banks, and the flat skew
-is 114.5 ps against 100 ps. These stay open in `signoff/pending` with their causes. The kit-update
-ECO has a draft stage (`make bank-eco`) that has not yet been run through routing.
+top is **not signed off**: SIGNOFF FAIL with 28 checks passed and one failed, electrical, where 6
+pins of the crossbar's lane select exceed the 320 ps slew limit at SS (worst 392 ps). Each drives a
+bank pin about 200 um away with no repeater. Slack now passes at the top in every mode and corner
+(setup +9.7 ps, hold +8.1 ps), DRC, LVS, routing and IR pass, the clock trunk no longer breaks the
+spacing rule at the row pins, and the row inputs carry 867 hold cells where the last top had 2,840.
+Flat timing across the hierarchy still misses setup by 23.0 ps on the same unrepeated nets into the
+east banks, and the flat skew is 114.5 ps against 100 ps. These stay open in `signoff/pending` with
+their causes. The kit-update ECO has a draft stage (`make bank-eco`) that has not yet been run
+through routing.
 
 The RTL is frozen at commit 8139e50 (the bank's modules unchanged since 8e986b1), with one change
 after the freeze, 3669f43, which lets Icarus build the RTL view of the reset simulation
@@ -36,35 +37,41 @@ die is 144.342 x 96.930 um (13,991 um2, core 142.182 x 94.770 um), sized for 54%
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload` in both sign-off runs |
-| Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 22,618 (synthesis 20,058) | bank sign-off run, 9681c07 |
-| Top cells | plan 16,000, locked ceiling 32,000 | 30,485 after the ECO (synthesis 20,904) | top sign-off run, baea8dc |
-| Bank setup / hold, extracted, every mode and corner | no negative slack | +39.1 ps (SS) / +5.9 ps (FF) | bank sign-off run, 9681c07 |
-| Top setup / hold, extracted, every mode and corner | no negative slack | -10.5 ps (SS, 4 endpoints, open) / +6.75 ps (FF) | top sign-off run, baea8dc |
-| Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors (36 windows), LVS clean | bank sign-off run, 9681c07 |
-| Top routing, DRC, LVS | clean | 3 M6 spacing markers (open), 0 DRC errors (410 windows), LVS clean | top sign-off run, baea8dc |
-| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | 0.62% / 1.78% / 2.38% (VDD; VSS 2.38%) | bank and top sign-off runs, `make check-ir` |
-| Power on the sustained workload | | bank 22.08 mW (19.31 mW in the macros); top 187.43 mW with the eight banks | sign-off runs |
-| Bank insertion / skew (bank alone, SS, derate on both sides) | plan shares 220 ps / 45 ps | 238.8 ps / 72.5 ps (over the shares) | flow report of the final bank, 9681c07 |
-| Insertion to every sink / skew, flat, SS, late derate | 595 ps / 100 ps | 566.4 ps / 138.4 ps (skew open; 115.3 ps at FF) | `make check-flat-timing`, baea8dc |
-| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | func SS setup -53.7 ps (TNS -932.4 ps, open), hold +34.3 ps SS and +1.9 ps FF; shift passes | `make check-flat-timing`, baea8dc |
-| Bank utilization at placement | 54% | 53.2% | `make check-levels`, 9681c07 |
-| SLVT share | at most 25% per level | bank 4.31%, top 3.85% (clock trees) | `make check-levels`, baea8dc |
-| Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, baea8dc |
-| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops) | `make check-scan`, baea8dc |
-| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views (330 core cycles) | `make check-reset`, baea8dc |
-| Coverage, lines and branches | 90% | 100% at both levels | sign-off runs |
-| Mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0%; top 96.7% / 100% | sign-off runs |
-| Banned cells of the kit update | 0 after the ECO | bank 1, top 4 (before the kit-update ECO) | `make check-levels`, baea8dc |
+| Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload` in both sign-off runs, f115aea |
+| Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 22,514 (synthesis 20,058) | bank sign-off run, f115aea |
+| Top cells | plan 21,000, locked ceiling 42,000 | 28,162 after the ECO (synthesis 20,904) | top sign-off run, f115aea |
+| Die area, bank / top | at most 13,992 / 200,611 um2 (outline at freeze) | 13,991 / 200,610 um2 | both sign-off runs, f115aea |
+| Bank setup / hold, extracted, every mode and corner | no negative slack | +17.0 ps (SS) / +2.0 ps (SS), +5.8 ps (FF) | bank sign-off run, f115aea |
+| Top setup / hold, extracted, every mode and corner | no negative slack | +9.7 ps (SS) / +8.1 ps (FF) | top sign-off run, f115aea |
+| Slew, capacitance, fanout | Liberty and SDC limits | bank passes; top: 6 pins over the 320 ps slew limit at SS, worst 392.4 ps (open) | both sign-off runs, f115aea |
+| Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors (36 windows), LVS clean | bank sign-off run, f115aea |
+| Top routing, DRC, LVS | clean | 0 router markers, routing check passes, 0 DRC errors (410 windows), LVS clean | top sign-off run, f115aea |
+| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | VDD 0.42% / 1.78% / 2.20%; VSS 0.50% / 1.75% / 2.25% | both sign-off runs, `make check-ir`, f115aea |
+| Power on the sustained workload |  | bank 22.04 mW (19.31 mW in the macros); top 186.79 mW with the eight banks | both sign-off runs, f115aea |
+| Bank insertion / skew (bank alone, SS, derate on both sides, no common path credited) | plan shares 220 ps / 45 ps | 238.0 ps / 54.6 ps (37.3 ps at FF) | flow report of the final bank, f115aea |
+| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | SS 521.9 ps / 114.5 ps (skew open); FF 402.7 ps / 96.3 ps | `make check-flat-timing`, f115aea |
+| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | func SS setup -23.0 ps (TNS -180.6 ps, open); hold +32.9 ps SS, +4.6 ps FF; shift passes | `make check-flat-timing`, f115aea |
+| Kit update, setup with the raised capacitance (extracted) | margin for the ECO | bank +13.3 ps (2.8 ps lost); top -2.8 ps (13.1 ps lost) | `make bank-kit-update`, `make top-kit-update`, f115aea |
+| Hold cells on the top's row inputs |  | 867 (2,840 in the last top) | timing ECO report, f115aea |
+| Bank utilization at placement | 54% | 53.2% | `make check-levels`, f115aea |
+| SLVT share | at most 25% per level | bank 4.38%, top 4.37% (clock trees) | `make check-levels`, f115aea |
+| Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, f115aea |
+| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops) | `make check-scan`, f115aea |
+| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views | `make check-reset`, f115aea |
+| Coverage, lines and branches | 90% | 100% at both levels | both sign-off runs, f115aea |
+| Mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0%; top 96.7% / 100% | both sign-off runs, f115aea |
+| Banned cells of the kit update | 0 after the ECO | bank 1, top 4 (AOI221x1, before the kit-update ECO) | `make check-levels`, f115aea |
 
 Known weaknesses, also in `signoff/pending` where a check covers them: the surviving mutants that
 no test reaches through the ports (bank numbers 1, 8 and 106: a drain re-read of emptied slots,
 an inverted payload gate clock that nothing reads in the loading cycle, an idle scan-slot bit
 that reaches only disabled macro address pins; their reasons are in the closing notes of the
 function checks); a `rst_fabric_n` pulse in test mode that holds no core clock edge while the
-output FIFO holds words repeats those words, which the specification rules out; the bank's clock
-tree spreads its sinks over more than its plan share (the macros' clock pins and the gated
-registers earliest, the input registers latest), which keeps the flat skew over its limit.
+output FIFO holds words repeats those words, which the specification rules out; the crossbar's
+lane selects drive the east banks' pins across about 200 um without a repeater, which breaks the
+slew limit and the flat setup; the flat skew at SS is over its limit, the banks' input registers
+latest and the top's output FIFO earliest; the bank's own hold at SS is +2.0 ps against its
+derived input budget (flat timing, with the top's real launch, reads +32.9 ps at SS).
 
 ## Tools
 
@@ -82,22 +89,23 @@ It runs, two groups side by side: `signoff run --only lock,design,bench,coverage
 levels, the macro model test, the bank flow through global placement (`make ci-flow`) with
 `signoff run --early` on its database and the floorplan check (and that check failing on a
 damaged copy), and the top's synthesis with `signoff run --early` on its netlist. It ends with a
-line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of baea8dc with an
+line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of 7a223bc with an
 empty HOME and no flow variables set (`CI_THREADS=2`, `CI_SIGNOFF_THREADS=2`, on a machine busy
-with other runs) it gave `ci: 9 passed, 0 failed` in 26 minutes.
+with a sign-off run) it gave `ci: 9 passed, 0 failed` in 29 minutes.
 
 ## Building
 
 | Command | What it does |
 |---|---|
 | `make bank-place`, `make top-place` | synthesis, floorplan, scan, placement of a level |
-| `make bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-gds` (and `top-...`) | clock tree, global route, detailed route, fill and extraction (at the top followed by the timing ECO, `flow/stages/eco.tcl`), GDS |
+| `make bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-gds` (and `top-...`) | clock tree, global route, detailed route, fill and extraction, followed in the bank by a routing check and repair (`flow/stages/drc_repair.tcl`) and at the top by the timing ECO (`flow/stages/eco.tcl`), GDS |
 | `make bank-views`, `make views` | hand-off views under `build/views/<level>`: GDS, LEF, Liberty per corner (each in its own session), netlist, SPEF, SDC, bank pin order |
 | `make bank-picture`, `make top-picture` | a picture of the final layout |
 | `make bank-abstract` | the bank's LEF and Liberty after its global route; `BANK_VIEW_DIR=build/dedup_bank/abstract` starts the top on it before the bank is routed |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then the own checks (hours) |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each with `--record`, then the own checks (hours) |
 | `make signoff-bank`, `make signoff-top` | one level's whole sign-off run |
-| `make bank-kit-update`, `make top-kit-update` | banned-cell count and timing with the kit update's wire capacitance |
+| `make bank-kit-update`, `make top-kit-update` | banned-cell count and timing of the final database extracted with the kit's rules and with the kit update's wire capacitance (rules written by `scripts/kit_update_rules.py` under `build/`) |
+| `make bank-eco` | the bank's kit-update ECO on a copy of its final database (`flow/stages/kit_eco.tcl`), a draft not yet run through routing |
 | `make check-reset`, `check-scan`, `check-flat-timing`, `check-levels`, `check-ir` | the project's own checks of what the sign-off command does not measure |
 | `make model` | the Murphi models (outside CI) |
 | `scripts/check_faults.sh` | shows each own check failing on a damaged input |
