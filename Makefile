@@ -319,6 +319,7 @@ clean-top:
 
 # The kit-update ECO builds (flow/eco.mk)
 include flow/eco.mk
+include flow/views.mk
 
 FORCE:
 

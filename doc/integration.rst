@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-``dedup_top`` is one Monadnock-DEDUP unit, a hard block of about 617 x 308 um that contains eight
-hardened ``dedup_bank`` partitions and 32 SRAM macros. The chip places four of them. Each takes
-rows from the column-scan unit on its west edge and delivers survivors, spill rows and markers to
-the fabric on its east edge. Ports and behaviour are specified in the Monadnock-DEDUP interface,
-and the design in the Monadnock-DEDUP plan. These notes list what the block needs from the chip
-and what it hands over.
+``dedup_top`` is one Monadnock-DEDUP unit, a hard block of 633.420 x 316.710 um (the outline fixed
+at RTL freeze) that contains eight hardened ``dedup_bank`` partitions and 32 SRAM macros. The chip
+places four of them. Each takes rows from the column-scan unit on its west edge and delivers
+survivors, spill rows and markers to the fabric on its east edge. Ports and behaviour are
+specified in the Monadnock-DEDUP interface, and the design in the Monadnock-DEDUP plan. These
+notes list what the block needs from the chip and what it hands over.
 
 Clocks
 ------
@@ -18,40 +18,94 @@ Clock           Period    Pin                                        Layer  Doma
 ``clk_fabric``  1.000 ns  east edge, beside the fabric port          M4/M6  fabric port
 ==============  ========  =========================================  =====  ===========
 
-- The chip's core clock spine must end at the southwest corner of the unit. From there the block
-  builds its own trunk and H-tree, with at most 595 ps of insertion to every sink and at most
-  100 ps of skew.
+The chip's core clock spine must end at the southwest corner of the unit, at ``clk_core``. From
+there the block builds its own trunk, east along the south margin and north up the channel between
+the two middle bank columns, and an H-tree from the centre to the eight bank clock pins. The chip
+delivers the clock to this one pin and nowhere else in the unit.
+
+- The block's constraints put no source latency on either clock, and every port budget counts
+  from the mean arrival of the block's clock at its port registers. The chip therefore balances
+  the registers that face the unit against that arrival, not against the pin. The Liberty views
+  carry it in their arcs from the clock pins.
+- The insertion from ``clk_core`` to every sink must stay within 595 ps, with at most 100 ps of
+  skew, both with the late derate.
+- The constraints assume a BUFx8 driving each clock pin, and a 10 ns period for both clocks in
+  scan shift.
 - The clocks are asynchronous to each other. The block crosses between them only in its output
   FIFO, so the chip needs no relation between them.
-- Both clocks must also run in scan shift, at 10 ns.
-- The budgets assume a BUFx8 driving each clock pin.
+
+Measured insertion and skew of ``clk_core``:
+
+=================================================  ===============  ==============  ==========================
+Build and figure                                   SS               FF              Run
+=================================================  ===============  ==============  ==========================
+top over its eight banks, f115aea, flat timing,    521.9 / 114.5    402.7 / 96.3    closure pass,
+insertion to every sink / skew, late derate        (skew over the                   ``make check-flat-timing``
+                                                   limit)
+bank alone, f115aea, flow report, insertion /      238.0 / 54.6     152.1 / 37.3    closure pass
+skew, derate on both sides
+bank after the kit-update ECO, sign-off run,       214.6 / 25.6                     kit-update ECO of the bank
+mean insertion / skew (210.1 / 24.4 before)
+=================================================  ===============  ==============  ==========================
+
+The records are ``runs/closure_pass.rst`` and ``runs/kit_eco_bank.rst``. The top's sign-off run in
+the closure pass also gave a port skew of 17.7 ps and a clock slew of 48.1 ps. The flat figures of
+a later top build, and of the two ECO builds together, will come from ``make check-flat-timing``
+on that build's sign-off outputs (for the ECO builds with ``FLAT_NETLIST``, ``FLAT_SPEF``,
+``FLAT_BANK_NETLIST`` and ``FLAT_BANK_SPEF`` set to the ECO sign-off folders). No ECO top exists
+yet, so none has been measured. The fabric clock drives only a local tree at the east edge. The
+flat timing script measures ``clk_core`` alone, and no run record gives the fabric clock's
+insertion.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_fabric_n`` are active low and may be asserted asynchronously. Each is
-released inside the block through a synchronizer on its own clock.
+``rst_core_n`` and ``rst_fabric_n`` are active low and may be asserted asynchronously. Each pin
+enters a reset synchronizer in its own domain and one in the other, and is released synchronously.
 
 - The clock must run while its reset is asserted, because every functional flop resets
   synchronously.
-- Asserting both resets together is an ordinary power-up reset. Asserting one alone is allowed in
-  operation and flags the next end-of-pass marker as aborted.
+- At power-up both pins must be asserted together. A reset of both domains together is an
+  ordinary reset and writes no marker.
 - After ``rst_core_n`` is released, ``row0_ready`` and ``row1_ready`` stay 0 for the 256-cycle
-  clearing sweep of the banks, and a little longer for the synchronizers.
-- In test mode the synchronizers are bypassed, so the reset pins act directly.
+  clearing sweep of the banks (284 ns) and the synchronizer's two cycles. After a core reset
+  alone the lanes open only once the block's aborted end-of-pass marker has been taken on the
+  fabric port, so the chip must keep taking words from the port during that time.
+- A fabric reset alone flags the next end-of-pass marker as aborted, and writes again a marker
+  that it may have deleted. The interface specification gives the rules.
+- In test mode the synchronizers are bypassed, so the reset pins act directly. In that mode a
+  ``rst_fabric_n`` pulse that holds no rising edge of ``clk_core`` must not come while the output
+  FIFO holds words, since the words would leave again.
 
 Power
 -----
 
-- Supply comes from the chip's bump array over the unit, on M9. The plan assumes 16 um bumps with
-  each rail on a 50 um pitch, about 72 bumps per rail over the unit.
+Supply comes from the chip's bump array over the unit, on M9. The plan assumes 16 um bumps with
+each rail on a 50 um pitch, about 72 bumps per rail over the unit.
+
+- The top's supply pins are its M9 straps (1.6 um wide), which run under the bumps. Sign-off takes
+  the bumps as power sources on M9.
 - M8 and M9 belong to the power mesh over the whole unit. Chip signals must not cross the unit on
   them, and the block routes signals only up to M7.
-- The static IR limit of 3% per rail is counted from the bumps, 2.2% in the top and 0.8% in each
-  bank. Drop ahead of the bumps, in the package and the chip's bump array, is the chip's own
-  budget.
-- The macros draw 72 mW in all (9 mW per bank). The cells' power at the sustained workload is in
-  the sign-off results.
+- Each bank's supply pins are its M6 straps. The top joins them to its M8 mesh through short M7
+  landings over the bank.
+- The static IR limit of 3% per rail is counted from the bumps and shared between the levels,
+  since their drops add: 2.2% in the top and 0.8% in each bank. Drop ahead of the bumps, in the
+  package and the chip's bump array, is the chip's own budget.
+
+==========================================  ======  ======  ======  ====================================
+Static IR drop                              Bank    Top     Sum     Run
+==========================================  ======  ======  ======  ====================================
+limit                                       0.8%    2.2%    3.0%
+VDD, f115aea                                0.42%   1.78%   2.20%   closure pass, ``make check-ir``
+VSS, f115aea                                0.50%   1.75%   2.25%   closure pass, ``make check-ir``
+worst rail, bank after the kit-update ECO   0.50%                   kit-update ECO of the bank
+==========================================  ======  ======  ======  ====================================
+
+The macros are planned at 3 mW per 256x128 and 1.5 mW per 256x34, 72 mW in the unit. On the
+sustained workload the top's sign-off run in the closure pass gave 186.79 mW for the whole unit,
+and the bank's 22.04 mW (22.10 mW after the ECO). These power figures are estimates, because the
+macros have a typical view only.
 
 Pins and port timing
 --------------------
@@ -67,8 +121,9 @@ Pins                                              Edge                   Layers
 ``clk_core``                                      south, at SW corner    M5
 ================================================  =====================  ======
 
-The spine's span is the middle 100 um of the west and east edges, between the two rows of banks.
-The chip's own logic for each port must stay inside the budget below. Budgets count from the mean
+The spine's span is the middle of the west and east edges, about 100 um between the two rows of
+banks. The top's pin order file in its view set gives every pin's edge, layer and position. The
+chip's own logic for each port must stay inside the budget below. Budgets count from the mean
 arrival of the block's clock at its port registers. Hold is checked with a minimum delay of 0.
 
 ===============================================================  ======  ======
@@ -95,48 +150,148 @@ shift     10 ns         10 ns           1            1
 ========  ============  ==============  ===========  =============
 
 The unit has ten scan chains, each in one clock domain, so the chip can stitch them without a
-lockup latch inside the unit.
+lockup latch inside the unit. Each chain ends in an AND gate with ``scan_en``, so every
+``scan_out`` is 0 in functional mode.
 
-=======  ===========================================  ==============
-Chain    Flops                                        Clock
-=======  ===========================================  ==============
-0 to 7   bank 0 to bank 7                             ``clk_core``
-8        the top's core domain                        ``clk_core``
-9        the fabric domain                            ``clk_fabric``
-=======  ===========================================  ==============
+=======  ===========================================  ==============  ======
+Chain    Flops                                        Clock           Length
+=======  ===========================================  ==============  ======
+0 to 7   bank 0 to bank 7                             ``clk_core``    5,189
+8        the top's core domain                        ``clk_core``    6,280
+9        the fabric domain                            ``clk_fabric``  192
+=======  ===========================================  ==============  ======
 
-In shift the tester's budget is 2 ns on every port, input and output. Chain lengths are figures
-from runs, in the run records and the README.
+The lengths are those of the f115aea netlists, on which ``make check-scan`` shifted all ten
+chains in the closure pass. At 100 MHz the longest chain loads in 62.8 us.
+
+- In shift the tester's budget is 2 ns on every port, input and output.
+- In functional mode the scan ports are timed with 100 ps each way, not the row lanes' 450 ps.
+  The chip must therefore hold ``scan_in`` from registers beside the pins and sample ``scan_out``
+  in registers beside them.
 
 Hand-off views
 --------------
 
-``make views`` builds every view of both levels, before and after the ECO, from the signed-off
-routed databases. The views are written under ``build/views/``, one folder per level and build
-(``dedup_top``, ``dedup_bank``, ``dedup_top_eco``, ``dedup_bank_eco``).
+``make views`` writes four view sets under ``build/views/``, one folder for each level and build.
+The names of the files are the same in every set (``BLOCK`` is ``dedup_bank`` or ``dedup_top``),
+so that the top's flow can read either bank set through ``BANK_VIEW_DIR``.
 
-=========================  ========================================================
-View                       Contents
-=========================  ========================================================
-GDS                        the merged layout, banks and macros included
-LEF                        abstract with pins, obstructions and the M6 and M9 supply pins
-Liberty                    one file for each corner (SS, TT, FF), each written alone
-netlist                    the final Verilog netlist
-SPEF                       extracted parasitics for each corner
-SDC                        one file for each mode (func, shift)
-=========================  ========================================================
+===========================  ===================================================================
+View set                     Build
+===========================  ===================================================================
+``dedup_bank``               the frozen bank, ``build/dedup_bank``, flow of f115aea, SIGNOFF PASS
+                             in the closure pass
+``dedup_top``                the frozen top, ``build/dedup_top``, built on the ``dedup_bank``
+                             set. The last recorded top run, the closure pass on f115aea, is
+                             SIGNOFF FAIL on six slew pins
+``dedup_bank_eco``           the bank after the kit-update ECO, ``build/dedup_bank_eco``
+                             (``make bank-eco`` on the f115aea bank), SIGNOFF PASS with the
+                             updated extraction rules
+``dedup_top_eco``            the top after the kit-update ECO, ``build/dedup_top_eco``, read
+                             with the ``dedup_bank_eco`` set
+===========================  ===================================================================
 
-- The Liberty views are written without the clock pin's driver, since the timing model would
-  otherwise add its delay to every arc.
-- The SDC views are written by the flow with every budget resolved to a number, so they need no
-  script of the project. The sources are the mode files in ``constraints/``.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 54
+
+   * - File
+     - Levels
+     - Builds
+     - How written
+   * - ``BLOCK.gds``
+     - both
+     - both
+     - copy of the build's GDS, streamed by KLayout from the final DEF with the kit's cell
+       layouts. The top's holds the banks' layout, the macros being black boxes.
+   * - ``BLOCK.lef``
+     - both
+     - both
+     - ``write_abstract_lef -bloat_occupied_layers`` in the SS session of the timing views: pins,
+       whole-layer obstructions and the supply pins (M6 in the bank, M9 in the top)
+   * - ``BLOCK_SS.lib``, ``BLOCK_TT.lib``, ``BLOCK_FF.lib``
+     - both
+     - both
+     - ``write_timing_model``, one OpenROAD session a corner, from the functional constraints
+       without ``set_driving_cell``, the clock propagated through the built tree, ``scan_en``
+       left free and the block's own derates removed
+   * - ``BLOCK.v``
+     - both
+     - both
+     - ``write_verilog`` of the final database
+   * - ``BLOCK_SS.spef``, ``BLOCK_TT.spef``, ``BLOCK_FF.spef``
+     - both
+     - both
+     - the build's own extraction, copied under each corner's name. The frozen builds are
+       extracted with the kit's rules, the ECO builds with the kit update's scaled copy
+       (``build/kit_update/rcx_patterns.rules``). Each has one file of rules, so the three files
+       of a set are one extraction.
+   * - ``BLOCK_func.sdc``, ``BLOCK_shift.sdc``
+     - both
+     - both
+     - ``write_sdc``, one session a mode, from the mode's file in ``constraints/`` on the final
+       database with its SPEF at SS and FF
+   * - ``BLOCK_pin_order.rpt``
+     - both
+     - both
+     - ``write_pin_order`` on the final database (see below)
+   * - ``BLOCK.sdc``, ``BLOCK.spef``
+     - both
+     - frozen
+     - the build's own functional SDC and SPEF, copied by the frozen views stage. They hold the
+       same constraints as ``BLOCK_func.sdc`` (with another reference register) and the same
+       parasitics as each corner's SPEF.
+
+The frozen sets' LEF, Liberty, netlist and pin order are written by ``flow/stages/views.tcl``,
+those of the ECO sets by ``flow/stages/views_eco.tcl``, which does the same on an ECO build, and
+the SDC of every set by ``flow/stages/views_modes.tcl``. The rules are in ``flow/views.mk``.
+
+- The Liberty views leave out the clock pin's driver, since the timing model would otherwise add
+  its delay to every arc. The bank's constraints leave the drivers out by themselves when
+  ``timing_views`` is set. The top's set them in every session, so the top's timing views read its
+  functional constraints through ``flow/view_constraints/dedup_top_func.sdc``, which disables
+  ``set_driving_cell`` while they are read.
+- The Liberty views carry no derate, because the parent derates every instance again. Their arcs
+  through the macros rest on the kit's typical-only SRAM model and are estimates.
+- The SDC views have every budget resolved to a number, measured from the clock pin of the
+  register nearest the mean clock arrival on the extracted routes, so they need no script of the
+  project. Two runs can write the macros' derate lines in a different order.
 - The bank's views serve the top's own flow, and the top's views serve the chip. Both are handed
-  over, with the sign-off results of each level.
+  over with the sign-off results of each level and build.
+
+What has been run: ``make bank-views bank-eco-views`` wrote the two bank sets, and the frozen
+bank's LEF and Liberty views stayed byte for byte as they were. The top's two sets have not been
+written yet. ``make views`` stops at the ``dedup_top_eco`` set until the top's ECO build has a rule
+in the Makefile, since nothing makes ``build/dedup_top_eco/6_final.odb``.
 
 Bank pin order
 --------------
 
-The bank pin order is generated by the floorplan step of the bank flow, never written by hand. It
-lists each pin with its layer and position along the bank's north edge, west to east. The step
-writes it as ``build/dedup_bank/reports/pin_order.rpt``, and ``make views`` copies it beside the
-bank LEF. The ECO moves no pin, so the order is the same in both builds.
+The bank pin order is generated by the floorplan step of the bank flow, never written by hand.
+Each bank view set holds it as ``dedup_bank_pin_order.rpt``, one line a pin with its edge, its
+order along the edge (from 0, west to east on the north edge), name, direction, layer and the
+position of its centre in um. The bank's die has its origin at its southwest corner, so on the
+north edge the x column is the pin's offset from the west end.
+
+All 384 signal pins are on the north edge, 200 on M3 and 184 on M5, between x = 40.329 and
+x = 98.793 um. ``clk_core`` is number 209 at x = 72.156 um, the middle of the edge. The ECO moves no
+pin, and the pin order file of the ``dedup_bank_eco`` set is identical to that of the
+``dedup_bank`` set.
+
+Known weaknesses
+----------------
+
+The pending list of sign-off (``signoff/pending``) holds every open miss with its figure. Those
+that concern integration are:
+
+- The top is not signed off. In the closure pass six of the crossbar's lane selects drive east
+  bank pins across about 200 um with no repeater, and exceed the 320 ps slew limit at SS (worst
+  392.4 ps). The same nets give the flat setup miss of -23.0 ps at SS.
+- The flat skew of ``clk_core`` at SS is 114.5 ps against 100 ps, between the banks' input
+  registers (latest) and the top's output FIFO words (earliest).
+- With the kit update's wire capacitance the frozen top's setup is -2.8 ps, which the top's ECO
+  has to recover. That ECO and its views do not exist yet.
+- The bank's own hold at SS is +2.0 ps against its derived input budget. Flat timing with the
+  top's real launch reads +32.9 ps.
+- A ``rst_fabric_n`` pulse in test mode that holds no rising edge of ``clk_core`` while the output
+  FIFO holds words repeats those words (see Resets).

@@ -1,0 +1,33 @@
+set block $::env(BLOCK)
+source flow/$block/setup.tcl
+foreach file [glob flow/lib/*.tcl] {
+  source $file
+}
+set corner $::env(CORNER)
+set source_dir $::env(SOURCE_DIR)
+set views $::env(VIEW_DIR)
+file mkdir $views
+set_thread_count $::env(NUM_THREADS)
+
+# As for the frozen build: one corner per session, the constraints without driving cells, the
+# clock propagated through the built tree and scan_en left free. The parasitics are the ECO
+# build's own, extracted with the kit update's rules.
+set ::timing_views 1
+set ::clock_tree_built 1
+read_db $source_dir/6_final.odb
+read_libs $corner
+read_constraints [sdc_files func]
+read_spef $source_dir/6_final.spef
+unset_case_analysis [get_ports scan_en]
+
+# TIMING VIEW
+# The parent derates every instance of the block again, so the block's own derates are removed.
+unset_timing_derate
+write_timing_model -library_name ${block}_$corner -cell_name $block $views/${block}_$corner.lib
+
+# LAYOUT VIEW, NETLIST, PIN ORDER
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$block.lef
+  write_verilog $views/$block.v
+  write_pin_order $views/${block}_pin_order.rpt
+}

@@ -99,7 +99,8 @@ with a sign-off run) it gave `ci: 9 passed, 0 failed` in 29 minutes.
 |---|---|
 | `make bank-place`, `make top-place` | synthesis, floorplan, scan, placement of a level |
 | `make bank-cts`, `bank-grt`, `bank-route`, `bank-final`, `bank-gds` (and `top-...`) | clock tree, global route, detailed route, fill and extraction, followed in the bank by a routing check and repair (`flow/stages/drc_repair.tcl`) and at the top by the timing ECO (`flow/stages/eco.tcl`), GDS |
-| `make bank-views`, `make views` | hand-off views under `build/views/<level>`: GDS, LEF, Liberty per corner (each in its own session), netlist, SPEF, SDC, bank pin order |
+| `make bank-views`, `top-views`, `bank-eco-views`, `top-eco-views` | hand-off views of one level and build under `build/views/` (`dedup_bank`, `dedup_top`, `dedup_bank_eco`, `dedup_top_eco`): GDS, LEF, Liberty per corner (each in its own session), netlist, SPEF per corner, SDC per mode, pin order (`doc/integration.rst`) |
+| `make views` | all four view sets |
 | `make bank-picture`, `make top-picture` | a picture of the final layout |
 | `make bank-abstract` | the bank's LEF and Liberty after its global route; `BANK_VIEW_DIR=build/dedup_bank/abstract` starts the top on it before the bank is routed |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each with `--record`, then the own checks (hours) |
