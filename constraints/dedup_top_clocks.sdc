@@ -29,3 +29,8 @@ if {[llength $typical_only]} {
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core clk_fabric}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
+
+# The banks' timing views carry no slew limit on their inputs, so the kit's 320 ps is set on the
+# whole design. Without it, repair left the 200 um nets from the crossbar into the east banks
+# without repeaters, at up to 936 ps on the bank pins after extraction.
+set_max_transition 320 [current_design]

@@ -20,6 +20,7 @@ set_thread_count $::env(NUM_THREADS)
 # - repair_design mends the slew and capacitance limits on the extracted wires (the first top's
 #   sign-off run found 15 pins over the 320 ps slew limit at SS, all in the crossbar).
 # Then the changed nets are routed again, the rows refilled and the design extracted again.
+# Ahead of these, the banks' clock pins are balanced by the Vt of the H-tree's inverters.
 load_stage 6_final {SS FF}
 set ::clock_tree_built 1
 read_constraints [sdc_files func]
@@ -45,6 +46,235 @@ proc eco_slack_line {} {
   return [join $parts ", "]
 }
 note "before: [eco_slack_line]"
+
+# EDITS, ROUTING AND OUTPUTS
+# Every net whose pins change is routed again, found by comparing each net's pins before and
+# after the edits.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc changed_nets {pins_before} {
+  set changed {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+proc destroy_wires {names} {
+  set block_db [ord::get_db_block]
+  foreach name $names {
+    set net [$block_db findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc route_and_write {touched} {
+  global out fill_cells
+  set block_db [ord::get_db_block]
+  destroy_wires $touched
+  # As in the global-route stage, an overrun inside the incremental router (GRT-0228) is followed
+  # by a route of the whole design.
+  if {[catch {global_route -end_incremental -congestion_report_file $out/reports/6_eco_congestion.rpt} message]} {
+    note "incremental route stopped ($message), routing again from the start"
+    global_route -congestion_report_file $out/reports/6_eco_congestion.rpt
+  }
+
+  # The router can stop on a pin without an access point on a net that the ECO left alone
+  # (DRT-1231). That net's wire is destroyed too, and the route runs again.
+  if {[llength $touched]} {
+    for {set attempt 1} {1} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {detailed_route -output_drc $out/reports/6_eco_route_drc.rpt -verbose 1} message]
+      set route_log [utl::teeStringEnd]
+      if {!$failed} {
+        break
+      }
+      set nets {}
+      foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+        set split [string last / $pin]
+        set inst [$block_db findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+          set inst [$block_db findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+        }
+        if {$inst ne "NULL" && [$inst findITerm [string range $pin [expr {$split + 1}] end]] ne "NULL"} {
+          set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+          if {$net ne "NULL"} {
+            lappend nets [$net getName]
+            note "route attempt $attempt stopped at $pin, net [$net getName] routed again"
+          }
+        }
+      }
+      if {$attempt == 3 || ![llength $nets]} {
+        error "eco: detailed route failed: $message"
+      }
+      global_route -start_incremental
+      destroy_wires $nets
+      global_route -end_incremental
+    }
+    set markers [route_markers $out/reports/6_eco_route_drc.rpt]
+
+    # Where the router ends with markers, the signal nets named in them lose their wires and are
+    # routed again, twice at most. After a stop on pin access the second route had kept 320
+    # markers through all its iterations.
+    for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+      set nets {}
+      set handle [open $out/reports/6_eco_route_drc.rpt]
+      foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+          foreach source $sources {
+            if {[regexp {^net:(.*)$} $source -> name]} {
+              set net [$block_db findNet $name]
+              if {$net eq "NULL"} {
+                set net [$block_db findNet [string map {\\ {}} $name]]
+              }
+              if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend nets [$net getName]
+              }
+            }
+          }
+        }
+      }
+      close $handle
+      set nets [lsort -unique $nets]
+      note "round $round: $markers router markers, [llength $nets] signal nets routed again"
+      if {![llength $nets]} {
+        break
+      }
+      global_route -start_incremental
+      destroy_wires $nets
+      global_route -end_incremental
+      detailed_route -output_drc $out/reports/6_eco_route_drc.rpt -verbose 1
+      set markers [route_markers $out/reports/6_eco_route_drc.rpt]
+    }
+    if {![design_is_routed]} {
+      error "eco: nets are left unrouted"
+    }
+    note "router markers after the ECO: $markers"
+  }
+
+  set fillers {}
+  foreach master $fill_cells {
+    foreach vt {R L SL} {
+      lappend fillers [regsub {_(R|L|SL)$} $master _$vt]
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  check_supply_pins
+
+  write_db $out/6_final.odb
+  write_def $out/6_final.def
+  write_verilog $out/6_final.v
+  write_sdc -no_timestamp $out/6_final.sdc
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out/6_final.spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $out/6_final.spef
+  }
+}
+
+# BANK CLOCK PINS ON EXTRACTED WIRES
+# The tree stage balances the H-tree to the banks on placement estimates, on which their clock
+# pins arrived within 2 ps. Extracted, the east banks came 18 ps before the others, and on flat
+# timing the earliest bank register then sets the clock skew against the top's latest. Each
+# H-tree inverter that serves banks alone is taken to a slower Vt where every bank below it
+# arrives early against the latest, largest subtrees first. An SLVT inverter of this size is
+# about a fifth slower in LVT and half again in RVT, and the swap keeps its footprint and wires,
+# so the extraction stays valid. Hold is mended below with the rest.
+set block_db [ord::get_db_block]
+set spine [$block_db findInst clock_spine]
+if {$spine eq "NULL"} {
+  error "eco: no clock_spine buffer"
+}
+set root [[[$spine findITerm A] getNet] getFirstOutput]
+
+# H-tree nodes above each bank, up to the spine's root
+set bank_nodes [dict create]
+set bank_late [dict create]
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ne "dedup_bank"} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/clk_core]
+  dict set bank_late [$inst getName] [get_property $pin arrival_max_rise]
+  note [format "  %s clock pin at %.1f ps" [$inst getName] [dict get $bank_late [$inst getName]]]
+  set net [[$inst findITerm clk_core] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq $root} {
+      break
+    }
+    set node [$driver getInst]
+    dict lappend bank_nodes [$node getName] [$inst getName]
+    set input [$node findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+
+# Vt swaps, largest subtrees first
+set latest [tcl::mathfunc::max {*}[dict values $bank_late]]
+set shortfall [dict create]
+dict for {name late} $bank_late {
+  dict set shortfall $name [expr {$latest - $late}]
+}
+set swaps 0
+foreach {node banks} [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $bank_nodes] {
+  set inst [$block_db findInst $node]
+  if {![regexp {^(INV\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> function]} {
+    continue
+  }
+  set need 1e9
+  foreach bank $banks {
+    set need [expr {min($need, [dict get $shortfall $bank])}]
+  }
+  set a [get_pins $node/A]
+  set y [get_pins $node/Y]
+  set delay [expr {([get_property $y arrival_max_rise] + [get_property $y arrival_max_fall]
+    - [get_property $a arrival_max_rise] - [get_property $a arrival_max_fall]) / 2.0}]
+  set best ""
+  set best_step 0.0
+  foreach {vt share} {R 0.5 L 0.2} {
+    set step [expr {$share * $delay}]
+    if {$step <= $need + 2.0 && $step > $best_step} {
+      set best $vt
+      set best_step $step
+    }
+  }
+  if {$best eq "" || $best_step < 2.0} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster ${function}_ASAP7_75t_$best]
+  incr swaps
+  foreach bank $banks {
+    dict set shortfall $bank [expr {[dict get $shortfall $bank] - $best_step}]
+  }
+  note [format "  %s to %s, about %.1f ps later for %s" $node $best $best_step [join $banks ", "]]
+}
+set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $bank_late]]}]
+set left [tcl::mathfunc::max {*}[lmap value [dict values $shortfall] {expr {abs($value)}}]]
+note [format "bank clock pins spread over %.1f ps, %d Vt swaps, about %.1f ps left" $spread $swaps $left]
+note "after the Vt swaps: [eco_slack_line]"
 
 # SETUP-FAILING PATHS
 # Endpoints are taken within the setup margin at SS, because sign-off times the row inputs about
@@ -246,11 +476,15 @@ note "hold buffers to take off setup-failing paths: [llength $removals] on $endp
 
 # ENDPOINTS SHORT OF HOLD
 # One BUFx2 gives about 12 ps at FF beside its load, and up to 45 ps at SS; the count covers the
-# shortfall to the margin, where the endpoint's setup slack at SS leaves room for it.
+# shortfall to the margin, where the endpoint's setup slack at SS leaves room for it. The margin
+# here is 3 ps, not the repair stages' 8 ps, because these wires are the extracted ones that
+# sign-off reads. Every buffer among the scan flops' pins is a risk to the router's pin access
+# (DRT-1231), and the 8 ps margin asked for 146 of them on the top built with the slew limit.
+set eco_hold_margin 3.0
 set hold_fixes {}
 set short {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max $hold_margin -sort_by_slack] {
+    -slack_max $eco_hold_margin -sort_by_slack] {
   lappend short [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
 }
 foreach entry $short {
@@ -259,7 +493,7 @@ foreach entry $short {
   if {[get_property $pin direction] ne "input"} {
     continue
   }
-  set count [expr {max(1, int(ceil(($hold_margin - $slack) / 12.0)))}]
+  set count [expr {max(1, int(ceil(($eco_hold_margin - $slack) / 12.0)))}]
   set setup [get_property $pin slack_max]
   if {$setup ne "INF" && $setup - 45.0 * $count < $setup_margin} {
     note [format "  %-48s hold %6.1f ps left: setup %.1f ps leaves no room" [get_full_name $pin] $slack $setup]
@@ -269,25 +503,70 @@ foreach entry $short {
 }
 note "endpoints short of hold: [llength $hold_fixes]"
 
-# EDITS
-# The timing above is done before any edit. Fillers come out, the buffers are taken out through
-# the database (the loads of each buffer's output move to its input net), and the hold buffers go
-# in by insert_buffer with explicit names. Every net whose pins change is routed again, found by
-# comparing each net's pins before and after the edits.
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+# SLEW ON EXTRACTED WIRES
+# repair_design judges slew on estimated wires, which read shorter than the routes. A signal net
+# with a pin within 2% of the constraints' 320 ps limit at SS gets a repeater halfway from its
+# driver to the centre of its far loads (those beyond half the longest reach). The flow's 10%
+# margin asked for 8 repeaters on the top built with the slew limit, and routing them among the
+# crossbar's wires left markers that the router could not clear.
+set slew_limit 320.0
+set eco_slew_margin 2.0
+set slew_fixes {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst < $slew_limit * (1.0 - $eco_slew_margin / 100.0)} {
+    continue
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set loads {}
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
       continue
     }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
+    lassign [$iterm getAvgXY] - x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    lappend loads [list $iterm $x $y $distance]
+    set reach [expr {max($reach, $distance)}]
   }
-  return $pins
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load iterm x y distance
+    if {$distance >= $reach / 2} {
+      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $units}]
+  set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $units}]
+  lappend slew_fixes [list [$net getName] $far $x $y $worst [expr {double($reach) / $units}]]
 }
+note "nets within the slew margin on extracted wires: [llength $slew_fixes]"
+
+# EDITS
+# The timing above is done before any edit. Fillers come out, the buffers are taken out through
+# the database (the loads of each buffer's output move to its input net), and the hold buffers and
+# repeaters go in by insert_buffer with explicit names.
 remove_fillers
 global_route -start_incremental
 set block_db [ord::get_db_block]
@@ -331,6 +610,46 @@ foreach fix $hold_fixes {
   note [format "  %-48s %6.1f ps, %d buffers" $pin_name $slack $count]
 }
 note "moved [llength $moves] loads, taken out [llength $removals] hold buffers, put in $added"
+set repeaters 0
+foreach fix $slew_fixes {
+  lassign $fix name far x y worst reach
+  # Loads that the hold edits above moved to other nets keep their new driver.
+  set pins {}
+  foreach pin_name $far {
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+    set inst [$block_db findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $name} {
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] != 1} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+      }
+      if {[llength $pin] != 1} {
+        error "eco: no single pin named $pin_name"
+      }
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  lappend touched $name
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_slew_$repeaters -net_name eco_slew_net_$repeaters
+  # insert_buffer may add a number to the names it is given, so the repeater is found as the new
+  # driver of its loads.
+  set units [$block_db getDbUnitsPerMicron]
+  set repeater [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+  $repeater setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $repeater setPlacementStatus PLACED
+  lappend touched [[[$repeater findITerm Y] getNet] getName]
+  note [format "  %-40s %6.1f ps over %.0f um, repeater for %d loads" $name $worst $reach [llength $pins]]
+  incr repeaters
+}
+note "repeaters put in: $repeaters"
 set before_design [llength [$block_db getInsts]]
 # Repair keeps to RVT without the barred cells, as in the earlier stages. The extracted wires leave
 # no room under the 320 ps slew limit at SS, where a buffer that repair sized to the limit itself
@@ -339,58 +658,11 @@ allow_vt {RVT}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 note "repair_design: [expr {[llength [$block_db getInsts]] - $before_design}] cells added"
 detailed_placement
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    lappend touched $name
-  }
-}
+lappend touched {*}[changed_nets $pins_before]
 note "nets routed again: [llength [lsort -unique $touched]]"
 check_placement -verbose
 
-# ROUTING
-foreach name [lsort -unique $touched] {
-  set net [$block_db findNet $name]
-  if {$net ne "NULL"} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-# As in the global-route stage, an overrun inside the incremental router (GRT-0228) is followed by
-# a route of the whole design.
-if {[catch {global_route -end_incremental -congestion_report_file $out/reports/6_eco_congestion.rpt} message]} {
-  note "incremental route stopped ($message), routing again from the start"
-  global_route -congestion_report_file $out/reports/6_eco_congestion.rpt
-}
-detailed_route -output_drc $out/reports/6_eco_route_drc.rpt -verbose 1
-set markers [route_markers $out/reports/6_eco_route_drc.rpt]
-if {![design_is_routed]} {
-  error "eco: nets are left unrouted"
-}
-note "router markers after the ECO: $markers"
-
-# FILL AND OUTPUTS
-set fillers {}
-foreach master $fill_cells {
-  foreach vt {R L SL} {
-    lappend fillers [regsub {_(R|L|SL)$} $master _$vt]
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-check_supply_pins
-
-write_db $out/6_final.odb
-write_def $out/6_final.def
-write_verilog $out/6_final.v
-write_sdc -no_timestamp $out/6_final.sdc
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/6_final.spef
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $out/6_final.spef
-}
+route_and_write [lsort -unique $touched]
 note "after: [eco_slack_line]"
 note "hold buffers on the row inputs after the ECO: [row_hold_buffers]"
 close $report
