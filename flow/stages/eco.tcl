@@ -48,8 +48,7 @@ proc eco_slack_line {} {
 note "before: [eco_slack_line]"
 
 # EDITS, ROUTING AND OUTPUTS
-# Every net whose pins change is routed again, found by comparing each net's pins before and
-# after the edits.
+# The nets whose pins change are found by comparing each net's pins before and after the edits.
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -75,94 +74,26 @@ proc changed_nets {pins_before} {
   return $changed
 }
 
-proc destroy_wires {names} {
-  set block_db [ord::get_db_block]
-  foreach name $names {
-    set net [$block_db findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
 proc route_and_write {touched} {
-  global out fill_cells
+  global out fill_cells route_adjustments
   set block_db [ord::get_db_block]
-  destroy_wires $touched
-  # As in the global-route stage, an overrun inside the incremental router (GRT-0228) is followed
-  # by a route of the whole design.
-  if {[catch {global_route -end_incremental -congestion_report_file $out/reports/6_eco_congestion.rpt} message]} {
-    note "incremental route stopped ($message), routing again from the start"
-    global_route -congestion_report_file $out/reports/6_eco_congestion.rpt
-  }
 
-  # The router can stop on a pin without an access point on a net that the ECO left alone
-  # (DRT-1231). That net's wire is destroyed too, and the route runs again.
+  # The whole design is routed again from a new global route, as in the route stage. On the top
+  # built with the slew limit, an incremental route of the changed nets stopped on a pin without
+  # an access point (DRT-1231) even with no net changed, and after the stop the second route
+  # kept over 300 markers among the crossbar's wires through all its iterations.
   if {[llength $touched]} {
-    for {set attempt 1} {1} {incr attempt} {
-      utl::teeStringBegin
-      set failed [catch {detailed_route -output_drc $out/reports/6_eco_route_drc.rpt -verbose 1} message]
-      set route_log [utl::teeStringEnd]
-      if {!$failed} {
-        break
+    foreach net [$block_db getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
-      set nets {}
-      foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-        set split [string last / $pin]
-        set inst [$block_db findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} {
-          set inst [$block_db findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
-        }
-        if {$inst ne "NULL" && [$inst findITerm [string range $pin [expr {$split + 1}] end]] ne "NULL"} {
-          set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-          if {$net ne "NULL"} {
-            lappend nets [$net getName]
-            note "route attempt $attempt stopped at $pin, net [$net getName] routed again"
-          }
-        }
-      }
-      if {$attempt == 3 || ![llength $nets]} {
-        error "eco: detailed route failed: $message"
-      }
-      global_route -start_incremental
-      destroy_wires $nets
-      global_route -end_incremental
     }
+    foreach {layer adjustment} $route_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_report_file $out/reports/6_eco_congestion.rpt
+    detailed_route -output_drc $out/reports/6_eco_route_drc.rpt -verbose 1
     set markers [route_markers $out/reports/6_eco_route_drc.rpt]
-
-    # Where the router ends with markers, the signal nets named in them lose their wires and are
-    # routed again, twice at most. After a stop on pin access the second route had kept 320
-    # markers through all its iterations.
-    for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
-      set nets {}
-      set handle [open $out/reports/6_eco_route_drc.rpt]
-      foreach line [split [read $handle] \n] {
-        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-          foreach source $sources {
-            if {[regexp {^net:(.*)$} $source -> name]} {
-              set net [$block_db findNet $name]
-              if {$net eq "NULL"} {
-                set net [$block_db findNet [string map {\\ {}} $name]]
-              }
-              if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                lappend nets [$net getName]
-              }
-            }
-          }
-        }
-      }
-      close $handle
-      set nets [lsort -unique $nets]
-      note "round $round: $markers router markers, [llength $nets] signal nets routed again"
-      if {![llength $nets]} {
-        break
-      }
-      global_route -start_incremental
-      destroy_wires $nets
-      global_route -end_incremental
-      detailed_route -output_drc $out/reports/6_eco_route_drc.rpt -verbose 1
-      set markers [route_markers $out/reports/6_eco_route_drc.rpt]
-    }
     if {![design_is_routed]} {
       error "eco: nets are left unrouted"
     }
@@ -476,15 +407,11 @@ note "hold buffers to take off setup-failing paths: [llength $removals] on $endp
 
 # ENDPOINTS SHORT OF HOLD
 # One BUFx2 gives about 12 ps at FF beside its load, and up to 45 ps at SS; the count covers the
-# shortfall to the margin, where the endpoint's setup slack at SS leaves room for it. The margin
-# here is 3 ps, not the repair stages' 8 ps, because these wires are the extracted ones that
-# sign-off reads. Every buffer among the scan flops' pins is a risk to the router's pin access
-# (DRT-1231), and the 8 ps margin asked for 146 of them on the top built with the slew limit.
-set eco_hold_margin 3.0
+# shortfall to the margin, where the endpoint's setup slack at SS leaves room for it.
 set hold_fixes {}
 set short {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max $eco_hold_margin -sort_by_slack] {
+    -slack_max $hold_margin -sort_by_slack] {
   lappend short [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
 }
 foreach entry $short {
@@ -493,7 +420,7 @@ foreach entry $short {
   if {[get_property $pin direction] ne "input"} {
     continue
   }
-  set count [expr {max(1, int(ceil(($eco_hold_margin - $slack) / 12.0)))}]
+  set count [expr {max(1, int(ceil(($hold_margin - $slack) / 12.0)))}]
   set setup [get_property $pin slack_max]
   if {$setup ne "INF" && $setup - 45.0 * $count < $setup_margin} {
     note [format "  %-48s hold %6.1f ps left: setup %.1f ps leaves no room" [get_full_name $pin] $slack $setup]
@@ -505,12 +432,9 @@ note "endpoints short of hold: [llength $hold_fixes]"
 
 # SLEW ON EXTRACTED WIRES
 # repair_design judges slew on estimated wires, which read shorter than the routes. A signal net
-# with a pin within 2% of the constraints' 320 ps limit at SS gets a repeater halfway from its
-# driver to the centre of its far loads (those beyond half the longest reach). The flow's 10%
-# margin asked for 8 repeaters on the top built with the slew limit, and routing them among the
-# crossbar's wires left markers that the router could not clear.
+# with a pin within the slew margin of the constraints' 320 ps limit at SS gets a repeater halfway
+# from its driver to the centre of its far loads (those beyond half the longest reach).
 set slew_limit 320.0
-set eco_slew_margin 2.0
 set slew_fixes {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0} {
@@ -527,7 +451,7 @@ foreach net [[ord::get_db_block] getNets] {
       set worst $slew
     }
   }
-  if {$worst < $slew_limit * (1.0 - $eco_slew_margin / 100.0)} {
+  if {$worst < $slew_limit * (1.0 - $slew_margin / 100.0)} {
     continue
   }
   lassign [$driver getAvgXY] - driver_x driver_y
@@ -568,7 +492,6 @@ note "nets within the slew margin on extracted wires: [llength $slew_fixes]"
 # the database (the loads of each buffer's output move to its input net), and the hold buffers and
 # repeaters go in by insert_buffer with explicit names.
 remove_fillers
-global_route -start_incremental
 set block_db [ord::get_db_block]
 set pins_before [net_pins]
 set touched {}
