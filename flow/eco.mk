@@ -1,7 +1,8 @@
 # KIT UPDATE ECO
 # The bank takes the kit update on a copy of its signed-off database, in a build of its own under
-# $(BUILD)/dedup_bank_eco. The stage starts from the SPEF that the kit-update measurement
-# extracted with the updated rules, written beside its report.
+# $(BUILD)/dedup_bank_eco, which also holds the stage's log, so that the signed-off build is only
+# read. The stage starts from the SPEF that the kit-update measurement extracted with the updated
+# rules, written beside its report.
 .PHONY: bank-eco
 
 bank-eco: $(BUILD)/dedup_bank_eco/6_final.odb $(BUILD)/dedup_bank_eco/6_final.gds
@@ -14,7 +15,12 @@ $(BUILD)/dedup_bank_eco/stamps/kit_eco: $(BUILD)/dedup_bank/6_final.odb $(BUILD)
 $(BUILD)/dedup_bank_eco/6_final.odb $(BUILD)/dedup_bank_eco/6_final.def $(BUILD)/dedup_bank_eco/6_final.v \
 		$(BUILD)/dedup_bank_eco/6_final.spef $(BUILD)/dedup_bank_eco/6_final.sdc &: \
 		$(BUILD)/dedup_bank_eco/stamps/kit_eco
-	$(call run_stage,dedup_bank,$(OPENROAD),kit_eco)
+	@mkdir -p $(BUILD)/dedup_bank_eco/logs
+	@echo "dedup_bank_eco: kit_eco"
+	@BLOCK=dedup_bank $(TIMED) -o $(BUILD)/dedup_bank_eco/logs/kit_eco.time $(OPENROAD) flow/stages/kit_eco.tcl \
+		> $(BUILD)/dedup_bank_eco/logs/kit_eco.log 2>&1 \
+		|| { tail -40 $(BUILD)/dedup_bank_eco/logs/kit_eco.log; echo "dedup_bank_eco: kit_eco failed, see $(BUILD)/dedup_bank_eco/logs/kit_eco.log"; exit 1; }
+	@echo "dedup_bank_eco: kit_eco done in $$(cat $(BUILD)/dedup_bank_eco/logs/kit_eco.time)"
 
 $(BUILD)/dedup_bank_eco/stamps/gds: $(BUILD)/dedup_bank_eco/6_final.def flow/stages/gds.py FORCE
 	$(stamp)
@@ -28,3 +34,79 @@ $(BUILD)/dedup_bank_eco/6_final.gds: $(BUILD)/dedup_bank_eco/stamps/gds
 		-r flow/stages/gds.py > $(BUILD)/dedup_bank_eco/logs/gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/dedup_bank_eco/logs/gds.log; echo "dedup_bank_eco: gds failed, see $(BUILD)/dedup_bank_eco/logs/gds.log"; rm -f $@; exit 1; }
 	@echo "dedup_bank_eco: gds done in $$(cat $(BUILD)/dedup_bank_eco/logs/gds.time)"
+
+# The top takes the kit update on a copy of its signed-off database, with the eight banks' post-ECO
+# views in place of the frozen ones (same outline and pins) and its log under
+# $(BUILD)/dedup_top_eco. The stage also reads the frozen views, since it delays the top's own
+# registers by what the banks' clock insertion gained in their ECO.
+.PHONY: top-eco
+
+TOP_ECO_BANK_VIEW_DIR := $(BUILD)/views/dedup_bank_eco
+TOP_ECO_BANK_VIEWS := $(addprefix $(TOP_ECO_BANK_VIEW_DIR)/dedup_bank,.lef _SS.lib _TT.lib _FF.lib .gds)
+
+# The ECO bank's views (make bank-eco-views) are hashed into the top's stamps but are not
+# prerequisites. As prerequisites, make would check the bank's ECO build behind them, whose stamp
+# hashes the stage script that both levels share, and run the bank's ECO again after any change
+# to that script.
+define eco_bank_stamp
+	@for file in $(TOP_ECO_BANK_VIEWS); do \
+		[ -f $$file ] || { echo "dedup_top_eco: $$file is missing, run make bank-eco-views first"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^) $(TOP_ECO_BANK_VIEWS)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+top-eco: $(BUILD)/dedup_top_eco/6_final.odb $(BUILD)/dedup_top_eco/6_final.gds
+
+$(BUILD)/dedup_top_eco/stamps/kit_eco: $(BUILD)/dedup_top/6_final.odb $(BUILD)/dedup_top/reports/kit_update.rpt \
+		$(BUILD)/kit_update/rcx_patterns.rules $(BANK_VIEWS) flow/stages/kit_eco.tcl flow/dedup_top/eco.tcl \
+		flow/dedup_top/clock.tcl flow/dedup_top/setup.tcl $(FLOW_LIB) $(wildcard $(SDC_DIR)/dedup_top_*.sdc) FORCE
+	$(eco_bank_stamp)
+
+# A run that stops with status 3 met a pin without an access point in detailed routing and wrote
+# that net down, and the next run routes the net again from the start. The first run starts with
+# no such list. Status 4 asks for the stage's Vt pass on extracted timing, each round a session
+# of its own.
+$(BUILD)/dedup_top_eco/6_final.odb $(BUILD)/dedup_top_eco/6_final.def $(BUILD)/dedup_top_eco/6_final.v \
+		$(BUILD)/dedup_top_eco/6_final.spef $(BUILD)/dedup_top_eco/6_final.sdc &: \
+		$(BUILD)/dedup_top_eco/stamps/kit_eco
+	@mkdir -p $(BUILD)/dedup_top_eco/logs
+	@rm -f $(BUILD)/dedup_top_eco/reports/6_kit_eco_access_nets.txt
+	@log=$(BUILD)/dedup_top_eco/logs/kit_eco.log; \
+	for attempt in 1 2 3; do \
+		echo "dedup_top_eco: kit_eco, run $$attempt"; \
+		BLOCK=dedup_top BANK_VIEW_DIR=$(TOP_ECO_BANK_VIEW_DIR) FROZEN_BANK_VIEW_DIR=$(BANK_VIEW_DIR) \
+			$(TIMED) -o $(BUILD)/dedup_top_eco/logs/kit_eco.time $(OPENROAD) flow/stages/kit_eco.tcl \
+			> $$log 2>&1; \
+		status=$$?; \
+		[ $$status -eq 3 ] || break; \
+		mv $$log $(BUILD)/dedup_top_eco/logs/kit_eco_run$$attempt.log; \
+	done; \
+	for round in 1 2 3; do \
+		[ $$status -eq 4 ] || break; \
+		echo "dedup_top_eco: kit_eco, Vt round $$round"; \
+		log=$(BUILD)/dedup_top_eco/logs/kit_eco_vt$$round.log; \
+		BLOCK=dedup_top BANK_VIEW_DIR=$(TOP_ECO_BANK_VIEW_DIR) KIT_ECO_PASS=vt KIT_ECO_ROUND=$$round \
+			$(TIMED) -o $(BUILD)/dedup_top_eco/logs/kit_eco_vt$$round.time $(OPENROAD) flow/stages/kit_eco.tcl \
+			> $$log 2>&1; \
+		status=$$?; \
+	done; \
+	[ $$status -eq 0 ] \
+		|| { tail -40 $$log; echo "dedup_top_eco: kit_eco failed, see $$log"; exit 1; }
+	@echo "dedup_top_eco: kit_eco done in $$(cat $(BUILD)/dedup_top_eco/logs/kit_eco.time)"
+
+$(BUILD)/dedup_top_eco/stamps/gds: $(BUILD)/dedup_top_eco/6_final.def flow/stages/gds.py FORCE
+	$(eco_bank_stamp)
+
+$(BUILD)/dedup_top_eco/6_final.gds: $(BUILD)/dedup_top_eco/stamps/gds
+	@mkdir -p $(BUILD)/dedup_top_eco/logs
+	@echo "dedup_top_eco: gds"
+	@$(TIMED) -o $(BUILD)/dedup_top_eco/logs/gds.time $(KLAYOUT) -rd design=dedup_top \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(BUILD)/dedup_top_eco/6_final.def \
+		-rd out_file=$@ -rd black_boxes='fakeram.*' \
+		-rd lef_files="$(abspath $(KIT_LEFS) $(TOP_ECO_BANK_VIEW_DIR)/dedup_bank.lef)" \
+		-rd gds_files="$(KIT_GDS) $(TOP_ECO_BANK_VIEW_DIR)/dedup_bank.gds" \
+		-r flow/stages/gds.py > $(BUILD)/dedup_top_eco/logs/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/dedup_top_eco/logs/gds.log; echo "dedup_top_eco: gds failed, see $(BUILD)/dedup_top_eco/logs/gds.log"; rm -f $@; exit 1; }
+	@echo "dedup_top_eco: gds done in $$(cat $(BUILD)/dedup_top_eco/logs/gds.time)"

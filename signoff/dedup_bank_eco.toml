@@ -26,12 +26,12 @@ rcx = "build/kit_update/rcx_patterns.rules"
 # FROZEN
 # Ports, pins and outline are those of the signed-off bank, and no cell of it moves: the ECO
 # locks every cell that it leaves alone. Its changes are new cells and cells resized in place,
-# and the one cell that it takes out.
+# and the cells that it takes out, which are listed here by name as the ECO's report gives them.
 [frozen]
 start = "build/dedup_bank/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["u_probe_engine/u_hazard_table/_3328_"]
-reason = "the banned AOI221x1 that the ECO splits into an AND2 and an AOI211"
+reason = "the signed-off bank's only banned instance, an AOI221x1_R that the ECO replaces by an AND2 and an AOI211"
 
 [[goal]]
 figure = "changed_cells_pct"

@@ -14,6 +14,7 @@ set_thread_count $::env(NUM_THREADS)
 # patches off every wire that the ECO keeps, so it runs only once the outputs are written.
 set start [build_dir]
 set out [build_dir]_eco
+set pass [expr {[info exists ::env(KIT_ECO_PASS)] ? $::env(KIT_ECO_PASS) : "eco"}]
 set updated_rules [file dirname $start]/kit_update/rcx_patterns.rules
 set start_spef $start/kit_update/updated.spef
 foreach file [list $start/6_final.odb $updated_rules $start_spef] {
@@ -23,7 +24,7 @@ foreach file [list $start/6_final.odb $updated_rules $start_spef] {
 }
 file mkdir $out/reports
 
-read_db $start/6_final.odb
+read_db [expr {$pass eq "vt" ? "$out/6_final.odb" : "$start/6_final.odb"}]
 read_corner_libs {SS FF}
 set ::clock_tree_built 1
 read_constraints [sdc_files func]
@@ -31,13 +32,13 @@ set_wire_parasitics {*}$kit_update_scale
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -global -left 1 -right 1
 
-# Parasitics of the signed-off routes with the updated rules
+# Parasitics of the signed-off routes with the updated rules, or in the Vt pass those of the ECO's
 foreach corner [sta::scenes] {
-  read_spef -corner $corner $start_spef
+  read_spef -corner $corner [expr {$pass eq "vt" ? "$out/6_final.spef" : $start_spef}]
 }
 
 # REPORT
-set report [open $out/reports/6_kit_eco.rpt w]
+set report [open $out/reports/6_kit_eco.rpt [expr {$pass eq "vt" ? "a" : "w"}]]
 proc note {text} {
   puts "kit_eco: $text"
   puts $::report $text
@@ -55,6 +56,88 @@ proc banned_line {banned} {
     lappend parts "$cell $count"
   }
   return [expr {$total ? "$total ([join $parts {, }])" : 0}]
+}
+proc write_reports {} {
+  global out clock_insertion_ps clock_skew_ps
+  write_summary $out/reports/6_kit_eco_summary.rpt 6_kit_eco
+  write_corner_slack $out/reports/6_kit_eco_summary.rpt
+  write_clock_report $out/reports/6_kit_eco_clock.rpt $clock_insertion_ps $clock_skew_ps
+  write_timing $out/reports/6_kit_eco_timing.rpt 20
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/reports/6_kit_eco_hold.rpt
+}
+
+# VT PASS ON EXTRACTED TIMING
+# Repair times the nets that it touches on placement estimates, which on the top's crossbar lines
+# into the banks read about a quarter less wire capacitance than extraction (19.8 fF against
+# 27.3 fF on one of them). A block that sets eco_vt_rounds has the stage stop with status 4 while
+# its extracted setup slack is short of the margin, and make then runs this pass, a session of
+# its own on the written outputs (KIT_ECO_PASS=vt, KIT_ECO_ROUND). It takes the cells of the paths
+# within the setup margin one Vt faster, which keeps every footprint and wire, and extracts
+# again. Registers stay as they are, and so does a cell with little hold slack. Each round needs
+# a new session, since outputs written after an extraction lose shapes of the router's (seven M2
+# shapes were missing from a GDS so written).
+if {$pass eq "vt"} {
+  set round $::env(KIT_ECO_ROUND)
+  set banned [kit_update_banned]
+  note "Vt round $round on extracted timing, before: [slack_line]"
+  if {[lindex [corner_slack SS max] 0] >= $setup_margin} {
+    close $report
+    exit 0
+  }
+
+  # Path objects do not outlive the next timing query, so the pins are named first.
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $setup_margin] {
+    foreach pin [[$path_end path] pins] {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  set block_db [ord::get_db_block]
+  set faster {R L L SL}
+  set swaps {}
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]
+        || ![regexp {^(.*)_(R|L)$} $master -> function vt]} {
+      continue
+    }
+    set twin ${function}_[dict get $faster $vt]
+    if {$twin in $banned || [[ord::get_db] findMaster $twin] eq "NULL"
+        || [get_property $pin slack_min] < 2 * $hold_margin} {
+      continue
+    }
+    dict set swaps [$inst getName] $twin
+  }
+  dict for {name twin} $swaps {
+    [$block_db findInst $name] swapMaster [[ord::get_db] findMaster $twin]
+    note "  resized $name to $twin"
+  }
+  note "Vt round $round: [dict size $swaps] cells one Vt faster"
+
+  write_db $out/6_final.odb
+  write_def $out/6_final.def
+  write_verilog $out/6_final.v
+  extract_parasitics -ext_model_file $updated_rules
+  write_spef $out/6_final.spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $out/6_final.spef
+  }
+  note "after Vt round $round: [slack_line]"
+  set short [expr {[lindex [corner_slack SS max] 0] < $setup_margin}]
+  close $report
+  write_reports
+  exit [expr {$short && [dict size $swaps] && $round < $eco_vt_rounds ? 4 : 0}]
 }
 note "kit-update ECO of $start/6_final.odb, functional mode, extraction rules $updated_rules"
 set banned [kit_update_banned]
@@ -98,6 +181,86 @@ set pins_before [net_pins]
 # The incremental route starts ahead of every edit, so that it sees each net that changes.
 remove_fillers
 global_route -start_incremental
+
+# CLOCK BALANCE
+# A block whose registers are clocked after the insertion of hardened blocks (one that sets
+# eco_balance_groups) follows the blocks' new views. Its shared clock cells are made later by what
+# the middle of the views' shortest and longest clock tree paths at SS gained over the views that
+# the block was built with. Each group of cells is tried one Vt slower, which keeps footprints and
+# wires, and the group whose step at the reference cells' outputs comes nearest is kept.
+proc view_insertion {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set paths {}
+  foreach side {min max} {
+    set pattern [format {%s_clock_tree_path.*?cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $side]
+    if {![regexp $pattern $text -> value]} {
+      error "kit_eco: no ${side}_clock_tree_path in $file"
+    }
+    lappend paths $value
+  }
+  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+}
+proc mean_arrival {cells} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects $cells -filter "direction == output"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+if {[info exists eco_balance_groups]} {
+  set insertion_before [view_insertion [string map {CORNER SS} $eco_balance_view_before]]
+  set insertion_after [view_insertion [string map {CORNER SS} [lindex $extra_libs 0]]]
+  set shift [expr {$insertion_after - $insertion_before}]
+  set reference [get_cells $eco_balance_reference]
+  set start_arrival [mean_arrival $reference]
+  note [format "bank insertion at SS %.1f ps in the views built with, %.1f ps now, %+.1f ps" \
+    $insertion_before $insertion_after $shift]
+  set slower {SL L L R}
+  set best ""
+  set best_miss [expr {abs($shift)}]
+  foreach group $eco_balance_groups {
+    set insts {}
+    foreach cell [get_cells -quiet $group] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[regexp {_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName]]} {
+        lappend insts $inst
+      }
+    }
+    if {![llength $insts]} {
+      continue
+    }
+    foreach inst $insts {
+      set name [[$inst getMaster] getName]
+      regexp {^(.*)_(SL|L)$} $name -> function vt
+      $inst swapMaster [[ord::get_db] findMaster ${function}_[dict get $slower $vt]]
+    }
+    set step [expr {[mean_arrival $reference] - $start_arrival}]
+    foreach inst $insts {
+      set name [[$inst getMaster] getName]
+      regexp {^(.*)_(L|R)$} $name -> function vt
+      $inst swapMaster [[ord::get_db] findMaster ${function}_[dict get {L SL R L} $vt]]
+    }
+    note [format "  %s, %d cells one Vt slower: %+.1f ps" $group [llength $insts] $step]
+    if {abs($shift - $step) < $best_miss} {
+      set best [list $group $insts $step]
+      set best_miss [expr {abs($shift - $step)}]
+    }
+  }
+  if {$best eq ""} {
+    note "clock cells left as they are"
+  } else {
+    lassign $best group insts step
+    foreach inst $insts {
+      set name [[$inst getMaster] getName]
+      regexp {^(.*)_(SL|L)$} $name -> function vt
+      $inst swapMaster [[ord::get_db] findMaster ${function}_[dict get $slower $vt]]
+    }
+    note [format "clock cells %s one Vt slower, %+.1f ps at the reference, %.1f ps from the banks' shift" \
+      $group [expr {[mean_arrival $reference] - $start_arrival}] $best_miss]
+  }
+}
 
 # SWAPS
 # A banned cell takes an allowed master of its function with the same pin names: the same cell
@@ -230,6 +393,18 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 set_case_analysis 0 $test_ports
 set_dont_use $delay_cells
 note "hold repair: [expr {[llength [$block_db getInsts]] - $count}] cells added"
+
+# A block that sets eco_setup_after_hold repairs setup once more after hold, by sizing and Vt
+# alone, since on the top the hold pass left the crossbar's lines into the banks short of setup.
+if {[info exists eco_setup_after_hold]} {
+  note "after hold repair: [slack_line]"
+  foreach step {{RVT} {RVT LVT} {RVT LVT SLVT}} {
+    allow_vt $step
+    set_dont_use $banned_cells
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 8 -skip_buffer_removal \
+      -skip_buffering -skip_gate_cloning
+  }
+}
 note "after repair, new nets estimated: [slack_line]"
 
 # PLACEMENT
@@ -279,11 +454,18 @@ set limit [expr {int($eco_max_changed * $cells_before)}]
 note [format "changes: %d added, %d removed, %d resized, %d moved, %d in all (%.2f%% of %d cells, limit %d)" \
   [llength $added] [llength $removed] [llength $resized] [llength $moved] $changed \
   [expr {100.0 * $changed / $cells_before}] $cells_before $limit]
+foreach {label names} [list removed $removed moved $moved resized $resized] {
+  foreach name $names {
+    note "  $label $name"
+  }
+}
 if {$changed > $limit} {
   error "kit_eco: $changed changes, over the limit of $limit"
 }
 
 # Every net whose pins changed is routed again, and so is every net on a resized or moved cell.
+# A cell that kept its place and only changed Vt keeps its layout's pin shapes, and its nets keep
+# their wires.
 set touched {}
 dict for {name pins} [net_pins] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
@@ -291,6 +473,10 @@ dict for {name pins} [net_pins] {
   }
 }
 foreach name [concat $resized $moved] {
+  set masters [list [lindex [dict get $places_before $name] 0] [lindex [dict get $places_after $name] 0]]
+  if {$name ni $moved && [llength [lsort -unique [lmap master $masters {regsub {_(R|L|SL)$} $master {}}]]] == 1} {
+    continue
+  }
   foreach iterm [[$block_db findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -302,6 +488,20 @@ set touched [lsort -unique $touched]
 note "nets routed again: [llength $touched]"
 
 # ROUTING
+# Nets on which an earlier run of this stage met a pin without an access point are routed again
+# from the start as well (see below).
+set access_file $out/reports/6_kit_eco_access_nets.txt
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {$name ne "" && [$block_db findNet $name] ne "NULL"} {
+      lappend touched $name
+      note "  net $name routed again, as it stopped an earlier route"
+    }
+  }
+  close $handle
+  set touched [lsort -unique $touched]
+}
 foreach name $touched {
   set net [$block_db findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -314,27 +514,47 @@ if {[catch {global_route -end_incremental -congestion_report_file $out/reports/6
   note "incremental route stopped ($message), routing again from the start"
   global_route -congestion_report_file $out/reports/6_kit_eco_congestion.rpt
 }
+
 # The router can stop on a pin without an access point on a net that the ECO left alone
-# (DRT-1231). That net's wire is destroyed too, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/reports/6_kit_eco_route_drc.rpt -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# (DRT-1231). The net is written down and the stage stops with status 3, and its next run destroys
+# that net's wire with the others before its first route. A second detailed route in the same
+# session started from the first one's partial routes: on the top it found 11,818 markers after
+# its first pass, where the first route had 1,310 at 90%.
+proc pin_net {block pin} {
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 3 || ![llength $pins]} {
+  set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $out/reports/6_kit_eco_route_drc.rpt -verbose 1} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  set nets {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set net [pin_net $block_db $pin]
+    if {$net ne "NULL" && [$net getName] ni $touched} {
+      lappend nets [$net getName]
+      note "route stopped at $pin, net [$net getName] to be routed again"
+    }
+  }
+  if {![llength $nets]} {
     error "kit_eco: detailed route failed: $message"
   }
-  foreach {line pin} $pins {
-    set net [[$block_db findITerm $pin] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    note "route attempt $attempt stopped at $pin, net [$net getName] routed again"
-  }
+  set handle [open $access_file a]
+  puts $handle [join [lsort -unique $nets] \n]
+  close $handle
+  close $report
+  puts "kit_eco: nets written to $access_file, run the stage again"
+  exit 3
 }
+note "nets routed again, with those that stopped the router: [llength $touched]"
 if {![design_is_routed]} {
   error "kit_eco: nets are left unrouted"
 }
@@ -375,10 +595,9 @@ foreach corner [sta::scenes] {
 note "after: [slack_line]"
 note "banned instances after: [banned_line $banned]"
 close $report
+write_reports
 
-write_summary $out/reports/6_kit_eco_summary.rpt 6_kit_eco
-write_corner_slack $out/reports/6_kit_eco_summary.rpt
-write_clock_report $out/reports/6_kit_eco_clock.rpt $clock_insertion_ps $clock_skew_ps
-write_timing $out/reports/6_kit_eco_timing.rpt 20
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/reports/6_kit_eco_hold.rpt
+if {[info exists eco_vt_rounds] && [lindex [corner_slack SS max] 0] < $setup_margin} {
+  puts "kit_eco: setup short of the margin on extracted timing, the Vt pass follows"
+  exit 4
+}

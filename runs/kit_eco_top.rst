@@ -1,0 +1,154 @@
+Kit-update ECO of the top
+=========================
+
+The signed-off top was being rebuilt while this stage was written, and it was not ready in time,
+so every figure below comes from a stand-in: a finished top of the same day's build taken before
+its timing ECO (``flow/stages/eco.tcl``), copied under ``build/top_eco_dev``. The stand-in is not
+the signed-off top, and the ECO has not run on the signed-off top. Runs, in order:
+
+- ``flow/stages/kit_update.tcl`` on the stand-in (``BUILD=build/top_eco_dev``, the frozen bank's
+  views), as ``make top-kit-update`` runs it;
+- ``flow/stages/kit_eco.tcl`` on the stand-in with the ECO bank's views at 6 threads, three runs
+  (the first stopped by us in routing, the other two run again after status 3 as ``make top-eco``
+  does), the last one with its GDS streamed as the rule streams it;
+- ``scripts/level_figures.tcl`` (``make check-levels``) with ``TOP_ODB`` set to the stand-in
+  before and after the third run, the bank databases left out, ``BANNED_LIMIT=0`` after;
+- ``signoff run`` with a copy of ``signoff/dedup_top_eco.toml`` whose database paths point at the
+  stand-in, whose ``files.synth`` is the stand-in's own final netlist and whose ``[frozen]``
+  exception also names the six cells that the legalizer shifted, 6 cores, no ``--record``. It was
+  stopped in DRC once routing and LVS had failed (below).
+
+What the ECO does
+-----------------
+
+The kit update bans the smallest drive of each SLVT family and every AOI or OAI cell with more
+than four inputs, and raises wire capacitance by 15% on M1 to M4 and 8% on M5 to M7. The bank's
+ECO (``kit_eco_bank.rst``) also raised the bank's clock insertion, which the top has to follow.
+The stage starts from the top's final database, timed with the SPEF that the kit-update
+measurement extracted with the updated rules, and with the ECO bank's views in place of the
+frozen ones.
+
+- The spine's registers are clocked at the banks' pins plus the middle of the bank's own
+  insertion. The ECO views put that middle 4.1 ps later at SS, so the stage tries each level of
+  the spine's clock tree one Vt slower and keeps the level whose step comes nearest. Both first
+  inverters of the spine's H-tree went from SLVT to LVT::
+
+      bank insertion at SS 196.5 ps in the views built with, 200.6 ps now, +4.1 ps
+        clock_spine, 1 cells one Vt slower: +18.4 ps
+        clock_spine_half_*_0, 2 cells one Vt slower: +3.4 ps
+        clock_spine_half_*_1, 2 cells one Vt slower: +2.9 ps
+        clock_spine_column_*, 4 cells one Vt slower: +5.4 ps
+        clock_tap_*, 21 cells one Vt slower: +10.4 ps
+
+- The four banned instances are ``AOI221x1_ASAP7_75t_R`` cells, which have no allowed twin, so
+  each is split into an ``AND2x2`` and an ``AOI211x1`` as in the bank.
+- ``repair_design`` buffers the 30 nets over the slew limit, setup repair runs in Vt steps and
+  hold repair with the RVT delay cells, with the banned masters excluded throughout. On the top
+  the hold pass undid the setup repair on the crossbar's lines into the east banks (from +10.1 to
+  -20.4 ps on the stage's own timing), so the top repairs setup once more after hold, by sizing
+  and Vt alone.
+- Unchanged cells are locked while the new and resized ones are legalized. The nets whose pins
+  changed and the nets of resized or moved cells are routed again, except those of a cell that
+  only changed Vt in place, which keeps its pin shapes.
+- After fill the stage writes its outputs and extracts them with the updated rules. While the
+  extracted setup slack at SS is short of the 10 ps margin, it stops with status 4 and make runs
+  its Vt pass (below).
+
+Why the Vt pass is needed
+-------------------------
+
+Repair times each net that it touches on placement estimates, and reading the SPEF again does not
+bring the extracted values back. On the crossbar's long lines into the banks the estimate reads a
+quarter less wire capacitance than extraction (19.8 against 27.3 fF on the output of
+``u_crossbar/place14519``). The second full run, without the pass, reported +10.1 ps before
+routing and ended at -33.4 ps once extracted::
+
+    after repair, new nets estimated: setup SS 10.1 ps (tns 0.0), hold FF 8.0 ps (tns 0.0)
+    after: setup SS -33.4 ps (tns -79.9), hold FF 6.5 ps (tns 0.0)
+
+A Vt swap keeps the footprint and the wires, so it can be judged on extracted timing without
+another route. The pass takes every cell of the paths within the margin one Vt faster, except
+registers and cells with under 16 ps of hold slack, and extracts again. In the third full run one
+round of 164 swaps brought the stand-in to the margin::
+
+    Vt round 1 on extracted timing: 164 cells one Vt faster
+    after round 1: setup SS 10.0 ps (tns 0.0), hold FF 6.5 ps (tns 0.0)
+
+That run made the swaps in the stage's own session, after its extraction, and wrote the
+outputs again. The stage's first lines warn that extraction takes the router's patches off the
+wires, and sign-off showed it on every net, not only on the changed ones::
+
+    FAIL  routing      5 of 21 items passed, 1627 s
+            fail rules/Min_Area/M2: 24315 in .../routing/violations.txt: _00_ at 130.509 158.175 um, ...
+    FAIL  lvs          6 of 7 items passed, 881 s
+            fail gds/wires: 7 wires, vias or pins of the database are missing from the GDS: on M2 at 50.736 131.877 um, ...
+
+The pass now runs in a session of its own (``KIT_ECO_PASS=vt``) on the outputs that the main
+session wrote before extracting, and writes its own outputs before its own extraction, one
+session a round. This version has run once, on a copy of the third run's outputs, whose wires had
+already lost their patches. A fresh session read +6.8 ps there, where the third run's own session
+had read +10.0 ps, and one round of 40 swaps (hold buffers and input buffers of the row inputs,
+and AO21 cells of ``u_ingress1``) brought it to +10.3 ps with hold at FF unchanged at +6.5 ps. The
+new version has not been through a full run and a sign-off run.
+
+Routing
+-------
+
+In every full run detailed routing stopped in its first pass on a scan-enable pin that the ECO
+had not touched::
+
+    [ERROR DRT-1231] Pin u_merge/g_bank\[5\].g_entry\[1\].stored\[117\]_reg/SE does not have access point
+
+The stage's first version destroyed that net's wire and called ``detailed_route`` again in the
+same session. That second route found 11,818 markers after its first pass, where the first route
+had 1,310 at 90%, and we stopped it in its second pass. The second call appears to start from the
+first one's partial routes. The stage now writes the net to ``reports/6_kit_eco_access_nets.txt``
+and stops with status 3, and make runs it again, which destroys that net's wire before its first
+route. In the third run the stage stopped after 10.5 minutes, and its second run routed clean in
+four passes (1,834 markers after the first, none after the last), 41.5 minutes for both at 6
+threads.
+
+Result on the stand-in
+----------------------
+
+=====================================  ===============================  ===============================
+Figure                                 stand-in before the ECO          third run, after the ECO
+=====================================  ===============================  ===============================
+banned instances                       4 (``AOI221x1_ASAP7_75t_R``)     0
+setup WNS, SS, updated capacitance     -21.8 ps                         +10.0 ps
+hold WNS, FF, updated capacitance      -3.9 ps                          +6.5 ps
+instances added / removed              n/a                              115 / 4
+instances resized / moved              n/a                              43 before routing, 164 Vt
+                                                                        swaps after / 6
+changed instances                      n/a                              about 1.1% (goal at most 10%)
+nets routed again by the stage         n/a                              324
+cells (without taps and fill)          29,627                           29,738
+SLVT share                             4.06%                            4.05%
+router markers                         n/a                              0
+sign-off, stand-in copy                not run                          stopped in DRC: routing and
+                                                                        LVS fail (patches lost)
+=====================================  ===============================  ===============================
+
+The banned counts, cells and SLVT shares come from the level figures (``top_banned_cells 4``
+before, ``PASS top 0 banned instances (limit 0)`` after). Both timing columns are the stage's own
+two-corner sessions with the ECO bank's views (the
+kit-update measurement, with the frozen views, reads -22.9 ps and -7.6 ps before). Sign-off's
+timing checks on the third run's outputs passed (slack 36 of 36, electrical 13 of 13, clocks 16 of
+16), as did frozen, equivalence, crossings, placement, grid, IR and power. The stand-in lacks the
+frozen flow's timing ECO, which is why it starts further from closure than the signed-off top.
+
+Not checked or left open
+------------------------
+
+- The ECO has not run on the signed-off top, and ``signoff/dedup_top_eco.toml`` has not been run
+  as written. Its ``[frozen]`` exception lists the four removed cells by their names in the
+  stand-in, which come from the same synthesized netlist. The legalizer shifted six resized cells
+  in the stand-in. The stage prints the cells that it moves, and those of the signed-off top's run
+  must join the exception list before its sign-off run.
+- ``flow/stages/kit_eco.tcl`` is hashed into the bank's ECO stamp, so ``make bank-eco`` now runs
+  the bank's stage again. Every new step is taken only when the top's own settings ask for it,
+  and the changed retry runs only after a route has stopped, which the bank's did not, so the
+  bank's result should not change. The bank's stage was not run again. ``make top-eco`` reads the
+  ECO bank's views without making them, which keeps it from starting the bank's stage.
+- The ECO top's views (``make top-eco-views``), flat timing, the scan and reset simulations and
+  the summed IR check were not run on it.
