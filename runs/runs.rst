@@ -214,6 +214,48 @@ below names the command and the commit its figures come from.
      - 0 router markers, routing check passes, 0 DRC (410 windows), LVS clean
      - 28,162, 4,900.0
 
+   * - `top slew and clock pass`_
+     - 4c8d08d
+     - top
+     - final database after the timing ECO (whole design routed again), GDS, whole sign-off run
+       (SIGNOFF OPEN: electrical, 4 slew pins)
+     - +2.0 (sign-off run)
+     - 0
+     - +6.6 FF, +36.2 SS (sign-off run)
+     - 0
+     - 0 router markers, routing check passes, 0 DRC (410 windows), LVS clean
+     - 29,783, 5,030.3
+
+   * - `kit-update ECO`_
+     - f115aea (start database)
+     - bank
+     - kit-update ECO on the signed-off database, GDS, whole sign-off run with the updated
+       capacitance (SIGNOFF PASS), 0 banned instances
+     - +14.3 (sign-off run)
+     - 0
+     - +2.7 SS, +6.4 FF (sign-off run)
+     - 0
+     - 0 router markers, 0 DRC (36 windows), LVS clean
+     - 22,529, 3,862.5
+
+   * - `top kit-update ECO`_
+     - the commit of its record (stand-in database)
+     - top
+     - kit-update ECO on a stand-in top (the day's build before its timing ECO, not the signed-off
+       top), GDS, sign-off run of a stand-in copy of the configuration (stopped in DRC after
+       routing and LVS failed on router patches that the stage lost, since changed), 0 banned
+       instances
+     - +10.0 (stage, stand-in)
+     - 0
+     - +6.5 FF (stage, stand-in)
+     - 0
+     - 0 router markers, sign-off routing check 24,315 M2 minimum-area markers, LVS 7 shapes
+       missing, DRC not finished
+     - 29,738, 5,033.5
+
+.. _top slew and clock pass: top_slew_clock_pass.rst
+.. _kit-update ECO: kit_eco_bank.rst
+.. _top kit-update ECO: kit_eco_top.rst
 .. _closure pass: closure_pass.rst
 .. _bank third pass: bank_third_pass.rst
 .. _top second pass: top_second_pass.rst

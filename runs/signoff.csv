@@ -12,17 +12,31 @@ dedup_bank,setup_slack_ns,0.017047
 dedup_bank,synth_cells,20058
 dedup_bank,timed_endpoints,21933
 dedup_bank,wire_length_um,266357
+dedup_bank_eco,bench_sustained_rows_per_cycle,1.8906
+dedup_bank_eco,cell_area_um2,3862.48
+dedup_bank_eco,changed_cells_pct,0.0754583
+dedup_bank_eco,core_area_um2,13474.6
+dedup_bank_eco,die_area_um2,13991.1
+dedup_bank_eco,excepted_endpoints,0
+dedup_bank_eco,exceptions,4
+dedup_bank_eco,hold_slack_ns,0.002683
+dedup_bank_eco,period_ns,1.111
+dedup_bank_eco,power_mw,22.1006
+dedup_bank_eco,setup_slack_ns,0.014289
+dedup_bank_eco,synth_cells,20058
+dedup_bank_eco,timed_endpoints,21933
+dedup_bank_eco,wire_length_um,266364
 dedup_top,bench_sustained_rows_per_cycle,1.8906
-dedup_top,cell_area_um2,4900.03
+dedup_top,cell_area_um2,5030.32
 dedup_top,core_area_um2,198563
 dedup_top,die_area_um2,200610
 dedup_top,excepted_endpoints,1885
 dedup_top,exceptions,11
-dedup_top,hold_slack_ns,0.008073
+dedup_top,hold_slack_ns,0.006563
 dedup_top,max_delays_ns,17.111
 dedup_top,period_ns,1.111
-dedup_top,power_mw,186.79
-dedup_top,setup_slack_ns,0.009738
+dedup_top,power_mw,186.921
+dedup_top,setup_slack_ns,0.001955
 dedup_top,synth_cells,20904
 dedup_top,timed_endpoints,29450
-dedup_top,wire_length_um,832620
+dedup_top,wire_length_um,835264

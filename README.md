@@ -14,20 +14,23 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, the review of th
 
 ## Status
 
-The figures below come from the closure pass (`runs/closure_pass.rst`): both levels rebuilt with
-the flow of f115aea and signed off whole with `signoff run ... --record`, then the project's own
-checks on those databases. Each figure names its run.
+The bank's figures come from the closure pass (`runs/closure_pass.rst`, flow of f115aea), the
+top's from its rebuild with the slew limit (`runs/top_slew_clock_pass.rst`, flow of 4c8d08d, on
+the bank of f115aea), and the bank's kit-update ECO from `runs/kit_eco_bank.rst`. Each run was a
+whole `signoff run ... --record`, then the project's own checks on those databases. Each figure
+names its run.
 
-The bank is **signed off**: SIGNOFF PASS, 28 checks passed (flow of f115aea, RTL of 3669f43). The
-top is **not signed off**: SIGNOFF FAIL with 28 checks passed and one failed, electrical, where 6
-pins of the crossbar's lane select exceed the 320 ps slew limit at SS (worst 392 ps). Each drives a
-bank pin about 200 um away with no repeater. Slack now passes at the top in every mode and corner
-(setup +9.7 ps, hold +8.1 ps), DRC, LVS, routing and IR pass, the clock trunk no longer breaks the
-spacing rule at the row pins, and the row inputs carry 867 hold cells where the last top had 2,840.
-Flat timing across the hierarchy still misses setup by 23.0 ps on the same unrepeated nets into the
-east banks, and the flat skew is 114.5 ps against 100 ps. These stay open in `signoff/pending` with
-their causes. The kit-update ECO has a draft stage (`make bank-eco`) that has not yet been run
-through routing.
+- The bank is **signed off**: SIGNOFF PASS, 28 checks passed (flow of f115aea, RTL of 3669f43).
+- The bank's kit-update ECO build (`make bank-eco`) is **signed off**: SIGNOFF PASS, 29 checks
+  passed, 0 banned instances, 16 cells added and 1 removed (0.075% against the 10% goal).
+- The top is **not signed off**: SIGNOFF OPEN with 28 checks passed and one open, electrical, where 4 pins exceed the 320 ps slew limit at SS (worst 368.9 ps, was 6 pins and 392.4 ps). Slack passes in every mode and corner (setup +2.0 ps SS, hold +6.6 ps FF), and routing, DRC, LVS and IR pass.
+- Flat timing across the hierarchy misses setup by 8.4 ps at SS, on the row inputs only, because
+  on flat timing the 450 ps row budget counts from a bank register near the mean clock arrival
+  rather than from one of the top's. The crossbar's paths into the banks, which failed by 23.0 ps,
+  pass since the slew limit now covers the banks' pins. The flat skew is 121.1 ps against 100 ps.
+  Both stay open in `signoff/pending` with their causes.
+- The top's kit-update ECO (`make top-eco`) is written and was run on a stand-in top only
+  (`runs/kit_eco_top.rst`). It has not run on the rebuilt top, and release 1.0 has not been made.
 
 The RTL is frozen at commit 8139e50 (the bank's modules unchanged since 8e986b1), with one change
 after the freeze, 3669f43, which lets Icarus build the RTL view of the reset simulation
@@ -39,39 +42,41 @@ die is 144.342 x 96.930 um (13,991 um2, core 142.182 x 94.770 um), sized for 54%
 |---|---|---|---|
 | Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload` in both sign-off runs, f115aea |
 | Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 22,514 (synthesis 20,058) | bank sign-off run, f115aea |
-| Top cells | plan 21,000, locked ceiling 42,000 | 28,162 after the ECO (synthesis 20,904) | top sign-off run, f115aea |
-| Die area, bank / top | at most 13,992 / 200,611 um2 (outline at freeze) | 13,991 / 200,610 um2 | both sign-off runs, f115aea |
+| Top cells | plan 21,000, locked ceiling 42,000 | 29,783 after the timing ECO (synthesis 20,904) | timing ECO report, 4c8d08d |
+| Die area, bank / top | at most 13,992 / 200,611 um2 (outline at freeze) | 13,991 / 200,610 um2 | bank sign-off run f115aea, top sign-off run 4c8d08d |
 | Bank setup / hold, extracted, every mode and corner | no negative slack | +17.0 ps (SS) / +2.0 ps (SS), +5.8 ps (FF) | bank sign-off run, f115aea |
-| Top setup / hold, extracted, every mode and corner | no negative slack | +9.7 ps (SS) / +8.1 ps (FF) | top sign-off run, f115aea |
-| Slew, capacitance, fanout | Liberty and SDC limits | bank passes; top: 6 pins over the 320 ps slew limit at SS, worst 392.4 ps (open) | both sign-off runs, f115aea |
+| Top setup / hold, extracted, every mode and corner | no negative slack | +2.0 ps (SS) / +6.6 ps (FF), +36.2 ps (SS) | top sign-off run, 4c8d08d |
+| Slew, capacitance, fanout | Liberty and SDC limits (320 ps on every pin of the top, bank pins included) | bank passes; top 4 pins over the 320 ps slew limit at SS, worst 368.9 ps (open) | bank sign-off run f115aea, top sign-off run 4c8d08d |
 | Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors (36 windows), LVS clean | bank sign-off run, f115aea |
-| Top routing, DRC, LVS | clean | 0 router markers, routing check passes, 0 DRC errors (410 windows), LVS clean | top sign-off run, f115aea |
-| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | VDD 0.42% / 1.78% / 2.20%; VSS 0.50% / 1.75% / 2.25% | both sign-off runs, `make check-ir`, f115aea |
-| Power on the sustained workload |  | bank 22.04 mW (19.31 mW in the macros); top 186.79 mW with the eight banks | both sign-off runs, f115aea |
+| Top routing, DRC, LVS | clean | 0 router markers, routing check passes, 0 DRC errors (410 windows), LVS clean | top sign-off run, 4c8d08d |
+| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | VDD 0.42% / 1.78% / 2.20%; VSS 0.50% / 1.75% / 2.25% | bank sign-off run f115aea, top sign-off run 4c8d08d, `make check-ir` |
+| Power on the sustained workload |  | bank 22.04 mW (19.31 mW in the macros); top 186.92 mW with the eight banks | bank sign-off run f115aea, top sign-off run 4c8d08d |
 | Bank insertion / skew (bank alone, SS, derate on both sides, no common path credited) | plan shares 220 ps / 45 ps | 238.0 ps / 54.6 ps (37.3 ps at FF) | flow report of the final bank, f115aea |
-| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | SS 521.9 ps / 114.5 ps (skew open); FF 402.7 ps / 96.3 ps | `make check-flat-timing`, f115aea |
-| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | func SS setup -23.0 ps (TNS -180.6 ps, open); hold +32.9 ps SS, +4.6 ps FF; shift passes | `make check-flat-timing`, f115aea |
-| Kit update, setup with the raised capacitance (extracted) | margin for the ECO | bank +13.3 ps (2.8 ps lost); top -2.8 ps (13.1 ps lost) | `make bank-kit-update`, `make top-kit-update`, f115aea |
-| Hold cells on the top's row inputs |  | 867 (2,840 in the last top) | timing ECO report, f115aea |
+| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | SS 544.0 ps / 121.1 ps (skew open); FF 405.6 ps / 92.8 ps | `make check-flat-timing`, 4c8d08d |
+| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | func SS setup -8.4 ps (TNS -67.0 ps) on the row inputs only (open); hold +33.0 ps SS, +4.5 ps FF; shift passes setup and hold at both corners | `make check-flat-timing`, 4c8d08d |
+| Kit update, setup with the raised capacitance (extracted) | margin for the ECO | bank +13.3 ps (2.8 ps lost), after the bank's ECO +14.3 ps in its sign-off run; top not measured on the rebuilt top | `make bank-kit-update` f115aea, bank ECO sign-off run |
+| Hold cells on the top's row inputs |  | 901 (867 in the last top, 2,840 before it) | timing ECO report, 4c8d08d |
 | Bank utilization at placement | 54% | 53.2% | `make check-levels`, f115aea |
-| SLVT share | at most 25% per level | bank 4.38%, top 4.37% (clock trees) | `make check-levels`, f115aea |
-| Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, f115aea |
-| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops) | `make check-scan`, f115aea |
-| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views | `make check-reset`, f115aea |
+| SLVT share | at most 25% per level | bank 4.38%, top 4.02% (clock trees) | `make check-levels`, bank f115aea, top 4c8d08d |
+| Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, 4c8d08d |
+| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops) | `make check-scan`, bank f115aea, top 4c8d08d |
+| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views | `make check-reset`, bank f115aea, top 4c8d08d |
 | Coverage, lines and branches | 90% | 100% at both levels | both sign-off runs, f115aea |
-| Mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0%; top 96.7% / 100% | both sign-off runs, f115aea |
-| Banned cells of the kit update | 0 after the ECO | bank 1, top 4 (AOI221x1, before the kit-update ECO) | `make check-levels`, f115aea |
+| Mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0%; top 96.7% / 100% | bank sign-off run f115aea, top sign-off run 4c8d08d |
+| Banned cells of the kit update | 0 after the ECO | bank 1 before its ECO, 0 after; top 4 (AOI221x1), no ECO yet | `make check-levels`, bank f115aea and its ECO, top 4c8d08d |
 
 Known weaknesses, also in `signoff/pending` where a check covers them: the surviving mutants that
 no test reaches through the ports (bank numbers 1, 8 and 106: a drain re-read of emptied slots,
 an inverted payload gate clock that nothing reads in the loading cycle, an idle scan-slot bit
 that reaches only disabled macro address pins; their reasons are in the closing notes of the
 function checks); a `rst_fabric_n` pulse in test mode that holds no core clock edge while the
-output FIFO holds words repeats those words, which the specification rules out; the crossbar's
-lane selects drive the east banks' pins across about 200 um without a repeater, which breaks the
-slew limit and the flat setup; the flat skew at SS is over its limit, the banks' input registers
-latest and the top's output FIFO earliest; the bank's own hold at SS is +2.0 ps against its
-derived input budget (flat timing, with the top's real launch, reads +32.9 ps at SS).
+output FIFO holds words repeats those words, which the specification rules out; the flat skew at
+SS is over its limit, with the top's registers spread over 506 to 545 ps against the banks' 483
+to 529 ps and the derate taking some 75 ps of the 100 ps; on flat timing the row budget counts
+from a bank register, so the row inputs read 8.4 ps short there while the top's own sign-off
+passes them; the timing ECO routes the whole top again, since an incremental route on this top
+stops on the merge registers' scan pins (DRT-1231); the bank's own hold at SS is +2.0 ps against
+its derived input budget (flat timing, with the top's real launch, reads +33.0 ps at SS).
 
 ## Tools
 
@@ -106,7 +111,8 @@ with a sign-off run) it gave `ci: 9 passed, 0 failed` in 29 minutes.
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each with `--record`, then the own checks (hours) |
 | `make signoff-bank`, `make signoff-top` | one level's whole sign-off run |
 | `make bank-kit-update`, `make top-kit-update` | banned-cell count and timing of the final database extracted with the kit's rules and with the kit update's wire capacitance (rules written by `scripts/kit_update_rules.py` under `build/`) |
-| `make bank-eco` | the bank's kit-update ECO on a copy of its final database (`flow/stages/kit_eco.tcl`), a draft not yet run through routing |
+| `make bank-eco` | the bank's kit-update ECO on a copy of its final database (`flow/stages/kit_eco.tcl`), signed off with `signoff/dedup_bank_eco.toml` |
+| `make top-eco` | the top's kit-update ECO on a copy of its final database with the ECO bank's views (run `make bank-eco-views` first), run on a stand-in top only |
 | `make check-reset`, `check-scan`, `check-flat-timing`, `check-levels`, `check-ir` | the project's own checks of what the sign-off command does not measure |
 | `make model` | the Murphi models (outside CI) |
 | `scripts/check_faults.sh` | shows each own check failing on a damaged input |
