@@ -24,7 +24,9 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 	check-reset check-scan check-flat-timing check-levels check-ir check-faults \
 	bank-synth bank-floorplan bank-gpl bank-place bank-abstract bank-kit-update bank-image \
 	top-synth top-floorplan top-gpl top-place top-kit-update top-image \
-	views signoff signoff-bank signoff-top clean-bank clean-top FORCE
+	views signoff signoff-bank signoff-top signoff-bank-eco signoff-top-eco \
+	check-eco check-eco-levels check-eco-scan check-eco-reset check-eco-flat-timing check-eco-ir \
+	clean-bank clean-top FORCE
 
 all: bank-place top-place
 
@@ -55,6 +57,34 @@ check-ir:
 
 check-faults:
 	scripts/check_faults.sh
+
+# The own checks on the kit-update ECO builds: banned cells (none allowed) and the level figures,
+# scan shift and the reset simulation on their netlists, flat timing and the IR sum on their
+# sign-off runs.
+ECO_SIGNOFF := $(BUILD)/signoff
+check-eco: check-eco-levels check-eco-scan check-eco-reset check-eco-flat-timing check-eco-ir
+
+check-eco-levels:
+	BANK_PLACED_ODB= BANK_ODB=$(BUILD)/dedup_bank_eco/6_final.odb TOP_ODB=$(BUILD)/dedup_top_eco/6_final.odb \
+		BANNED_LIMIT=0 LEVEL_WORK=build/checks/level_figures_eco openroad -no_init -no_splash -exit scripts/level_figures.tcl
+
+check-eco-scan:
+	BANK_NETLIST=$(BUILD)/dedup_bank_eco/6_final.v CHECK_DIR=build/checks/scan_bank_eco scripts/scan_shift_sim.sh bank
+	BANK_NETLIST=$(BUILD)/dedup_bank_eco/6_final.v TOP_NETLIST=$(BUILD)/dedup_top_eco/6_final.v \
+		CHECK_DIR=build/checks/scan_top_eco scripts/scan_shift_sim.sh top
+
+check-eco-reset:
+	BANK_NETLIST=$(BUILD)/dedup_bank_eco/6_final.v TOP_NETLIST=$(BUILD)/dedup_top_eco/6_final.v \
+		CHECK_DIR=build/checks/reset_netlist_eco scripts/reset_sim.sh netlist
+
+check-eco-flat-timing:
+	FLAT_NETLIST=$(ECO_SIGNOFF)/dedup_top_eco/layout/final.v FLAT_BANK_NETLIST=$(ECO_SIGNOFF)/dedup_bank_eco/layout/final.v \
+		FLAT_SPEF=$(ECO_SIGNOFF)/dedup_top_eco/parasitics/CORNER.spef \
+		FLAT_BANK_SPEF=$(ECO_SIGNOFF)/dedup_bank_eco/parasitics/CORNER.spef FLAT_WORK=build/checks/flat_timing_eco \
+		sta -no_init -exit scripts/flat_timing.tcl
+
+check-eco-ir:
+	scripts/ir_sum.py $(ECO_SIGNOFF)/dedup_bank_eco/report.json $(ECO_SIGNOFF)/dedup_top_eco/report.json
 
 ci:
 	scripts/ci.sh
@@ -292,18 +322,34 @@ top-image: $(BUILD)/dedup_top/dedup_top_place.png
 # HAND-OFF AND SIGN-OFF
 views: bank-views top-views
 
-# Both levels from RTL to GDS and views, the sign-off command on each, then the project's own
-# checks. Sign-off reads the build under build/, so this runs with the default BUILD, and each run
-# is recorded in runs/signoff.csv. With -k every check runs, and make fails if any of them failed.
+# Both levels and both builds (frozen and kit-update ECO) from RTL to GDS and views, the sign-off
+# command on each of the four, then the project's own checks on both builds. Sign-off reads the
+# builds under build/, so this runs with the default BUILD, and each run is recorded in
+# runs/signoff.csv. The builds and sign-off runs come first, side by side as far as make -j
+# allows (each job runs NUM_THREADS threads), then the views and checks. With -k every step runs
+# that can, and make fails if any of them failed.
 signoff:
-	$(MAKE) -k signoff-bank signoff-top check-reset check-scan check-flat-timing check-levels check-ir \
-		check-faults
+	@$(MAKE) -k signoff-bank signoff-top signoff-bank-eco signoff-top-eco; first=$$?; \
+	$(MAKE) -k views check-reset check-scan check-flat-timing check-levels check-ir check-faults check-eco; \
+	second=$$?; \
+	[ $$first -eq 0 ] && [ $$second -eq 0 ] || { echo "signoff: some runs or checks failed, see above"; exit 1; }
 
 signoff-bank: $(BUILD)/dedup_bank/6_final.odb $(BUILD)/dedup_bank/6_final.gds
 	signoff run signoff/dedup_bank.toml -j $(NUM_THREADS) --record --out $(BUILD)/signoff/dedup_bank
 
-signoff-top: $(BUILD)/dedup_top/6_final.odb $(BUILD)/dedup_top/6_final.gds bank-views signoff-bank
+signoff-top: $(BUILD)/dedup_top/6_final.odb $(BUILD)/dedup_top/6_final.gds bank-views
 	signoff run signoff/dedup_top.toml -j $(NUM_THREADS) --record --out $(BUILD)/signoff/dedup_top
+
+signoff-bank-eco: bank-eco
+	signoff run signoff/dedup_bank_eco.toml -j $(NUM_THREADS) --record --out $(BUILD)/signoff/dedup_bank_eco
+
+# The top's ECO reads the ECO bank's views, which are not its prerequisites (flow/eco.mk), so
+# they are built first and the top's ECO after them, by a make of its own once this make has
+# built everything else that the ECO reads.
+signoff-top-eco: bank-eco-views $(BUILD)/dedup_top/6_final.odb $(BUILD)/dedup_top/reports/kit_update.rpt \
+		$(BANK_VIEWS)
+	$(MAKE) top-eco
+	signoff run signoff/dedup_top_eco.toml -j $(NUM_THREADS) --record --out $(BUILD)/signoff/dedup_top_eco
 
 # CI
 # The bank from RTL through global placement. The floorplan stage stops on an illegal macro or an

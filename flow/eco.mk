@@ -67,7 +67,7 @@ $(BUILD)/dedup_top_eco/stamps/kit_eco: $(BUILD)/dedup_top/6_final.odb $(BUILD)/d
 # A run that stops with status 3 met a pin without an access point in detailed routing and wrote
 # that net down, and the next run routes the net again from the start. The first run starts with
 # no such list. Status 4 asks for the stage's Vt pass on extracted timing, each round a session
-# of its own.
+# of its own, and status 5 for its hold pass on extracted timing, once.
 $(BUILD)/dedup_top_eco/6_final.odb $(BUILD)/dedup_top_eco/6_final.def $(BUILD)/dedup_top_eco/6_final.v \
 		$(BUILD)/dedup_top_eco/6_final.spef $(BUILD)/dedup_top_eco/6_final.sdc &: \
 		$(BUILD)/dedup_top_eco/stamps/kit_eco
@@ -92,6 +92,14 @@ $(BUILD)/dedup_top_eco/6_final.odb $(BUILD)/dedup_top_eco/6_final.def $(BUILD)/d
 			> $$log 2>&1; \
 		status=$$?; \
 	done; \
+	if [ $$status -eq 5 ]; then \
+		echo "dedup_top_eco: kit_eco, hold pass"; \
+		log=$(BUILD)/dedup_top_eco/logs/kit_eco_hold.log; \
+		BLOCK=dedup_top BANK_VIEW_DIR=$(TOP_ECO_BANK_VIEW_DIR) KIT_ECO_PASS=hold \
+			$(TIMED) -o $(BUILD)/dedup_top_eco/logs/kit_eco_hold.time $(OPENROAD) flow/stages/kit_eco.tcl \
+			> $$log 2>&1; \
+		status=$$?; \
+	fi; \
 	[ $$status -eq 0 ] \
 		|| { tail -40 $$log; echo "dedup_top_eco: kit_eco failed, see $$log"; exit 1; }
 	@echo "dedup_top_eco: kit_eco done in $$(cat $(BUILD)/dedup_top_eco/logs/kit_eco.time)"

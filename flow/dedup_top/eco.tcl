@@ -20,3 +20,4 @@ set eco_balance_view_before [expr {[info exists ::env(FROZEN_BANK_VIEW_DIR)] ? $
 # REPAIR
 set eco_setup_after_hold 1
 set eco_vt_rounds 3
+set eco_hold_pass 1

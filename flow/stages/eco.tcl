@@ -6,6 +6,47 @@ foreach file [glob flow/lib/*.tcl] {
 }
 set out [build_dir]
 set_thread_count $::env(NUM_THREADS)
+set slew_limit 320.0
+
+# SLEW ON THE LOWEST SIGNAL LAYER (a session of its own)
+# The ECO routes the whole design again, and a net's new route may take thinner layers than the
+# one it is judged on: on the top of 4c8d08d two nets of about 165 um came out at 334 to 369 ps
+# at SS after the ECO's route, over the 320 ps limit, though their earlier routes were within it.
+# This session estimates every signal net as if it ran on M2, the most resistive signal layer,
+# and writes the nets that would then come within the slew margin of the limit at SS. It runs in
+# a session of its own, so that the main session's parasitics stay those of the extraction.
+if {[info exists ::env(ECO_SLEW_SCAN)]} {
+  load_stage 6_final SS
+  set ::clock_tree_built 1
+  read_constraints [sdc_files func]
+  set_wire_parasitics
+  set_wire_rc -signal -layer [lindex [split $signal_layers -] 0]
+  estimate_parasitics -placement
+  set handle [open $::env(ECO_SLEW_SCAN) w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0 || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst >= $slew_limit * (1.0 - $slew_margin / 100.0)} {
+      puts $handle [list [$net getName] [format %.1f $worst]]
+    }
+  }
+  close $handle
+  exit 0
+}
+set slew_scan $out/reports/6_eco_slew_scan.txt
+file delete $slew_scan
+if {[catch {exec env ECO_SLEW_SCAN=$slew_scan openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+    [info script] > $out/logs/eco_slew_scan.log 2>@1} message] || ![file exists $slew_scan]} {
+  error "eco: the slew scan on the lowest signal layer failed, see $out/logs/eco_slew_scan.log"
+}
 
 # TIMING ECO ON THE FINAL DATABASE
 # Run after finish, on its database and extracted parasitics, and written back over the final
@@ -15,11 +56,14 @@ set_thread_count $::env(NUM_THREADS)
 # - Hold buffers come out of a setup-failing path where every endpoint behind them keeps its hold
 #   margin at both corners. Repair puts them in on estimated wires, where a row input needed
 #   about twice the fast corner's hold that extraction shows, and each costs about three times its
-#   fast-corner delay at the slow corner.
+#   fast-corner delay at the slow corner. A row input counts as failing until it has the setup
+#   that flat timing asks for (row_flat_offset below).
 # - An endpoint short of hold at either corner gets buffers ahead of its pin.
-# - repair_design mends the slew and capacitance limits on the extracted wires (the first top's
-#   sign-off run found 15 pins over the 320 ps slew limit at SS, all in the crossbar).
-# Then the changed nets are routed again, the rows refilled and the design extracted again.
+# - Nets near the slew limit on the extracted wires, or on the lowest signal layer, get a
+#   repeater; repair_design mends the slew and capacitance limits on the extracted wires (the
+#   first top's sign-off run found 15 pins over the 320 ps slew limit at SS, all in the crossbar).
+# Then the whole design is routed again, the rows refilled and the design extracted again, and a
+# driver of a pin still near the slew limit on that extraction goes to a faster Vt.
 # Ahead of these, the banks' clock pins are balanced by the Vt of the H-tree's inverters.
 load_stage 6_final {SS FF}
 set ::clock_tree_built 1
@@ -210,16 +254,30 @@ note "after the Vt swaps: [eco_slack_line]"
 # SETUP-FAILING PATHS
 # Endpoints are taken within the setup margin at SS, because sign-off times the row inputs about
 # 2 ps worse than this session does. Path objects do not outlive the next timing query, so each
-# path is kept as its slack and its pin names from the start on.
+# path is kept as its slack, its pin names from the start on, and the slack it needs.
+# A path from a row input needs row_flat_offset more. The row budget counts from the register
+# nearest the mean clock arrival, which this session and the top's sign-off find among the top's
+# own registers, while flat timing, which sees the banks' registers too, finds a bank register
+# later: 23.5 ps later at SS on the top of 4c8d08d (u_bank4/u_probe_engine/g_entry[6].key[17]_reg
+# at 515.0 ps against 491.5 ps), where the row inputs missed setup by up to 8.4 ps on flat timing
+# and passed by 15.0 ps or more here.
+set row_flat_offset 25.0
 set failing {}
-foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max $setup_margin -sort_by_slack] {
+foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 3000 -endpoint_path_count 1 \
+    -slack_max [expr {$setup_margin + $row_flat_offset}] -sort_by_slack] {
   set names {}
   foreach pin [lreverse [[$path_end path] pins]] {
     lappend names [get_full_name $pin]
   }
-  lappend failing [list [get_property $path_end slack] $names]
+  set slack [get_property $path_end slack]
+  set need [expr {[string match row* [lindex $names 0]] ? $row_flat_offset : 0.0}]
+  if {$slack >= $setup_margin + $need} {
+    continue
+  }
+  lappend failing [list $slack $names $need]
 }
+set row_failing [llength [lsearch -all -index 2 -real $failing $row_flat_offset]]
+note "endpoints within the setup margin at SS: [llength $failing], of them $row_failing from row inputs within the margin and the flat-timing offset"
 
 # HOLD DELAY PER BRANCH
 # A row input feeds the skid register and the main register's mux from the end of one chain of
@@ -241,7 +299,7 @@ set moves {}
 set moved_loads {}
 set kept {}
 foreach entry $failing {
-  lassign $entry slack names
+  lassign $entry slack names need
   set links {}
   set load {}
   set previous {}
@@ -352,17 +410,32 @@ proc pin_delay_min {a y} {
   return $delay
 }
 
+proc pin_delay_max {a y} {
+  set delay 0.0
+  foreach edge {rise fall} {
+    set at_a [get_property $a arrival_max_$edge]
+    set at_y [get_property $y arrival_max_$edge]
+    if {$at_a ne "INF" && $at_y ne "INF"} {
+      set delay [expr {max($delay, $at_y - $at_a)}]
+    }
+  }
+  return $delay
+}
+
+# A path that fails setup gives up every buffer that hold allows. A row-input path that fails only
+# on the flat-timing offset gives up buffers until their delay at SS covers its shortfall to the
+# offset and 5 ps more, so that hold keeps what the setup does not need.
 set removals {}
 set chains {}
 foreach entry $failing {
-  lassign $entry slack names
+  lassign $entry slack names need
   set moved 0
   foreach load $moved_loads {
     if {$load in $names} {
       set moved 1
     }
   }
-  if {$slack >= 0 || $moved} {
+  if {$slack >= $need || $moved} {
     continue
   }
   set chain {}
@@ -371,10 +444,12 @@ foreach entry $failing {
       lappend chain $inst_name
     }
   }
-  lappend chains $chain
+  set wanted [expr {$slack < 0 ? 1e9 : $need - $slack + 5.0}]
+  lappend chains [list $chain $wanted]
 }
 set endpoint_count [llength $chains]
-foreach chain $chains {
+foreach entry $chains {
+  lassign $entry chain wanted
   set links {}
   foreach name $chain {
     set inst [[ord::get_db_block] findInst $name]
@@ -394,11 +469,16 @@ foreach chain $chains {
     set after [linsert $after 0 $worst]
   }
   set taken 0.0
+  set gained 0.0
   foreach link $links limit $after {
+    if {$gained >= $wanted} {
+      break
+    }
     lassign $link name a y
     set delay [pin_delay_min $a $y]
     if {$limit - $taken - $delay >= $hold_margin} {
       set taken [expr {$taken + $delay}]
+      set gained [expr {$gained + [pin_delay_max $a $y]}]
       lappend removals $name
     }
   }
@@ -430,30 +510,13 @@ foreach entry $short {
 }
 note "endpoints short of hold: [llength $hold_fixes]"
 
-# SLEW ON EXTRACTED WIRES
+# SLEW ON EXTRACTED WIRES AND ON THE LOWEST LAYER
 # repair_design judges slew on estimated wires, which read shorter than the routes. A signal net
-# with a pin within the slew margin of the constraints' 320 ps limit at SS gets a repeater halfway
-# from its driver to the centre of its far loads (those beyond half the longest reach).
-set slew_limit 320.0
-set slew_fixes {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0} {
-    continue
-  }
+# with a pin within the slew margin of the constraints' 320 ps limit at SS, on the extracted wires
+# or on the lowest signal layer (the scan above), gets a repeater halfway from its driver to the
+# centre of its far loads (those beyond half the longest reach).
+proc slew_fix {net worst} {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
-    set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > $worst} {
-      set worst $slew
-    }
-  }
-  if {$worst < $slew_limit * (1.0 - $slew_margin / 100.0)} {
-    continue
-  }
   lassign [$driver getAvgXY] - driver_x driver_y
   set loads {}
   set reach 0
@@ -478,14 +541,61 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
   if {![llength $far]} {
-    continue
+    return {}
   }
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $units}]
   set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $units}]
-  lappend slew_fixes [list [$net getName] $far $x $y $worst [expr {double($reach) / $units}]]
+  return [list [$net getName] $far $x $y $worst [expr {double($reach) / $units}]]
+}
+
+set slew_fixes {}
+set slew_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0 || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst < $slew_limit * (1.0 - $slew_margin / 100.0)} {
+    continue
+  }
+  set fix [slew_fix $net $worst]
+  if {[llength $fix]} {
+    lappend slew_fixes $fix
+    dict set slew_nets [$net getName] 1
+  }
 }
 note "nets within the slew margin on extracted wires: [llength $slew_fixes]"
+set scan_handle [open $slew_scan]
+set scan_nets [split [string trim [read $scan_handle]] \n]
+close $scan_handle
+set scanned 0
+foreach line $scan_nets {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name worst
+  if {[dict exists $slew_nets $name]} {
+    continue
+  }
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: the slew scan names $name, which the database lacks"
+  }
+  set fix [slew_fix $net $worst]
+  if {[llength $fix]} {
+    lappend slew_fixes $fix
+    dict set slew_nets $name 1
+    incr scanned
+  }
+}
+note "nets within the slew margin on the lowest signal layer only: $scanned of [llength $scan_nets] scanned"
 
 # EDITS
 # The timing above is done before any edit. Fillers come out, the buffers are taken out through
@@ -586,6 +696,81 @@ note "nets routed again: [llength [lsort -unique $touched]]"
 check_placement -verbose
 
 route_and_write [lsort -unique $touched]
+
+# SLEW AFTER THE ROUTE
+# route_and_write reads the ECO's own extraction back, which gave the same slews as sign-off's on
+# the top of 4c8d08d. A pin still within 1% of the limit at SS gets its driver at a faster Vt,
+# LVT and then SLVT where the kit update does not bar that cell: the layouts are the same, so no
+# wire changes. A swap is kept only where the driver's output keeps the hold margin or its hold
+# slack from before the swap. A pin still over the limit is reported and left to sign-off.
+set banned [kit_update_banned]
+set over [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $slew_limit * 0.99} {
+      dict set over [[[$net getFirstOutput] getInst] getName] [$net getName]
+    }
+  }
+}
+proc net_worst_slew {name} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set swaps 0
+set left 0
+dict for {name net_name} $over {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[$inst getMaster] getName]
+  set output [[$inst getFirstOutput] getMTerm]
+  set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/[$output getName]"]
+  set before_slew [net_worst_slew $net_name]
+  set before_hold [get_property $pin slack_min]
+  set kept $master
+  foreach vt {L SL} {
+    if {![regexp {^(.*)_(R|L|SL)$} $kept -> base current] || ($current eq "SL") || ($current eq "L" && $vt eq "L")} {
+      continue
+    }
+    set candidate ${base}_$vt
+    set new_master [[ord::get_db] findMaster $candidate]
+    if {$new_master eq "NULL" || $candidate in $banned} {
+      continue
+    }
+    $inst swapMaster $new_master
+    set hold [get_property $pin slack_min]
+    if {[string is double -strict $hold] && $hold < $hold_margin && $hold < $before_hold} {
+      $inst swapMaster [[ord::get_db] findMaster $kept]
+      break
+    }
+    set kept $candidate
+    if {[net_worst_slew $net_name] <= $slew_limit * 0.99} {
+      break
+    }
+  }
+  set after_slew [net_worst_slew $net_name]
+  if {$kept ne $master} {
+    incr swaps
+  }
+  if {$after_slew > $slew_limit} {
+    incr left
+  }
+  note [format "  %-40s %6.1f -> %6.1f ps, driver %s %s -> %s" $net_name $before_slew $after_slew $name $master $kept]
+}
+note "slew after the route: [dict size $over] drivers within 1% of the limit, $swaps taken to a faster Vt, $left nets still over"
+if {$swaps} {
+  write_db $out/6_final.odb
+  write_def $out/6_final.def
+  write_verilog $out/6_final.v
+}
 note "after: [eco_slack_line]"
 note "hold buffers on the row inputs after the ECO: [row_hold_buffers]"
 close $report

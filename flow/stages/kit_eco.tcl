@@ -24,7 +24,7 @@ foreach file [list $start/6_final.odb $updated_rules $start_spef] {
 }
 file mkdir $out/reports
 
-read_db [expr {$pass eq "vt" ? "$out/6_final.odb" : "$start/6_final.odb"}]
+read_db [expr {$pass ne "eco" ? "$out/6_final.odb" : "$start/6_final.odb"}]
 read_corner_libs {SS FF}
 set ::clock_tree_built 1
 read_constraints [sdc_files func]
@@ -34,11 +34,11 @@ set_placement_padding -global -left 1 -right 1
 
 # Parasitics of the signed-off routes with the updated rules, or in the Vt pass those of the ECO's
 foreach corner [sta::scenes] {
-  read_spef -corner $corner [expr {$pass eq "vt" ? "$out/6_final.spef" : $start_spef}]
+  read_spef -corner $corner [expr {$pass ne "eco" ? "$out/6_final.spef" : $start_spef}]
 }
 
 # REPORT
-set report [open $out/reports/6_kit_eco.rpt [expr {$pass eq "vt" ? "a" : "w"}]]
+set report [open $out/reports/6_kit_eco.rpt [expr {$pass ne "eco" ? "a" : "w"}]]
 proc note {text} {
   puts "kit_eco: $text"
   puts $::report $text
@@ -47,6 +47,15 @@ proc slack_line {} {
   lassign [corner_slack SS max] setup setup_total
   lassign [corner_slack FF min] hold hold_total
   return [format "setup SS %.1f ps (tns %.1f), hold FF %.1f ps (tns %.1f)" $setup $setup_total $hold $hold_total]
+}
+# Status 5 asks make for the hold pass (below), where the block sets eco_hold_pass and the
+# extracted hold slack at FF is under the margin.
+proc hold_pass_status {} {
+  if {[info exists ::eco_hold_pass] && [lindex [corner_slack FF min] 0] < $::hold_margin} {
+    puts "kit_eco: hold short of the margin on extracted timing, the hold pass follows"
+    return 5
+  }
+  return 0
 }
 proc banned_line {banned} {
   set total 0
@@ -65,6 +74,33 @@ proc write_reports {} {
   write_timing $out/reports/6_kit_eco_timing.rpt 20
   report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/reports/6_kit_eco_hold.rpt
+}
+
+# Each cell's master and place, and each net's pins, to find what a pass changed.
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    dict set places [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
 }
 
 # VT PASS ON EXTRACTED TIMING
@@ -137,7 +173,114 @@ if {$pass eq "vt"} {
   set short [expr {[lindex [corner_slack SS max] 0] < $setup_margin}]
   close $report
   write_reports
-  exit [expr {$short && [dict size $swaps] && $round < $eco_vt_rounds ? 4 : 0}]
+  if {$short && [dict size $swaps] && $round < $eco_vt_rounds} {
+    exit 4
+  }
+  exit [hold_pass_status]
+}
+
+# HOLD PASS ON EXTRACTED TIMING
+# Hold repair in the main pass times the nets that it did not touch on their signed-off wires
+# and the new ones on placement estimates, and the top's first ECO then came out of its route
+# with six endpoints short of hold at FF on extracted wires, the output FIFO's data registers of
+# the merge at -4.2 to -0.3 ps, after repair had left every endpoint at 8.2 ps or more. A block
+# that sets eco_hold_pass has the stage stop with status 5 while the extracted hold slack at FF
+# is under the margin, and make then runs this pass, a session of its own on the written outputs
+# (KIT_ECO_PASS=hold). Each endpoint short of the margin gets delay buffers ahead of its pin, as
+# many as its shortfall needs at about 12 ps each where its setup slack at SS leaves about 45 ps
+# each, with the other cells locked; only the new and split nets are routed again.
+if {$pass eq "hold"} {
+  note "hold pass on extracted timing, before: [slack_line]"
+  set block_db [ord::get_db_block]
+  # Path objects do not outlive the next timing query, so the endpoints are named first.
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $hold_margin -sort_by_slack] {
+    lappend short [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  }
+  set fixes {}
+  foreach entry $short {
+    lassign $entry pin_name slack
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set count [expr {max(1, int(ceil(($hold_margin - $slack) / 12.0)))}]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup - 45.0 * $count < $setup_margin} {
+      note [format "  %-48s hold %6.1f ps left: setup %.1f ps leaves no room" [get_full_name $pin] $slack $setup]
+      continue
+    }
+    lappend fixes [list [get_full_name $pin] $count $slack]
+  }
+  remove_fillers
+  global_route -start_incremental
+  set places_before [cell_places]
+  set pins_before [net_pins]
+  set added 0
+  foreach fix $fixes {
+    lassign $fix pin_name count slack
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+        -buffer_name kit_eco_hold_$added -net_name kit_eco_hold_net_$added
+      incr added
+    }
+    note [format "  %-48s %6.1f ps, %d buffers" $pin_name $slack $count]
+  }
+  note "hold pass: $added buffers on [llength $fixes] endpoints"
+  set locked {}
+  foreach inst [$block_db getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set touched {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend touched $name
+    }
+  }
+  foreach name $touched {
+    set net [$block_db findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  note "hold pass: nets routed again: [llength $touched]"
+  global_route -end_incremental -congestion_report_file $out/reports/6_kit_eco_hold_congestion.rpt
+  detailed_route -output_drc $out/reports/6_kit_eco_hold_route_drc.rpt -verbose 1
+  note "hold pass: router markers: [route_markers $out/reports/6_kit_eco_hold_route_drc.rpt]"
+  if {![design_is_routed]} {
+    error "kit_eco: nets are left unrouted after the hold pass"
+  }
+  set fillers {}
+  foreach master $fill_cells {
+    foreach vt {R L SL} {
+      lappend fillers [regsub {_(R|L|SL)$} $master _$vt]
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  check_supply_pins
+  write_db $out/6_final.odb
+  write_def $out/6_final.def
+  write_verilog $out/6_final.v
+  extract_parasitics -ext_model_file $updated_rules
+  write_spef $out/6_final.spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $out/6_final.spef
+  }
+  note "after the hold pass: [slack_line]"
+  close $report
+  write_reports
+  exit 0
 }
 note "kit-update ECO of $start/6_final.odb, functional mode, extraction rules $updated_rules"
 set banned [kit_update_banned]
@@ -146,33 +289,8 @@ note "banned instances before: [banned_line $banned]"
 note "before: [slack_line]"
 
 # STARTING POINT
-# Each cell's master and place, macros included, and each net's pins, to find what the ECO
-# changed.
-proc cell_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      continue
-    }
-    dict set places [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $places
-}
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
+# Each cell's master and place, macros included, and each net's pins (cell_places and net_pins
+# above), to find what the ECO changed.
 set block_db [ord::get_db_block]
 set cells_before [dict get [cell_summary] cells]
 set places_before [cell_places]
@@ -601,3 +719,4 @@ if {[info exists eco_vt_rounds] && [lindex [corner_slack SS max] 0] < $setup_mar
   puts "kit_eco: setup short of the margin on extracted timing, the Vt pass follows"
   exit 4
 }
+exit [hold_pass_status]
