@@ -42,8 +42,10 @@ if {[info exists ::env(ECO_SLEW_SCAN)]} {
   exit 0
 }
 set slew_scan $out/reports/6_eco_slew_scan.txt
-file delete $slew_scan
-if {[catch {exec env ECO_SLEW_SCAN=$slew_scan openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+if {![info exists ::env(ECO_SLEW_FIX)]} {
+  file delete $slew_scan
+}
+if {![info exists ::env(ECO_SLEW_FIX)] && [catch {exec env ECO_SLEW_SCAN=$slew_scan openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
     [info script] > $out/logs/eco_slew_scan.log 2>@1} message] || ![file exists $slew_scan]} {
   error "eco: the slew scan on the lowest signal layer failed, see $out/logs/eco_slew_scan.log"
 }
@@ -74,7 +76,7 @@ set_placement_padding -global -left 1 -right 1
 foreach corner [sta::scenes] {
   read_spef -corner $corner $out/6_final.spef
 }
-set report [open $out/reports/6_eco.rpt w]
+set report [open $out/reports/6_eco.rpt [expr {[info exists ::env(ECO_SLEW_FIX)] ? "a" : "w"}]]
 proc note {text} {
   puts "eco: $text"
   puts $::report $text
@@ -88,6 +90,88 @@ proc eco_slack_line {} {
     }
   }
   return [join $parts ", "]
+}
+if {[info exists ::env(ECO_SLEW_FIX)]} {
+  # SLEW AFTER THE ROUTE (a session of its own)
+  # The main session writes the routed outputs and extracts them, and then starts this session on
+  # them: outputs written after an extraction lose shapes of the router's (nine M2 shapes were
+  # missing from the GDS of the top of 09d514a, whose ECO wrote its Vt swaps in the session that
+  # extracted), and no swap here changes a wire, so the SPEF stays that of the written layout. The
+  # ECO's own extraction gave the same slews as sign-off's on the top of 4c8d08d. A pin still
+  # within 1% of the limit at SS gets its driver at a faster Vt, LVT and then SLVT where the kit
+  # update does not bar that cell: the layouts are the same, so no wire changes. A swap is kept only where the driver's output keeps the hold margin or its hold
+  # slack from before the swap. A pin still over the limit is reported and left to sign-off.
+  set banned [kit_update_banned]
+  set over [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $slew_limit * 0.99} {
+        dict set over [[[$net getFirstOutput] getInst] getName] [$net getName]
+      }
+    }
+  }
+  proc net_worst_slew {name} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    return $worst
+  }
+  set swaps 0
+  set left 0
+  dict for {name net_name} $over {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    set output [[$inst getFirstOutput] getMTerm]
+    set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/[$output getName]"]
+    set before_slew [net_worst_slew $net_name]
+    set before_hold [get_property $pin slack_min]
+    set kept $master
+    foreach vt {L SL} {
+      if {![regexp {^(.*)_(R|L|SL)$} $kept -> base current] || ($current eq "SL") || ($current eq "L" && $vt eq "L")} {
+        continue
+      }
+      set candidate ${base}_$vt
+      set new_master [[ord::get_db] findMaster $candidate]
+      if {$new_master eq "NULL" || $candidate in $banned} {
+        continue
+      }
+      $inst swapMaster $new_master
+      set hold [get_property $pin slack_min]
+      if {[string is double -strict $hold] && $hold < $hold_margin && $hold < $before_hold} {
+        $inst swapMaster [[ord::get_db] findMaster $kept]
+        break
+      }
+      set kept $candidate
+      if {[net_worst_slew $net_name] <= $slew_limit * 0.99} {
+        break
+      }
+    }
+    set after_slew [net_worst_slew $net_name]
+    if {$kept ne $master} {
+      incr swaps
+    }
+    if {$after_slew > $slew_limit} {
+      incr left
+    }
+    note [format "  %-40s %6.1f -> %6.1f ps, driver %s %s -> %s" $net_name $before_slew $after_slew $name $master $kept]
+  }
+  note "slew after the route: [dict size $over] drivers within 1% of the limit, $swaps taken to a faster Vt, $left nets still over"
+  if {$swaps} {
+    write_db $out/6_final.odb
+    write_def $out/6_final.def
+    write_verilog $out/6_final.v
+  }
+  note "after the slew pass: [eco_slack_line]"
+  close $report
+  exit 0
 }
 note "before: [eco_slack_line]"
 
@@ -697,80 +781,6 @@ check_placement -verbose
 
 route_and_write [lsort -unique $touched]
 
-# SLEW AFTER THE ROUTE
-# route_and_write reads the ECO's own extraction back, which gave the same slews as sign-off's on
-# the top of 4c8d08d. A pin still within 1% of the limit at SS gets its driver at a faster Vt,
-# LVT and then SLVT where the kit update does not bar that cell: the layouts are the same, so no
-# wire changes. A swap is kept only where the driver's output keeps the hold margin or its hold
-# slack from before the swap. A pin still over the limit is reported and left to sign-off.
-set banned [kit_update_banned]
-set over [dict create]
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
-    set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > $slew_limit * 0.99} {
-      dict set over [[[$net getFirstOutput] getInst] getName] [$net getName]
-    }
-  }
-}
-proc net_worst_slew {name} {
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
-    set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-set swaps 0
-set left 0
-dict for {name net_name} $over {
-  set inst [[ord::get_db_block] findInst $name]
-  set master [[$inst getMaster] getName]
-  set output [[$inst getFirstOutput] getMTerm]
-  set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/[$output getName]"]
-  set before_slew [net_worst_slew $net_name]
-  set before_hold [get_property $pin slack_min]
-  set kept $master
-  foreach vt {L SL} {
-    if {![regexp {^(.*)_(R|L|SL)$} $kept -> base current] || ($current eq "SL") || ($current eq "L" && $vt eq "L")} {
-      continue
-    }
-    set candidate ${base}_$vt
-    set new_master [[ord::get_db] findMaster $candidate]
-    if {$new_master eq "NULL" || $candidate in $banned} {
-      continue
-    }
-    $inst swapMaster $new_master
-    set hold [get_property $pin slack_min]
-    if {[string is double -strict $hold] && $hold < $hold_margin && $hold < $before_hold} {
-      $inst swapMaster [[ord::get_db] findMaster $kept]
-      break
-    }
-    set kept $candidate
-    if {[net_worst_slew $net_name] <= $slew_limit * 0.99} {
-      break
-    }
-  }
-  set after_slew [net_worst_slew $net_name]
-  if {$kept ne $master} {
-    incr swaps
-  }
-  if {$after_slew > $slew_limit} {
-    incr left
-  }
-  note [format "  %-40s %6.1f -> %6.1f ps, driver %s %s -> %s" $net_name $before_slew $after_slew $name $master $kept]
-}
-note "slew after the route: [dict size $over] drivers within 1% of the limit, $swaps taken to a faster Vt, $left nets still over"
-if {$swaps} {
-  write_db $out/6_final.odb
-  write_def $out/6_final.def
-  write_verilog $out/6_final.v
-}
 note "after: [eco_slack_line]"
 note "hold buffers on the row inputs after the ECO: [row_hold_buffers]"
 close $report
@@ -781,3 +791,10 @@ write_clock_report $out/reports/6_eco_clock.rpt $clock_insertion_ps $clock_skew_
 write_timing $out/reports/6_eco_timing.rpt 20
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/reports/6_eco_hold.rpt
+
+# The slew pass above, in a session of its own on the written outputs. The reports above are those
+# of the layout before its swaps, which its lines in 6_eco.rpt give.
+if {[catch {exec env ECO_SLEW_FIX=1 openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+    [info script] > $out/logs/eco_slew_fix.log 2>@1} message]} {
+  error "eco: the slew pass after the route failed, see $out/logs/eco_slew_fix.log"
+}
