@@ -180,15 +180,18 @@ so that the top's flow can read either bank set through ``BANK_VIEW_DIR``.
 View set                     Build
 ===========================  ===================================================================
 ``dedup_bank``               the frozen bank, ``build/dedup_bank``, flow of f115aea, SIGNOFF PASS
-                             in the closure pass
+                             in the closure pass and again when rebuilt from an empty build
+                             folder at 09d514a (the same DEF, byte for byte)
 ``dedup_top``                the frozen top, ``build/dedup_top``, built on the ``dedup_bank``
-                             set. The last recorded top run, the closure pass on f115aea, is
-                             SIGNOFF FAIL on six slew pins
+                             set. Its last whole sign-off run, at 09d514a, failed LVS on nine
+                             router shapes that its timing ECO lost (fixed in 8027b69, not yet
+                             rebuilt); slack, slew and the other checks pass
 ``dedup_bank_eco``           the bank after the kit-update ECO, ``build/dedup_bank_eco``
-                             (``make bank-eco`` on the f115aea bank), SIGNOFF PASS with the
-                             updated extraction rules
+                             (``make bank-eco`` on the frozen bank), SIGNOFF PASS with the
+                             updated extraction rules, at f115aea and again at 09d514a
 ``dedup_top_eco``            the top after the kit-update ECO, ``build/dedup_top_eco``, read
-                             with the ``dedup_bank_eco`` set
+                             with the ``dedup_bank_eco`` set; not yet built on a frozen top that
+                             passes its sign-off run
 ===========================  ===================================================================
 
 .. list-table::
@@ -261,8 +264,8 @@ the SDC of every set by ``flow/stages/views_modes.tcl``. The rules are in ``flow
 
 What has been run: ``make bank-views bank-eco-views`` wrote the two bank sets, and the frozen
 bank's LEF and Liberty views stayed byte for byte as they were. The top's two sets have not been
-written yet. ``make views`` stops at the ``dedup_top_eco`` set until the top's ECO build has a rule
-in the Makefile, since nothing makes ``build/dedup_top_eco/6_final.odb``.
+written from a top that passes its sign-off run. ``make signoff`` builds all four sets once the
+builds are made (``runs/release_run.rst``).
 
 Bank pin order
 --------------

@@ -253,6 +253,53 @@ below names the command and the commit its figures come from.
        missing, DRC not finished
      - 29,738, 5,033.5
 
+   * - `ECO slew, row-input and hold pass`_
+     - 09d514a (trial on the 4c8d08d top's route)
+     - top
+     - timing ECO with the lowest-layer slew scan, the row-input flat offset and the Vt pass after
+       the route; flat timing in functional mode on its extraction
+     - +26.5 (stage); flat -4.6
+     - 0; flat -18.2
+     - +5.8 FF (stage); flat +4.6 FF
+     - 0
+     - 0 router markers, 0 pins over the slew limit on the ECO's extraction
+     - not counted
+   * - `ECO slew, row-input and hold pass`_
+     - 09d514a (on the 4c8d08d top)
+     - top
+     - kit-update ECO with the new hold pass on extracted timing, 0 banned instances
+     - +10.4 (stage, updated capacitance)
+     - 0
+     - +8.4 FF (stage)
+     - 0
+     - 0 router markers
+     - 80 cells changed (0.27%), then 31 hold buffers
+   * - `release candidate`_
+     - 09d514a
+     - bank, bank ECO
+     - ``make signoff`` from an empty build folder (resumed once at ten threads), SIGNOFF PASS at
+       both builds, ``--release`` SIGNOFF PASS at both
+     - +17.0 / +14.3
+     - 0
+     - +5.8 FF, +2.0 SS / +6.4 FF, +2.7 SS
+     - 0
+     - 0 (36 windows each)
+     - 22,514 / 22,529
+   * - `release candidate`_
+     - 09d514a
+     - top
+     - timing ECO, GDS, sign-off run: SIGNOFF FAIL on routing and LVS (router patches lost by the
+       ECO's write after extraction, mended in 8027b69); kit-update ECO stopped in routing on a
+       broken net
+     - +13.6
+     - 0
+     - +5.8 FF, +35.3 SS
+     - 0
+     - routing check 24,775 M2 minimum-area markers and more, LVS 9 shapes missing
+     - 29,815
+
+.. _ECO slew, row-input and hold pass: eco_slew_row_hold.rst
+.. _release candidate: release_run.rst
 .. _top slew and clock pass: top_slew_clock_pass.rst
 .. _kit-update ECO: kit_eco_bank.rst
 .. _top kit-update ECO: kit_eco_top.rst
