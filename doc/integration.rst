@@ -287,13 +287,18 @@ Known weaknesses
 The pending list of sign-off (``signoff/pending``) holds every open miss with its figure. Those
 that concern integration are:
 
-- The top is not signed off. In the closure pass six of the crossbar's lane selects drive east
-  bank pins across about 200 um with no repeater, and exceed the 320 ps slew limit at SS (worst
-  392.4 ps). The same nets give the flat setup miss of -23.0 ps at SS.
-- The flat skew of ``clk_core`` at SS is 114.5 ps against 100 ps, between the banks' input
-  registers (latest) and the top's output FIFO words (earliest).
-- With the kit update's wire capacitance the frozen top's setup is -2.8 ps, which the top's ECO
-  has to recover. That ECO and its views do not exist yet.
+- The top is not signed off. In its last sign-off run (release candidate of 09d514a) slack and
+  slew pass, and routing, DRC and LVS fail on router patches that its timing ECO lost when it
+  wrote its outputs after extraction; 8027b69 mends the ECO, and the top has not been rebuilt
+  since (``runs/release_run.rst``).
+- The flat skew of ``clk_core`` at SS is 125.5 ps against 100 ps (trial of 09d514a's timing ECO),
+  between a bank's probe registers (latest) and the top's row-input registers (earliest).
+- On flat timing six row inputs miss setup at SS by up to 4.6 ps, because flat timing counts the
+  row budget from a bank register 31.8 ps later than the top's own reference on these paths. A
+  chip that counts the budget from the top's port registers sees them pass.
+- With the kit update's wire capacitance the frozen top's setup is -17.1 ps, which the top's ECO
+  recovers to +10.4 ps with hold +8.4 ps at FF (stage figures on the 4c8d08d top). That ECO has no
+  sign-off run and no views yet.
 - The bank's own hold at SS is +2.0 ps against its derived input budget. Flat timing with the
   top's real launch reads +32.9 ps.
 - A ``rst_fabric_n`` pulse in test mode that holds no rising edge of ``clk_core`` while the output

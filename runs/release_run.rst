@@ -83,10 +83,21 @@ then setup SS +26.5 ps and hold FF +5.8 ps on its own extraction. The sign-off r
            fail rules/Min_Area/M2: 24775 in .../routing/violations.txt: ...
            fail rules/Corner_Spacing/M3: 2052 in .../routing/violations.txt: ...
 
-Slack: setup +13.6 ps (func SS), hold +5.8 ps (FF) and +35.3 ps (SS), in both modes. Slew: no
-pin over the 320 ps limit (the 4c8d08d top had 4), so the pending row came out (8027b69).
+   FAIL  drc          2 of 7 items passed, 3247 s
+           fail gds/wires: 9 wires, vias or pins of the database are missing from the GDS: ...
+           fail rule/M2.S.6: 249 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 1749 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+           fail rule/V1.M2.EN.2: 21651 of 'enclosure of V1 by M2 on one side : 5nm' ...
+           fail rule/V1.S.3: 9 of 'Min. corner-to-corner spacing between two V1 instances ...' ...
+   SIGNOFF FAIL dedup_top (not signed off): 25 passed; failed: routing, drc, lvs, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-Routing and LVS fail on one fault of the timing ECO. Its new last step, the Vt swap of drivers
+Slack: setup +13.6 ps (func SS), hold +5.8 ps (FF) and +35.3 ps (SS), in both modes. Slew: no
+pin over the 320 ps limit (the 4c8d08d top had 4); electrical fails only on the pending row that
+no longer matches anything, which came out in 8027b69. Cells 29,815; power 186.94 mW.
+``make check-levels`` on this build (run by hand beside the make): SLVT bank 4.38%, top 4.02%,
+channels 11.898 um, 4 banned instances at the top and 1 in the bank (the ECOs take them out).
+
+Routing, DRC and LVS fail on one fault of the timing ECO. Its new last step, the Vt swap of drivers
 still near the slew limit, wrote the database, DEF and netlist again in the session that had
 extracted the routed layout, and outputs so written lose the router's patches: the final DEF of
 this top holds 3 patch rectangles where the 4c8d08d top's holds 50,888, and the GDS lacks nine

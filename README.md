@@ -27,12 +27,13 @@ sign-off run in the release candidate where they pass, and from the 4c8d08d top
 - The bank's kit-update ECO build (`make bank-eco`) is **signed off**: SIGNOFF PASS, 29 checks
   passed in the release candidate, and SIGNOFF PASS, 30 passed, with `--release`; 0 banned
   instances, 16 cells added and 1 removed (0.075% against the 10% goal).
-- The top is **not signed off**. In the release candidate its sign-off run passes slack (setup
-  +13.6 ps SS, hold +5.8 ps FF), the slew limit (no pin over 320 ps, was 4) and the other checks,
-  but fails routing and LVS: the timing ECO wrote its last Vt swaps in the session that had
+- The top is **not signed off**: SIGNOFF FAIL, 25 checks passed, in the release candidate. Its
+  sign-off run passes slack (setup +13.6 ps SS, hold +5.8 ps FF) and the slew limit (no pin over
+  320 ps, was 4; electrical fails only on the pending row that no longer matched, since removed),
+  but fails routing, DRC and LVS: the timing ECO wrote its last Vt swaps in the session that had
   extracted the layout, and the outputs lost the router's patches (24,775 M2 minimum-area
-  markers, nine M2 shapes missing from the GDS). 8027b69 moves that step into a session of its
-  own; that fix has run on a trial copy only.
+  markers, 21,651 V1 enclosure errors, nine M2 shapes missing from the GDS). 8027b69 moves that
+  step into a session of its own; that fix has not yet run through a build.
 - The top's kit-update ECO (`make top-eco`) stopped in detailed routing on a net that the same
   fault broke. On the 4c8d08d top it ran through, with the new hold pass: 0 banned instances,
   setup +10.4 ps SS, hold +8.4 ps FF with the kit update's capacitance, 0.27% of cells changed
@@ -58,7 +59,7 @@ die is 144.342 x 96.930 um (13,991 um2, core 142.182 x 94.770 um), sized for 54%
 | Top setup / hold, extracted, every mode and corner | no negative slack | +13.6 ps (SS) / +5.8 ps (FF), +35.3 ps (SS) | top sign-off run, release candidate 09d514a |
 | Slew, capacitance, fanout | Liberty and SDC limits (320 ps on every pin of the top, bank pins included) | both pass (the 4c8d08d top had 4 pins over 320 ps) | sign-off runs, release candidate 09d514a |
 | Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors (36 windows), LVS clean | bank sign-off run, f115aea |
-| Top routing, DRC, LVS | clean | fail: the routing check finds 24,775 M2 minimum-area markers and others, LVS 9 M2 shapes missing from the GDS, all from the timing ECO's write after extraction (mended in 8027b69, not rerun); the 4c8d08d top was clean (0 DRC errors in 410 windows) | top sign-off run, release candidate 09d514a |
+| Top routing, DRC, LVS | clean | fail: the routing check finds 24,775 M2 minimum-area markers and others, DRC 21,651 V1 enclosure errors and more, LVS 9 M2 shapes missing from the GDS, all from the timing ECO's write after extraction (mended in 8027b69, not rerun); the 4c8d08d top was clean (0 DRC errors in 410 windows) | top sign-off run, release candidate 09d514a |
 | Static IR, bank / top / sum | 0.8% / 2.2% / 3% | VDD 0.42% / 1.78% / 2.20%; VSS 0.50% / 1.75% / 2.25% | bank sign-off run f115aea, top sign-off run 4c8d08d, `make check-ir` |
 | Power on the sustained workload |  | bank 22.04 mW (19.31 mW in the macros); top 186.92 mW with the eight banks | bank sign-off run f115aea, top sign-off run 4c8d08d |
 | Bank insertion / skew (bank alone, SS, derate on both sides, no common path credited) | plan shares 220 ps / 45 ps | 238.0 ps / 54.6 ps (37.3 ps at FF) | flow report of the final bank, f115aea |
