@@ -121,3 +121,19 @@ Top, kit-update ECO build
 
 ``row1_key[107]`` is one of the nets whose wire the frozen top's ECO broke. The ECO build, its
 sign-off run, the ECO views and the checks that read them did not run.
+
+Own checks
+----------
+
+The make went on to its second part after the top's sign-off run failed. At the stop of the
+session ``make check-reset`` had passed (RTL and netlist views: ``reset_sim: PASS`` twice) and
+``scripts/scan_shift_sim.sh bank`` had passed; the top's scan shift, flat timing, IR sum, the fault
+checks, the views and ``check-eco`` had not finished or not started, and the stop ended them.
+
+Trial of 8027b69
+----------------
+
+8027b69's ``eco.tcl`` ran on a copy of the 4c8d08d top's route (``build/slewdev``, 5 threads)
+beside the candidate. At the stop it had routed the top again (0 router markers) and written the
+final DEF ahead of extraction with 50,055 patch rectangles; the Vt pass in its own session had
+not run yet, so whether its outputs keep the patches is not shown.
