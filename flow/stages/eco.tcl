@@ -7,6 +7,8 @@ foreach file [glob flow/lib/*.tcl] {
 set out [build_dir]
 set_thread_count $::env(NUM_THREADS)
 set slew_limit 320.0
+# The setup that flat timing asks of a row-input path beyond the margin (ROW INPUTS below).
+set row_flat_offset 32.0
 
 # SLEW ON THE LOWEST SIGNAL LAYER (a session of its own)
 # The ECO routes the whole design again, and a net's new route may take thinner layers than the
@@ -54,18 +56,21 @@ if {![info exists ::env(ECO_SLEW_FIX)] && [catch {exec env ECO_SLEW_SCAN=$slew_s
 # Run after finish, on its database and extracted parasitics, and written back over the final
 # database, DEF, netlist, SDC and SPEF. The edits, all found on extracted timing:
 # - Where a setup-failing row input shares its hold buffer chain with the skid register, the main
-#   register's mux input moves up the chain as far as its own hold margin allows.
+#   register's mux input moves up the chain as far as its own hold margin allows, and so does
+#   the skid register's input behind the same chain where its setup is near the offset; chain
+#   buffers left without a load come out.
 # - Hold buffers come out of a setup-failing path where every endpoint behind them keeps its hold
 #   margin at both corners. Repair puts them in on estimated wires, where a row input needed
 #   about twice the fast corner's hold that extraction shows, and each costs about three times its
 #   fast-corner delay at the slow corner. A row input counts as failing until it has the setup
-#   that flat timing asks for (row_flat_offset below).
+#   that flat timing asks for (row_flat_offset).
 # - An endpoint short of hold at either corner gets buffers ahead of its pin.
 # - Nets near the slew limit on the extracted wires, or on the lowest signal layer, get a
 #   repeater; repair_design mends the slew and capacitance limits on the extracted wires (the
 #   first top's sign-off run found 15 pins over the 320 ps slew limit at SS, all in the crossbar).
 # Then the whole design is routed again, the rows refilled and the design extracted again, and a
-# driver of a pin still near the slew limit on that extraction goes to a faster Vt.
+# driver of a pin still near the slew limit on that extraction goes to a faster Vt, as do the
+# logic cells of a row-input path still short of the offset there.
 # Ahead of these, the banks' clock pins are balanced by the Vt of the H-tree's inverters.
 load_stage 6_final {SS FF}
 set ::clock_tree_built 1
@@ -164,6 +169,81 @@ if {[info exists ::env(ECO_SLEW_FIX)]} {
     note [format "  %-40s %6.1f -> %6.1f ps, driver %s %s -> %s" $net_name $before_slew $after_slew $name $master $kept]
   }
   note "slew after the route: [dict size $over] drivers within 1% of the limit, $swaps taken to a faster Vt, $left nets still over"
+
+  # ROW INPUTS AFTER THE ROUTE
+  # A path from a row input still short of the margin and the flat-timing offset at SS on the
+  # extracted wires (the trial of this ECO on the top of 4c8d08d left one, row1_valid to
+  # u_ingress0/pending_packets[1]_reg, 1.8 ps short on flat timing) gets the logic cells of its
+  # worst path from RVT to LVT, the slowest first, each kept only where the worst hold slack at
+  # its output keeps the hold margin, until the path has that setup. Hold buffers, port buffers
+  # and clock cells keep their Vt, and no cell goes to SLVT.
+  proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+  }
+  set row_target [expr {$setup_margin + $row_flat_offset}]
+  set row_short {}
+  foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $row_target -sort_by_slack] {
+    set points {}
+    foreach point [get_property $path_end points] {
+      lappend points [list [get_full_name [get_property $point pin]] [get_property $point arrival]]
+    }
+    if {![string match row* [lindex $points 0 0]]} {
+      continue
+    }
+    set cells {}
+    set previous_arrival ""
+    foreach point $points {
+      lassign $point name arrival
+      if {[regexp {^(.*)/Y$} $name -> inst_name] && $previous_arrival ne ""} {
+        lappend cells [list $inst_name [expr {$arrival - $previous_arrival}]]
+      }
+      set previous_arrival $arrival
+    }
+    lappend row_short [list [lindex $points end 0] [get_property $path_end slack] [lsort -real -decreasing -index 1 $cells]]
+  }
+  set row_swaps 0
+  set row_left 0
+  foreach entry $row_short {
+    lassign $entry endpoint before cells
+    set end_pin [get_pins [escaped $endpoint]]
+    foreach cell $cells {
+      if {[get_property $end_pin slack_max] >= $row_target} {
+        break
+      }
+      set name [lindex $cell 0]
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [escaped $name]]
+      }
+      if {$inst eq "NULL" || [regexp {^(hold|eco_hold_|input|clkbuf|clock)} [file tail $name]]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(HB|ICG|DFF|SDF|DLL)} $master] || ![regexp {^(.*)_R$} $master -> base]} {
+        continue
+      }
+      set new_master [[ord::get_db] findMaster ${base}_L]
+      if {$new_master eq "NULL" || "${base}_L" in $banned} {
+        continue
+      }
+      set out_pin [get_pins [escaped $name]/Y]
+      $inst swapMaster $new_master
+      set hold [get_property $out_pin slack_min]
+      if {[string is double -strict $hold] && $hold < $hold_margin} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        continue
+      }
+      incr row_swaps
+    }
+    set after [get_property $end_pin slack_max]
+    if {$after < $row_target} {
+      incr row_left
+    }
+    note [format "  %-48s setup %6.1f -> %6.1f ps" $endpoint $before $after]
+  }
+  note "row inputs after the route: [llength $row_short] endpoints short of [format %.1f $row_target] ps, $row_swaps cells taken to LVT, $row_left still short"
+  set swaps [expr {$swaps + $row_swaps}]
   if {$swaps} {
     write_db $out/6_final.odb
     write_def $out/6_final.def
@@ -339,13 +419,14 @@ note "after the Vt swaps: [eco_slack_line]"
 # Endpoints are taken within the setup margin at SS, because sign-off times the row inputs about
 # 2 ps worse than this session does. Path objects do not outlive the next timing query, so each
 # path is kept as its slack, its pin names from the start on, and the slack it needs.
-# A path from a row input needs row_flat_offset more. The row budget counts from the register
+# A path from a row input needs row_flat_offset (set above) more. The row budget counts from the register
 # nearest the mean clock arrival, which this session and the top's sign-off find among the top's
 # own registers, while flat timing, which sees the banks' registers too, finds a bank register
 # later: 23.5 ps later at SS on the top of 4c8d08d (u_bank4/u_probe_engine/g_entry[6].key[17]_reg
 # at 515.0 ps against 491.5 ps), where the row inputs missed setup by up to 8.4 ps on flat timing
-# and passed by 15.0 ps or more here.
-set row_flat_offset 25.0
+# and passed by 15.0 ps or more here. On the paths that still missed after the ECO's first form
+# (the skid registers, -4.6 ps flat against +27.2 ps here) the two differ by 31.8 ps, since the
+# flat reference was then a register of the top's output FIFO (521.4 ps against 489.6 ps).
 set failing {}
 foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 3000 -endpoint_path_count 1 \
     -slack_max [expr {$setup_margin + $row_flat_offset}] -sort_by_slack] {
@@ -379,14 +460,69 @@ proc hold_buffer {name} {
   return [expr {$inst ne "NULL" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}]
 }
 
+# The worst hold path through a load at each corner and edge, as its slack and the arrivals along it.
+proc hold_rooms {load} {
+  set rooms {}
+  foreach scene [sta::scenes] {
+    foreach through {-rise_through -fall_through} {
+      set path_end [lindex [find_timing_paths -path_delay min -scenes $scene $through [get_pins $load] \
+        -sort_by_slack] 0]
+      if {$path_end eq ""} {
+        continue
+      }
+      set arrival [dict create]
+      foreach point [get_property $path_end points] {
+        dict set arrival [get_full_name [get_property $point pin]] [get_property $point arrival]
+      }
+      lappend rooms [list [get_property $path_end slack] $arrival]
+    }
+  }
+  return $rooms
+}
+
+# The earliest chain buffer whose input the load can move to with its hold margin kept, as that
+# buffer and the hold left, or nothing.
+proc move_target {load links rooms} {
+  foreach target $links {
+    # A move that bypasses a port buffer alone leaves a hold buffer to drive the port buffer's long
+    # wire, which costs more setup than it saves.
+    set bypassed_links [lrange $links [lsearch $links $target] end]
+    if {[lsearch -regexp $bypassed_links {^(eco_)?hold}] < 0} {
+      return {}
+    }
+    set least 1e9
+    foreach room $rooms {
+      lassign $room hold arrival
+      if {![dict exists $arrival $load] || ![dict exists $arrival $target/A]} {
+        return {}
+      }
+      set bypassed [expr {[dict get $arrival $load] - [dict get $arrival $target/A]}]
+      set least [expr {min($least, $hold - $bypassed)}]
+    }
+    if {$least >= $::hold_margin} {
+      return [list $target [llength $bypassed_links] $least]
+    }
+  }
+  return {}
+}
+
+# The other register inputs on a moved load's stem (the skid register beside the main register's
+# mux) pay for the move: the earlier chain nets now drive the moved load as well, which cost the
+# skid branches 18 to 41 ps at SS on the top of 4c8d08d and took them below the offset. Each such
+# input whose setup at SS is within the margin, the offset and that cost moves up the chain as
+# far as its own hold allows, and the chain buffers left without a load come out after the edits.
+set coload_window [expr {$setup_margin + $row_flat_offset + 45.0}]
+
 set moves {}
 set moved_loads {}
 set kept {}
+set coloads 0
 foreach entry $failing {
   lassign $entry slack names need
   set links {}
   set load {}
   set previous {}
+  set stem NULL
   foreach name $names {
     if {[regexp {^(.*)/(A|Y)$} $name -> inst_name pin_name] && [hold_buffer $inst_name]} {
       if {$pin_name eq "A"} {
@@ -408,48 +544,66 @@ foreach entry $failing {
   if {$load eq "" || $load in $moved_loads} {
     continue
   }
-
-  set rooms {}
-  foreach scene [sta::scenes] {
-    foreach through {-rise_through -fall_through} {
-      set path_end [lindex [find_timing_paths -path_delay min -scenes $scene $through [get_pins $load] \
-        -sort_by_slack] 0]
-      if {$path_end eq ""} {
-        continue
-      }
-      set arrival [dict create]
-      foreach point [get_property $path_end points] {
-        dict set arrival [get_full_name [get_property $point pin]] [get_property $point arrival]
-      }
-      lappend rooms [list [get_property $path_end slack] $arrival]
-    }
-  }
-  if {![llength $rooms]} {
+  set found [move_target $load $links [hold_rooms $load]]
+  if {![llength $found]} {
     continue
   }
-  foreach target $links {
-    # A move that bypasses a port buffer alone leaves a hold buffer to drive the port buffer's long
-    # wire, which costs more setup than it saves.
-    set bypassed_links [lrange $links [lsearch $links $target] end]
-    if {[lsearch -regexp $bypassed_links {^(eco_)?hold}] < 0} {
-      break
-    }
-    set least 1e9
-    foreach room $rooms {
-      lassign $room hold arrival
-      set bypassed [expr {[dict get $arrival $load] - [dict get $arrival $target/A]}]
-      set least [expr {min($least, $hold - $bypassed)}]
-    }
-    if {$least >= $hold_margin} {
-      lappend moves [list $load $target]
-      lappend moved_loads $load
-      lappend kept {*}$links
-      note [format "  %-40s setup %6.1f ps, to the input of %s, %d buffers bypassed, hold %.1f ps left" \
-        $load $slack $target [llength $bypassed_links] $least]
-      break
+  lassign $found target bypassed_count least
+  lappend moves [list $load $target]
+  lappend moved_loads $load
+  lappend kept {*}$links
+  note [format "  %-40s setup %6.1f ps, to the input of %s, %d buffers bypassed, hold %.1f ps left" \
+    $load $slack $target $bypassed_count $least]
+
+  # The other register inputs behind the same stem, directly or through branch hold buffers.
+  set branches [list [list $stem {}]]
+  while {[llength $branches]} {
+    set branches [lassign $branches branch]
+    lassign $branch net branch_links
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[hold_buffer [$inst getName]]} {
+        set out_net [[$inst findITerm Y] getNet]
+        if {$out_net ne "NULL" && [llength $branch_links] < 8} {
+          lappend branches [list $out_net [concat $branch_links [list [$inst getName]]]]
+        }
+        continue
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      # odb escapes the brackets of bus registers' names, and the timing paths' pin names do not.
+      set coload_pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$coload_pin eq ""} {
+        continue
+      }
+      set coload [get_full_name $coload_pin]
+      if {$coload eq $load || $coload in $moved_loads} {
+        continue
+      }
+      set coload_setup [get_property [get_pins $coload] slack_max]
+      if {$coload_setup eq "INF" || $coload_setup >= $coload_window} {
+        continue
+      }
+      set co_links [concat $links $branch_links]
+      set found [move_target $coload $co_links [hold_rooms $coload]]
+      if {![llength $found]} {
+        continue
+      }
+      lassign $found co_target co_count co_least
+      lappend moves [list $coload $co_target]
+      lappend moved_loads $coload
+      lappend kept {*}$co_links
+      incr coloads
+      note [format "  %-40s setup %6.1f ps, beside the move, to the input of %s, %d buffers bypassed, hold %.1f ps left" \
+        $coload $coload_setup $co_target $co_count $co_least]
     }
   }
 }
+note "of them inputs beside a moved load: $coloads"
 note "loads moved up their hold chains: [llength $moves]"
 
 # Hold buffers on the row inputs, counted from each row port through buffers.
@@ -697,6 +851,32 @@ foreach move $moves {
   $iterm disconnect
   $iterm connect $net
 }
+# Chain buffers that the moves left without a load come out, from the end of each chain back.
+set unloaded 0
+set pending [lsort -unique $kept]
+set progress 1
+while {$progress} {
+  set progress 0
+  foreach name $pending {
+    set inst [$block_db findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set out_net [[$inst findITerm Y] getNet]
+    if {$out_net ne "NULL" && ([$out_net getITermCount] > 1 || [$out_net getBTermCount] > 0)} {
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$out_net ne "NULL"} {
+      odb::dbNet_destroy $out_net
+    }
+    lappend touched [$in_net getName]
+    incr unloaded
+    set progress 1
+  }
+}
+note "chain buffers left without a load and taken out: $unloaded"
 foreach name $removals {
   set inst [$block_db findInst $name]
   set in_net [[$inst findITerm A] getNet]
