@@ -297,7 +297,30 @@ below names the command and the commit its figures come from.
      - 0
      - routing check 24,775 M2 minimum-area markers and more, LVS 9 shapes missing
      - 29,815
+   * - `top signed off, flat row inputs`_
+     - 8027b69
+     - top
+     - timing ECO rebuilt (Vt pass after the route in a session of its own), sign-off run: SIGNOFF
+       PASS, 29 passed
+     - +13.6
+     - 0
+     - +5.8 FF, +35.3 SS
+     - 0
+     - 0 router markers, 0 DRC errors, LVS clean
+     - 29,815
+   * - `top signed off, flat row inputs`_
+     - 3516edf
+     - top
+     - trial of the timing ECO on the top's route: skid inputs moved beside the main inputs, LVT
+       on short row-input paths after the route; flat timing: setup met, skew open
+     - +27.5 (ECO's own); flat +14.2 (was -4.6)
+     - 0
+     - +6.9 FF, +34.7 SS; flat +4.5 FF, +33.0 SS
+     - 0
+     - 0 router markers (no sign-off run)
+     - 812 row-input hold buffers (901 before)
 
+.. _top signed off, flat row inputs: top_signoff_flat_rows.rst
 .. _ECO slew, row-input and hold pass: eco_slew_row_hold.rst
 .. _release candidate: release_run.rst
 .. _top slew and clock pass: top_slew_clock_pass.rst
