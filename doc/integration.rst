@@ -39,21 +39,21 @@ Measured insertion and skew of ``clk_core``:
 =================================================  ===============  ==============  ==========================
 Build and figure                                   SS               FF              Run
 =================================================  ===============  ==============  ==========================
-top over its eight banks, f115aea, flat timing,    521.9 / 114.5    402.7 / 96.3    closure pass,
+top over its eight banks, 3516edf, flat timing,    547.0 / 124.4    408.8 / 95.7    release run of 3516edf,
 insertion to every sink / skew, late derate        (skew over the                   ``make check-flat-timing``
                                                    limit)
+top over its eight banks, f115aea, flat timing     521.9 / 114.5    402.7 / 96.3    closure pass
 bank alone, f115aea, flow report, insertion /      238.0 / 54.6     152.1 / 37.3    closure pass
 skew, derate on both sides
 bank after the kit-update ECO, sign-off run,       214.6 / 25.6                     kit-update ECO of the bank
 mean insertion / skew (210.1 / 24.4 before)
 =================================================  ===============  ==============  ==========================
 
-The records are ``runs/closure_pass.rst`` and ``runs/kit_eco_bank.rst``. The top's sign-off run in
-the closure pass also gave a port skew of 17.7 ps and a clock slew of 48.1 ps. The flat figures of
-a later top build, and of the two ECO builds together, will come from ``make check-flat-timing``
-on that build's sign-off outputs (for the ECO builds with ``FLAT_NETLIST``, ``FLAT_SPEF``,
-``FLAT_BANK_NETLIST`` and ``FLAT_BANK_SPEF`` set to the ECO sign-off folders). No ECO top exists
-yet, so none has been measured. The fabric clock drives only a local tree at the east edge. The
+The records are ``runs/release_run_3516edf.rst``, ``runs/closure_pass.rst`` and
+``runs/kit_eco_bank.rst``. The top's sign-off run in the closure pass also gave a port skew of
+17.7 ps and a clock slew of 48.1 ps. The flat figures of the two ECO builds together come from
+``make check-eco-flat-timing`` on their sign-off outputs, which the release run had not reached
+when these notes were written. The fabric clock drives only a local tree at the east edge. The
 flat timing script measures ``clk_core`` alone, and no run record gives the fabric clock's
 insertion.
 
@@ -263,9 +263,10 @@ the SDC of every set by ``flow/stages/views_modes.tcl``. The rules are in ``flow
   over with the sign-off results of each level and build.
 
 What has been run: ``make bank-views bank-eco-views`` wrote the two bank sets, and the frozen
-bank's LEF and Liberty views stayed byte for byte as they were. The top's two sets have not been
-written from a top that passes its sign-off run. ``make signoff`` builds all four sets once the
-builds are made (``runs/release_run.rst``).
+bank's LEF and Liberty views stayed byte for byte as they were; the release run of 3516edf wrote
+both bank sets again. The top's two sets have not yet been written from a top that passes its
+sign-off run: ``make signoff`` builds them after the four sign-off runs, and the release run had
+not reached that step when these notes were written (``runs/release_run_3516edf.rst``).
 
 Bank pin order
 --------------
@@ -287,18 +288,20 @@ Known weaknesses
 The pending list of sign-off (``signoff/pending``) holds every open miss with its figure. Those
 that concern integration are:
 
-- The top is not signed off. In its last sign-off run (release candidate of 09d514a) slack and
-  slew pass, and routing, DRC and LVS fail on router patches that its timing ECO lost when it
-  wrote its outputs after extraction; 8027b69 mends the ECO, and the top has not been rebuilt
-  since (``runs/release_run.rst``).
-- The flat skew of ``clk_core`` at SS is 125.5 ps against 100 ps (trial of 09d514a's timing ECO),
-  between a bank's probe registers (latest) and the top's row-input registers (earliest).
-- On flat timing six row inputs miss setup at SS by up to 4.6 ps, because flat timing counts the
-  row budget from a bank register 31.8 ps later than the top's own reference on these paths. A
-  chip that counts the budget from the top's port registers sees them pass.
-- With the kit update's wire capacitance the frozen top's setup is -17.1 ps, which the top's ECO
-  recovers to +10.4 ps with hold +8.4 ps at FF (stage figures on the 4c8d08d top). That ECO has no
-  sign-off run and no views yet.
+- The top is signed off (SIGNOFF PASS, 29 passed, in the release run of 3516edf,
+  ``runs/release_run_3516edf.rst``), but its kit-update ECO build has no sign-off verdict yet and
+  neither top view set has been written from the release run.
+- The flat skew of ``clk_core`` at SS is 124.4 ps against 100 ps (trial of 3516edf's timing ECO;
+  95.7 ps at FF), between a bank's probe registers (latest) and the top's row-input registers
+  (earliest).
+- Flat timing counts the row budget from the register nearest the mean clock arrival, which on
+  these paths is 31.8 ps later than the top's own reference. The timing ECO of 3516edf holds the
+  row inputs to that offset: on its trial flat setup at SS is +14.2 ps (was -4.6 ps on six row
+  inputs), hold +33.0 ps at SS and +4.5 ps at FF. A chip that counts the budget from the top's
+  own reference sees 32 ps more.
+- With the kit update's wire capacitance the frozen top's setup is -17.3 ps, which the top's ECO
+  recovers to +10.3 ps at SS, with 6 hold buffers after it (stage figures, release run of
+  3516edf). That ECO has no sign-off verdict and no views yet.
 - The bank's own hold at SS is +2.0 ps against its derived input budget. Flat timing with the
   top's real launch reads +32.9 ps.
 - A ``rst_fabric_n`` pulse in test mode that holds no rising edge of ``clk_core`` while the output

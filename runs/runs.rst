@@ -319,7 +319,31 @@ below names the command and the commit its figures come from.
      - 0
      - 0 router markers (no sign-off run)
      - 812 row-input hold buffers (901 before)
+   * - `release run of 3516edf`_
+     - 3516edf
+     - bank, bank ECO
+     - ``make signoff`` from an empty build folder: SIGNOFF PASS 28 and 29, ``--release`` PASS 29
+       and 30; DEFs byte-identical to f115aea's and its ECO's
+     - +17.0 / +14.3
+     - 0
+     - +5.8 FF, +2.0 SS / +6.4 FF, +2.7 SS
+     - 0
+     - 0
+     - 22,514 / 22,529
+   * - `release run of 3516edf`_
+     - 3516edf
+     - top
+     - timing ECO (same as its trial), sign-off run: SIGNOFF PASS, 29 passed; flat timing: slack
+       met, skew 124.4 ps open; kit-update ECO built, its sign-off run unfinished (frozen check
+       failed on 2 moved cells)
+     - +27.2; ECO +10.3 (stage)
+     - 0
+     - +6.9 FF, +34.7 SS
+     - 0
+     - 0 router markers, 0 DRC errors, LVS clean
+     - 29,670
 
+.. _release run of 3516edf: release_run_3516edf.rst
 .. _top signed off, flat row inputs: top_signoff_flat_rows.rst
 .. _ECO slew, row-input and hold pass: eco_slew_row_hold.rst
 .. _release candidate: release_run.rst

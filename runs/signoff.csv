@@ -27,16 +27,16 @@ dedup_bank_eco,synth_cells,20058
 dedup_bank_eco,timed_endpoints,21933
 dedup_bank_eco,wire_length_um,266364
 dedup_top,bench_sustained_rows_per_cycle,1.8906
-dedup_top,cell_area_um2,5033.58
+dedup_top,cell_area_um2,5020.42
 dedup_top,core_area_um2,198563
 dedup_top,die_area_um2,200610
 dedup_top,excepted_endpoints,1885
 dedup_top,exceptions,11
-dedup_top,hold_slack_ns,0.005773
+dedup_top,hold_slack_ns,0.006911
 dedup_top,max_delays_ns,17.111
 dedup_top,period_ns,1.111
-dedup_top,power_mw,186.938
-dedup_top,setup_slack_ns,0.01364
+dedup_top,power_mw,186.929
+dedup_top,setup_slack_ns,0.027185
 dedup_top,synth_cells,20904
 dedup_top,timed_endpoints,29450
-dedup_top,wire_length_um,835572
+dedup_top,wire_length_um,835000

@@ -124,6 +124,6 @@ little hold; this is what the pass after the route is for. With it, in functiona
 
 Flat setup at SS went from -4.6 ps (TNS -18.2 ps) to +14.2 ps, and hold stays +33.0 ps SS and
 +4.5 ps FF; the hold buffers on the row inputs went from 901 to 812. The flat check now fails on
-the clock skew alone (124.4 ps at SS, ``clock_skew`` in ``signoff/pending``). Shift mode was not
-run after the pass after the route, which changes only cells on row-input paths, and passed
-before it. The trial has no sign-off run; the release run of 3516edf builds the same ECO.
+the clock skew alone (124.4 ps at SS, ``clock_skew`` in ``signoff/pending``). Shift mode after the
+pass after the route gave the same figures as before it (setup +1894.9 ps SS and +2285.8 ps FF,
+hold +33.0 ps SS and +4.5 ps FF, skew 124.4 ps SS, failing, and 95.7 ps FF). The trial has no sign-off run; the release run of 3516edf builds the same ECO.

@@ -14,34 +14,34 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, the review of th
 
 ## Status
 
-Release 1.0 has not been made. A release candidate, `make signoff` on a clean clone of 09d514a
-from an empty build folder (`runs/release_run.rst`), rebuilt and signed off both bank builds and
-rebuilt the top, whose sign-off run failed on a fault of the top's timing ECO that 8027b69 mends;
-the top's kit-update ECO then stopped on the same fault. The bank's figures come from the release
-candidate (the same database, byte for byte, as the closure pass on f115aea), the top's from its
-sign-off run in the release candidate where they pass, and from the 4c8d08d top
-(`runs/top_slew_clock_pass.rst`) where that run did not finish a check. Each figure names its run.
+Release 1.0 has not been made: its run, `make signoff` on a clean clone from an empty build
+folder (`runs/release_run_3516edf.rst`), had not finished when this record was written. The
+figures below name their run; "release run" is that run, of 3516edf (started at 4ef85da and moved
+to 3516edf before the only stage that 3516edf changes, as the record says).
 
-- The bank is **signed off**: SIGNOFF PASS, 28 checks passed, in the release candidate of 09d514a
-  (and in the closure pass on f115aea), and `signoff run --release` gives SIGNOFF PASS, 29 passed.
+- The bank is **signed off**: SIGNOFF PASS, 28 checks passed, in the release run, and `signoff
+  run --release` gives SIGNOFF PASS, 29 passed. Its final DEF is byte-identical to that of the
+  closure pass on f115aea.
 - The bank's kit-update ECO build (`make bank-eco`) is **signed off**: SIGNOFF PASS, 29 checks
-  passed in the release candidate, and SIGNOFF PASS, 30 passed, with `--release`; 0 banned
-  instances, 16 cells added and 1 removed (0.075% against the 10% goal).
-- The top is **not signed off**: SIGNOFF FAIL, 25 checks passed, in the release candidate. Its
-  sign-off run passes slack (setup +13.6 ps SS, hold +5.8 ps FF) and the slew limit (no pin over
-  320 ps, was 4; electrical fails only on the pending row that no longer matched, since removed),
-  but fails routing, DRC and LVS: the timing ECO wrote its last Vt swaps in the session that had
-  extracted the layout, and the outputs lost the router's patches (24,775 M2 minimum-area
-  markers, 21,651 V1 enclosure errors, nine M2 shapes missing from the GDS). 8027b69 moves that
-  step into a session of its own; that fix has not yet run through a build.
-- The top's kit-update ECO (`make top-eco`) stopped in detailed routing on a net that the same
-  fault broke. On the 4c8d08d top it ran through, with the new hold pass: 0 banned instances,
-  setup +10.4 ps SS, hold +8.4 ps FF with the kit update's capacitance, 0.27% of cells changed
-  (`runs/eco_slew_row_hold.rst`), but it has no sign-off run.
-- Flat timing across the hierarchy misses setup at SS on the row inputs, -4.6 ps on the trial of
-  09d514a's timing ECO (was -8.4 ps): the row budget counts from a bank register on flat timing
-  and from one of the top's in the top's own run, 31.8 ps apart on these paths. The flat skew is
-  125.5 ps against 100 ps. Both stay open in `signoff/pending` with their causes.
+  passed in the release run, and SIGNOFF PASS, 30 passed, with `--release`; 0 banned instances,
+  16 cells added and 1 removed (0.075% against the 10% goal).
+- The top is **signed off**: SIGNOFF PASS, 29 checks passed, in the release run of 3516edf:
+  setup +27.2 ps SS, hold +6.9 ps FF and +34.7 ps SS, 0 router markers, 0 DRC errors, LVS clean,
+  29,670 cells. The top of 8027b69 had passed first, in the working build
+  (`runs/top_signoff_flat_rows.rst`). Its `signoff run --release` had not finished at this
+  record (mutants, coverage and routing had passed).
+- The top's kit-update ECO (`make top-eco`) is **built but not yet signed off**: in the release
+  run it took out the 4 banned instances, changed 49 cells (0.17%) in its main pass, recovered
+  setup from -17.3 ps to +10.3 ps at SS with the kit update's capacitance in three Vt rounds, and
+  put 6 hold buffers on 6 endpoints (0 router markers). Its sign-off run was still running when
+  this record was written, so it has no verdict, but its frozen check had already failed: two
+  unchanged cells moved in legalization (0.378 and 0.054 um) and the `hold*` except entry
+  matched nothing. Both are in `signoff/pending`.
+- Flat timing across the hierarchy now meets setup and hold in both modes and corners on the
+  top of 3516edf (func SS setup +14.2 ps, was -4.6 ps; hold +33.0 ps SS, +4.5 ps FF), in the
+  release run's `make check-flat-timing`. It still fails on its skew item: the flat skew of
+  `clk_core` is 124.4 ps at SS against 100 ps (95.7 ps at FF), open in `signoff/pending` with
+  three attempts and its cause.
 
 The RTL is frozen at commit 8139e50 (the bank's modules unchanged since 8e986b1), with one change
 after the freeze, 3669f43, which lets Icarus build the RTL view of the reset simulation
@@ -53,28 +53,28 @@ die is 144.342 x 96.930 um (13,991 um2, core 142.182 x 94.770 um), sized for 54%
 |---|---|---|---|
 | Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload` in both sign-off runs, f115aea |
 | Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 22,514 (synthesis 20,058) | bank sign-off run, f115aea |
-| Top cells | plan 21,000, locked ceiling 42,000 | 29,815 after the timing ECO (synthesis 20,904) | top kit-update ECO report, release candidate 09d514a |
-| Die area, bank / top | at most 13,992 / 200,611 um2 (outline at freeze) | 13,991 / 200,610 um2 | bank sign-off run f115aea, top sign-off run 4c8d08d |
-| Bank setup / hold, extracted, every mode and corner | no negative slack | +17.0 ps (SS) / +2.0 ps (SS), +5.8 ps (FF) | bank sign-off run, f115aea |
-| Top setup / hold, extracted, every mode and corner | no negative slack | +13.6 ps (SS) / +5.8 ps (FF), +35.3 ps (SS) | top sign-off run, release candidate 09d514a |
-| Slew, capacitance, fanout | Liberty and SDC limits (320 ps on every pin of the top, bank pins included) | both pass (the 4c8d08d top had 4 pins over 320 ps) | sign-off runs, release candidate 09d514a |
-| Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors (36 windows), LVS clean | bank sign-off run, f115aea |
-| Top routing, DRC, LVS | clean | fail: the routing check finds 24,775 M2 minimum-area markers and others, DRC 21,651 V1 enclosure errors and more, LVS 9 M2 shapes missing from the GDS, all from the timing ECO's write after extraction (mended in 8027b69, not rerun); the 4c8d08d top was clean (0 DRC errors in 410 windows) | top sign-off run, release candidate 09d514a |
-| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | VDD 0.42% / 1.78% / 2.20%; VSS 0.50% / 1.75% / 2.25% | bank sign-off run f115aea, top sign-off run 4c8d08d, `make check-ir` |
-| Power on the sustained workload |  | bank 22.04 mW (19.31 mW in the macros); top 186.92 mW with the eight banks | bank sign-off run f115aea, top sign-off run 4c8d08d |
+| Top cells | plan 21,000, locked ceiling 42,000 | 29,670 after the timing ECO (synthesis 20,904; 29,815 at 8027b69) | top timing ECO, release run 3516edf |
+| Die area, bank / top | at most 13,992 / 200,611 um2 (outline at freeze) | 13,991 / 200,610 um2 | both sign-off runs, release run 3516edf |
+| Bank setup / hold, extracted, every mode and corner | no negative slack | +17.0 ps (SS) / +2.0 ps (SS), +5.8 ps (FF) | bank sign-off run, release run 3516edf (same DEF as f115aea) |
+| Top setup / hold, extracted, every mode and corner | no negative slack | +27.2 ps (SS) / +6.9 ps (FF), +34.7 ps (SS) | top sign-off run, release run 3516edf |
+| Slew, capacitance, fanout | Liberty and SDC limits (320 ps on every pin of the top, bank pins included) | both pass at both levels | sign-off runs, release run 3516edf |
+| Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean | bank sign-off run, release run 3516edf |
+| Top routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean | top sign-off run, release run 3516edf |
+| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | worst rail bank 0.50%, top 1.78% in both sign-off runs of the release run; per rail VDD 0.42% / 1.78% / 2.20%, VSS 0.50% / 1.75% / 2.25% | release run 3516edf; per rail `make check-ir` on the 4c8d08d top (not yet run on the release run) |
+| Power on the sustained workload |  | bank 22.04 mW (19.31 mW in the macros); top 186.93 mW with the eight banks | sign-off runs, release run 3516edf |
 | Bank insertion / skew (bank alone, SS, derate on both sides, no common path credited) | plan shares 220 ps / 45 ps | 238.0 ps / 54.6 ps (37.3 ps at FF) | flow report of the final bank, f115aea |
-| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | SS 547.2 ps / 125.5 ps (skew open); FF 410.2 ps / 97.7 ps | `scripts/flat_timing.tcl` in functional mode on the trial of 09d514a's timing ECO (ECO's extraction) |
-| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | func SS setup -4.6 ps (TNS -18.2 ps) on six row-input endpoints (open; was -8.4 ps); hold +33.0 ps SS, +4.6 ps FF; shift passed both at 4c8d08d and was not run on the trial | `scripts/flat_timing.tcl` on the trial of 09d514a's timing ECO; shift `make check-flat-timing` 4c8d08d |
-| Kit update, setup with the raised capacitance (extracted) | margin for the ECO | bank +13.3 ps, after the bank's ECO +14.3 ps in its sign-off run; top -17.1 ps before its ECO and +10.4 ps after it (hold +8.4 ps FF), stage figures on the 4c8d08d top, no sign-off run | bank ECO sign-off run 09d514a, `make top-eco` on the 4c8d08d top |
-| Hold cells on the top's row inputs |  | 901 (867 in the last top, 2,840 before it) | timing ECO report, 4c8d08d |
+| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | SS 547.0 ps / 124.4 ps (skew open); FF 408.8 ps / 95.7 ps | `make check-flat-timing`, release run 3516edf |
+| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | setup func SS +14.2 ps (was -4.6 ps at 4ef85da), func FF +239.5 ps, shift SS +1894.9 ps, shift FF +2285.8 ps; hold +33.0 ps SS, +4.5 ps FF in both modes; the check fails on its skew item alone | `make check-flat-timing`, release run 3516edf |
+| Kit update, setup with the raised capacitance (extracted) | margin for the ECO | bank +13.3 ps before its ECO, +14.3 ps after it in its sign-off run; top -17.3 ps before its ECO, +10.3 ps after it with hold +4.0 ps FF before its hold pass (6 buffers, 0 router markers); no sign-off run of the top's ECO yet | sign-off run of the bank ECO and top ECO stage, release run 3516edf |
+| Hold cells on the top's row inputs |  | 812 (901 at 4ef85da, 2,840 before the timing ECO existed) | timing ECO report, release run 3516edf |
 | Bank utilization at placement | 54% | 53.2% | `make check-levels`, f115aea |
-| SLVT share | at most 25% per level | bank 4.38%, top 4.02% (clock trees) | `make check-levels`, bank f115aea, top 4c8d08d |
-| Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, 4c8d08d |
-| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops) | `make check-scan`, bank f115aea, top 4c8d08d |
-| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views | `make check-reset`, bank f115aea, top 4c8d08d |
-| Coverage, lines and branches | 90% | 100% at both levels | both sign-off runs, f115aea |
-| Mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0%; top 96.7% / 100% | bank sign-off run f115aea, top sign-off run 4c8d08d |
-| Banned cells of the kit update | 0 after the ECO | bank 1 before its ECO, 0 after; top 4 (AOI221x1) before, 0 after its ECO stage on the 4c8d08d top | `make check-levels`, bank f115aea and its ECO; top ECO stage report |
+| SLVT share | at most 25% per level | bank 4.38%, top 4.04% (clock trees) | `make check-levels`, release run 3516edf |
+| Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, release run 3516edf |
+| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops) | `make check-scan`, release run 3516edf |
+| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views | `make check-reset`, release run 3516edf |
+| Coverage, lines and branches | 90% | 100% at both levels | both sign-off runs, release run 3516edf |
+| Mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0%; top 96.7% / 100% | both sign-off runs, release run 3516edf |
+| Banned cells of the kit update | 0 after the ECO | bank 1 before its ECO, 0 after; top 4 (AOI221x1) before, 0 after its ECO stage | ECO stage reports, release run 3516edf |
 
 Known weaknesses, also in `signoff/pending` where a check covers them: the surviving mutants that
 no test reaches through the ports (bank numbers 1, 8 and 106: a drain re-read of emptied slots,
@@ -84,11 +84,12 @@ function checks); a `rst_fabric_n` pulse in test mode that holds no core clock e
 output FIFO holds words repeats those words, which the specification rules out; the flat skew at
 SS is over its limit, with the top's registers spread over 506 to 545 ps against the banks' 483
 to 529 ps and the derate taking some 75 ps of the 100 ps; on flat timing the row budget counts
-from a bank register, so six row inputs read 4.6 ps short there while the top's own sign-off
-passes them; the timing ECO routes the whole top again, since an incremental route on this top
+from a different register than in the top's own run (31.8 ps later on the row-input paths), so
+the timing ECO holds the row inputs to that offset; the timing ECO routes the whole top again, since an incremental route on this top
 stops on the merge registers' scan pins (DRT-1231); the bank's own hold at SS is +2.0 ps against
 its derived input budget (flat timing, with the top's real launch, reads +33.0 ps at SS); the top's
-kit-update ECO configuration excepts hold buffers from the placement freeze by their name prefix,
+kit-update ECO's second Vt round made setup worse (+3.5 to -5.0 ps at SS) before the third
+recovered it (+10.3 ps), which is not understood yet; the top's kit-update ECO configuration excepts hold buffers from the placement freeze by their name prefix,
 since one that the ECO resizes may be shifted and their names change from build to build.
 
 ## Tools
@@ -121,7 +122,7 @@ with the release candidate's build) it gave `ci: 9 passed, 0 failed` in 27 minut
 | `make views` | all four view sets |
 | `make bank-picture`, `make top-picture` | a picture of the final layout |
 | `make bank-abstract` | the bank's LEF and Liberty after its global route; `BANK_VIEW_DIR=build/dedup_bank/abstract` starts the top on it before the bank is routed |
-| `make signoff` | both levels and both builds (frozen and kit-update ECO) from RTL to GDS, the sign-off command on all four with `--record`, the views, then the own checks on both builds (`make check-eco` for the ECO builds); hours, run as `make -j2 signoff NUM_THREADS=10` |
+| `make signoff` | both levels and both builds (frozen and kit-update ECO) from RTL to GDS, the sign-off command on all four with `--record`, the views, then the own checks on both builds (`make check-eco` for the ECO builds); about six hours, run as `make -j3 signoff NUM_THREADS=5` (with two jobs the bank's runs can hold both slots while the top waits; the machine's 48 GB ran out once with other runs beside it) |
 | `make signoff-bank`, `make signoff-top`, `make signoff-bank-eco`, `make signoff-top-eco` | one build's whole sign-off run |
 | `make bank-kit-update`, `make top-kit-update` | banned-cell count and timing of the final database extracted with the kit's rules and with the kit update's wire capacitance (rules written by `scripts/kit_update_rules.py` under `build/`) |
 | `make bank-eco` | the bank's kit-update ECO on a copy of its final database (`flow/stages/kit_eco.tcl`), signed off with `signoff/dedup_bank_eco.toml` |
