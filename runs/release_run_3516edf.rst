@@ -4,7 +4,7 @@ Release run of 3516edf
 ``make signoff`` on a clean clone beside the working repository (``/work/dedup-release``), with
 ``build/`` a link to an empty folder, then ``signoff run --release`` on each configuration whose
 build was done. The run started at 4ef85da and was moved to 3516edf before any stage that
-3516edf changes had started (below). It had not finished when the session ended: the figures
+3516edf changes had started (below). It had not finished when this record was written: the figures
 below are those of the steps that ended, and the rest are listed as not run.
 
 How it ran
@@ -92,7 +92,7 @@ Setup +27.2 ps (func SS), hold +6.9 ps (FF) and +34.7 ps (SS) in both modes, 29,
 1.78%, power 186.93 mW, port skew 15.1 ps, 0 router markers, 0 DRC errors, LVS clean, mutants
 96.7% / 100%, coverage 100%. ``signoff run signoff/dedup_top.toml --release -j 3 --out
 build/signoff_release/dedup_top`` had passed coverage, routing, gatesim and mutants and was in its
-DRC check when the session ended, so it has no verdict.
+DRC check when this record was written, so it has no verdict.
 
 Top, kit-update ECO build
 -------------------------
@@ -120,7 +120,7 @@ views:
 
 The second Vt round lost 8.5 ps of setup that the third won back; why is not yet understood. The
 ECO's sign-off run (``signoff run signoff/dedup_top_eco.toml -j 5 --record``) started at about
-15:15 and was still running when the session ended (its corners and grid checks had passed), so
+15:15 and was still running when this record was written (its corners and grid checks had passed), so
 the top's ECO build has no verdict, no ``--release`` run and no views. One of its checks had
 already failed:
 
