@@ -83,7 +83,7 @@ $(BUILD)/dedup_top_eco/6_final.odb $(BUILD)/dedup_top_eco/6_final.def $(BUILD)/d
 		[ $$status -eq 3 ] || break; \
 		mv $$log $(BUILD)/dedup_top_eco/logs/kit_eco_run$$attempt.log; \
 	done; \
-	for round in 1 2 3; do \
+	for round in 1 2 3 4; do \
 		[ $$status -eq 4 ] || break; \
 		echo "dedup_top_eco: kit_eco, Vt round $$round"; \
 		log=$(BUILD)/dedup_top_eco/logs/kit_eco_vt$$round.log; \

@@ -26,18 +26,17 @@ rcx = "build/kit_update/rcx_patterns.rules"
 
 # FROZEN
 # Ports, pins and outline are those of the signed-off top, and no bank or cell of it moves: the
-# ECO locks every cell that it leaves alone. Its changes are new cells, resized cells and the cells
-# that it takes out. The removed cells are the signed-off top's four banned instances, whose
-# names come from synthesis. A hold buffer that the ECO resizes may be shifted by the legalizer
-# when its new size does not fit in place (one of 20 resized on the top of 4c8d08d); those take
-# the names that repair gave them, which change from build to build, so hold buffers are listed by
-# their prefix. The ECO's report names every removed and moved cell ("removed" and "moved"
-# lines), and moved cells count in the changed-cell goal below.
+# ECO locks every cell of the signed-off database around legalization, resized cells included,
+# and a resized cell whose new size does not fit in place takes its old size one Vt faster
+# instead. Its changes are new cells, cells resized in place and the cells that it takes out. The
+# removed cells are the signed-off top's four banned instances, whose names come from synthesis.
+# The ECO's report names every removed, moved and resized cell ("removed", "moved" and "resized"
+# lines), and moved cells, of which it makes none, would count in the changed-cell goal below.
 [frozen]
 start = "build/dedup_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_hash0/_3175_", "u_hash1/_3175_", "u_merge/_7833_", "u_output_fifo/_2998_", "hold*"]
-reason = "the signed-off top's four banned instances, AOI221x1_R cells that the ECO replaces by an AND2 and an AOI211 each, and the hold buffers that it resizes, which the legalizer may shift"
+except = ["u_hash0/_3175_", "u_hash1/_3175_", "u_merge/_7833_", "u_output_fifo/_2998_"]
+reason = "the signed-off top's four banned instances, AOI221x1_R cells that the ECO replaces by an AND2 and an AOI211 each"
 
 [[goal]]
 figure = "changed_cells_pct"

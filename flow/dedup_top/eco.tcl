@@ -19,5 +19,7 @@ set eco_balance_view_before [expr {[info exists ::env(FROZEN_BANK_VIEW_DIR)] ? $
 
 # REPAIR
 set eco_setup_after_hold 1
-set eco_vt_rounds 3
+# Vt rounds on extracted timing after the route, each a session of its own (flow/eco.mk runs as
+# many); the clock tree's cells take no part in them.
+set eco_vt_rounds 4
 set eco_hold_pass 1

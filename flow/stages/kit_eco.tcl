@@ -110,9 +110,12 @@ proc net_pins {} {
 # its extracted setup slack is short of the margin, and make then runs this pass, a session of
 # its own on the written outputs (KIT_ECO_PASS=vt, KIT_ECO_ROUND). It takes the cells of the paths
 # within the setup margin one Vt faster, which keeps every footprint and wire, and extracts
-# again. Registers stay as they are, and so does a cell with little hold slack. Each round needs
-# a new session, since outputs written after an extraction lose shapes of the router's (seven M2
-# shapes were missing from a GDS so written).
+# again. Registers stay as they are, and so does a cell with little hold slack. So do the clock
+# tree's cells (output net of type CLOCK): one Vt faster there moves every register below them
+# earlier, so the paths that those registers capture lose what the launch gained. On the top of
+# 3516edf the second round, which took three of the top's clock inverters faster, left setup at
+# -5.0 ps from +3.5 ps. Each round needs a new session, since outputs written after an extraction
+# lose shapes of the router's (seven M2 shapes were missing from a GDS so written).
 if {$pass eq "vt"} {
   set round $::env(KIT_ECO_ROUND)
   set banned [kit_update_banned]
@@ -139,7 +142,8 @@ if {$pass eq "vt"} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]
+        || ([$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK")} {
       continue
     }
     set inst [$iterm getInst]
@@ -525,14 +529,87 @@ if {[info exists eco_setup_after_hold]} {
 }
 note "after repair, new nets estimated: [slack_line]"
 
-# PLACEMENT
-# Cells that the ECO left alone are locked while the new and resized ones are legalized, so that
-# only those move.
-set locked {}
+# RESIZED CELLS IN PLACE
+# Every cell of the signed-off database keeps its place, resized ones included, so that the frozen
+# placement holds and the ECO moves nothing that it did not add. The legalizer would shift a
+# resized cell whose new size overlaps a neighbour or leaves less than the placement padding (one
+# site each side, as the flow places) beside one; on the top of 3516edf it moved two such cells.
+# Such a cell takes its old size back, one Vt faster where the kit allows it, and keeps its place.
+proc padded_box {inst pad} {
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]]
+}
+proc boxes_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+proc faster_vt_master {name banned} {
+  set faster [dict get {R L L SL SL {}} [regsub {.*_} $name {}]]
+  if {$faster eq ""} {
+    return ""
+  }
+  set twin [regsub {_(R|L|SL)$} $name "_$faster"]
+  if {[lsearch -exact $banned $twin] >= 0 || [[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+set site [[[lindex [$block_db getRows] 0] getSite] getWidth]
+set core [$block_db getCoreArea]
+set resized_now {}
 foreach inst [$block_db getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
-      && [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $places_before $name]
+      && [lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized_now $inst
+  }
+}
+if {[llength $resized_now]} {
+  # The other cells of the signed-off database, each with its padded box, by row.
+  set row_height [[[lindex [$block_db getRows] 0] getSite] getHeight]
+  set by_row [dict create]
+  foreach inst [$block_db getInsts] {
+    if {![dict exists $places_before [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [padded_box $inst [expr {[$inst isBlock] ? 0 : $site}]]
+    set last [expr {([lindex $box 3] - 1) / $row_height}]
+    for {set row [expr {[lindex $box 1] / $row_height}]} {$row <= $last} {incr row} {
+      dict lappend by_row $row [list $inst $box]
+    }
+  }
+  foreach inst $resized_now {
+    set name [$inst getName]
+    set box [padded_box $inst $site]
+    set fits [expr {[lindex $box 0] + $site >= [$core xMin] && [lindex $box 2] - $site <= [$core xMax]}]
+    set row [expr {[lindex $box 1] / $row_height}]
+    foreach entry [expr {[dict exists $by_row $row] ? [dict get $by_row $row] : {}}] {
+      lassign $entry other other_box
+      if {$other ne $inst && [boxes_overlap $box $other_box]} {
+        set fits 0
+        break
+      }
+    }
+    if {$fits} {
+      continue
+    }
+    set was [lindex [dict get $places_before $name] 0]
+    set now [[$inst getMaster] getName]
+    set twin [faster_vt_master $was $banned]
+    set master [expr {$twin ne "" ? $twin : $was}]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    note "  $name $now does not fit in place: $master instead"
+  }
+  note "after keeping resized cells in place: [slack_line]"
+}
+
+# PLACEMENT
+# Every cell of the signed-off database is locked while the new ones are legalized, so that only
+# those move.
+set locked {}
+foreach inst [$block_db getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
