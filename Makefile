@@ -337,7 +337,11 @@ signoff:
 signoff-bank: $(BUILD)/dedup_bank/6_final.odb $(BUILD)/dedup_bank/6_final.gds
 	signoff run signoff/dedup_bank.toml -j $(NUM_THREADS) --record --out $(BUILD)/signoff/dedup_bank
 
-signoff-top: $(BUILD)/dedup_top/6_final.odb $(BUILD)/dedup_top/6_final.gds bank-views
+# A top's sign-off run takes each bank's power, current and verdict from the bank's own run under
+# $(BUILD)/signoff (its check 'levels', which reported at 0 s into the run), so it starts only
+# once the bank's run has ended. Started side by side at 6c9872a, the top's run found no finished
+# run of the bank and failed 'levels', with the banks left out of its power and IR figures.
+signoff-top: $(BUILD)/dedup_top/6_final.odb $(BUILD)/dedup_top/6_final.gds bank-views signoff-bank
 	signoff run signoff/dedup_top.toml -j $(NUM_THREADS) --record --out $(BUILD)/signoff/dedup_top
 
 signoff-bank-eco: bank-eco
@@ -347,7 +351,7 @@ signoff-bank-eco: bank-eco
 # they are built first and the top's ECO after them, by a make of its own once this make has
 # built everything else that the ECO reads.
 signoff-top-eco: bank-eco-views $(BUILD)/dedup_top/6_final.odb $(BUILD)/dedup_top/reports/kit_update.rpt \
-		$(BANK_VIEWS)
+		$(BANK_VIEWS) signoff-bank-eco
 	$(MAKE) top-eco
 	signoff run signoff/dedup_top_eco.toml -j $(NUM_THREADS) --record --out $(BUILD)/signoff/dedup_top_eco
 
