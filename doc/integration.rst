@@ -39,9 +39,13 @@ Measured insertion and skew of ``clk_core``:
 =================================================  ===============  ==============  ==========================
 Build and figure                                   SS               FF              Run
 =================================================  ===============  ==============  ==========================
-top over its eight banks, 3516edf, flat timing,    547.0 / 124.4    408.8 / 95.7    release run of 3516edf,
-insertion to every sink / skew, late derate        (skew over the                   ``make check-flat-timing``
-                                                   limit)
+top over its eight banks, release 1.0, flat        547.0 / 124.4    408.8 / 95.7    release 1.0 run,
+timing, insertion to every sink / skew, late       (skew over the                   ``make check-flat-timing``
+derate                                             limit)
+kit-update ECO top over the ECO banks, release     562.4 / 121.3    418.7 / 87.3    release 1.0 run,
+1.0, flat timing, as above                         (skew over the                   ``make
+                                                   limit)                           check-eco-flat-timing``
+top over its eight banks, 3516edf, flat timing     547.0 / 124.4    408.8 / 95.7    release run of 3516edf
 top over its eight banks, f115aea, flat timing     521.9 / 114.5    402.7 / 96.3    closure pass
 bank alone, f115aea, flow report, insertion /      238.0 / 54.6     152.1 / 37.3    closure pass
 skew, derate on both sides
@@ -49,11 +53,11 @@ bank after the kit-update ECO, sign-off run,       214.6 / 25.6                 
 mean insertion / skew (210.1 / 24.4 before)
 =================================================  ===============  ==============  ==========================
 
-The records are ``runs/release_run_3516edf.rst``, ``runs/closure_pass.rst`` and
-``runs/kit_eco_bank.rst``. The top's sign-off run in the closure pass also gave a port skew of
-17.7 ps and a clock slew of 48.1 ps. The flat figures of the two ECO builds together come from
-``make check-eco-flat-timing`` on their sign-off outputs, which the release run had not reached
-when these notes were written. The fabric clock drives only a local tree at the east edge. The
+The records are ``runs/release_1.0.rst``, ``runs/release_run_3516edf.rst``,
+``runs/closure_pass.rst`` and ``runs/kit_eco_bank.rst``. The top's sign-off run in the closure
+pass also gave a port skew of 17.7 ps and a clock slew of 48.1 ps. The ECO builds' flat figures
+come from ``make check-eco-flat-timing`` on their sign-off outputs in the release 1.0 run.
+The fabric clock drives only a local tree at the east edge. The
 flat timing script measures ``clk_core`` alone, and no run record gives the fabric clock's
 insertion.
 
@@ -179,19 +183,17 @@ so that the top's flow can read either bank set through ``BANK_VIEW_DIR``.
 ===========================  ===================================================================
 View set                     Build
 ===========================  ===================================================================
-``dedup_bank``               the frozen bank, ``build/dedup_bank``, flow of f115aea, SIGNOFF PASS
-                             in the closure pass and again when rebuilt from an empty build
-                             folder at 09d514a (the same DEF, byte for byte)
+``dedup_bank``               the frozen bank, ``build/dedup_bank``, SIGNOFF PASS in the release
+                             1.0 run (final DEF byte-identical to the closure pass on f115aea)
 ``dedup_top``                the frozen top, ``build/dedup_top``, built on the ``dedup_bank``
-                             set. Its last whole sign-off run, at 09d514a, failed LVS on nine
-                             router shapes that its timing ECO lost (fixed in 8027b69, not yet
-                             rebuilt); slack, slew and the other checks pass
+                             set, SIGNOFF PASS with ``--release`` in the release 1.0 run
 ``dedup_bank_eco``           the bank after the kit-update ECO, ``build/dedup_bank_eco``
                              (``make bank-eco`` on the frozen bank), SIGNOFF PASS with the
-                             updated extraction rules, at f115aea and again at 09d514a
+                             updated extraction rules in the release 1.0 run
 ``dedup_top_eco``            the top after the kit-update ECO, ``build/dedup_top_eco``, read
-                             with the ``dedup_bank_eco`` set; not yet built on a frozen top that
-                             passes its sign-off run
+                             with the ``dedup_bank_eco`` set; not signed off: its ``--release``
+                             run passed every check but ``record`` in the release 1.0 run, and
+                             its flat timing misses setup at SS (Known weaknesses)
 ===========================  ===================================================================
 
 .. list-table::
@@ -262,11 +264,10 @@ the SDC of every set by ``flow/stages/views_modes.tcl``. The rules are in ``flow
 - The bank's views serve the top's own flow, and the top's views serve the chip. Both are handed
   over with the sign-off results of each level and build.
 
-What has been run: ``make bank-views bank-eco-views`` wrote the two bank sets, and the frozen
-bank's LEF and Liberty views stayed byte for byte as they were; the release run of 3516edf wrote
-both bank sets again. The top's two sets have not yet been written from a top that passes its
-sign-off run: ``make signoff`` builds them after the four sign-off runs, and the release run had
-not reached that step when these notes were written (``runs/release_run_3516edf.rst``).
+What has been run: the release 1.0 run (``runs/release_1.0.rst``) wrote all four sets with ``make
+views``: the two bank sets by the make itself, the two top sets by ``make views`` in the same
+clone once the tops' builds were done. The bank ECO's set was written twice in that run, and came
+out byte-identical.
 
 Bank pin order
 --------------
@@ -288,20 +289,17 @@ Known weaknesses
 The pending list of sign-off (``signoff/pending``) holds every open miss with its figure. Those
 that concern integration are:
 
-- The top is signed off (SIGNOFF PASS, 29 passed, in the release run of 3516edf,
-  ``runs/release_run_3516edf.rst``), but its kit-update ECO build has no sign-off verdict yet and
-  neither top view set has been written from the release run.
-- The flat skew of ``clk_core`` at SS is 124.4 ps against 100 ps (trial of 3516edf's timing ECO;
-  95.7 ps at FF), between a bank's probe registers (latest) and the top's row-input registers
-  (earliest).
+- The top's kit-update ECO build misses flat setup at SS by 40.3 ps (TNS -356.8 ps) on the
+  crossbar's lines into the input registers of ``u_bank3`` and ``u_bank7``, although its own
+  sign-off timing with the ECO bank's views reads +11.7 ps (release 1.0 run). A chip that takes
+  the kit update should not use the ``dedup_top_eco`` set before that is closed.
+- The flat skew of ``clk_core`` at SS is 124.4 ps against 100 ps on the frozen build (121.3 ps on
+  the ECO build; 95.7 and 87.3 ps at FF), between a bank's probe registers (latest) and the top's
+  row-input registers (earliest).
 - Flat timing counts the row budget from the register nearest the mean clock arrival, which on
-  these paths is 31.8 ps later than the top's own reference. The timing ECO of 3516edf holds the
-  row inputs to that offset: on its trial flat setup at SS is +14.2 ps (was -4.6 ps on six row
-  inputs), hold +33.0 ps at SS and +4.5 ps at FF. A chip that counts the budget from the top's
-  own reference sees 32 ps more.
-- With the kit update's wire capacitance the frozen top's setup is -17.3 ps, which the top's ECO
-  recovers to +10.3 ps at SS, with 6 hold buffers after it (stage figures, release run of
-  3516edf). That ECO has no sign-off verdict and no views yet.
+  these paths is 31.8 ps later than the top's own reference. The timing ECO holds the row inputs
+  to that offset: flat setup at SS is +14.2 ps, hold +33.0 ps at SS and +4.5 ps at FF (release 1.0
+  run). A chip that counts the budget from the top's own reference sees 32 ps more.
 - The bank's own hold at SS is +2.0 ps against its derived input budget. Flat timing with the
   top's real launch reads +32.9 ps.
 - A ``rst_fabric_n`` pulse in test mode that holds no rising edge of ``clk_core`` while the output

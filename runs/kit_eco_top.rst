@@ -137,8 +137,87 @@ timing checks on the third run's outputs passed (slack 36 of 36, electrical 13 o
 16), as did frozen, equivalence, crossings, placement, grid, IR and power. The stand-in lacks the
 frozen flow's timing ECO, which is why it starts further from closure than the signed-off top.
 
-Not checked or left open
-------------------------
+On the signed-off top, release 1.0 run
+--------------------------------------
+
+``make top-eco`` at f8cba1a in the release 1.0 run (``release_1.0.rst``), on the top that is
+signed off there, with the ECO bank's views, five threads. f8cba1a changed two things against the
+first run on the signed-off top (release run of 3516edf, ``release_run_3516edf.rst``), whose
+frozen check had failed on two cells that the legalizer shifted (``u_merge/_7567_`` by 0.378 um,
+``u_merge/_7921_`` by 0.054 um):
+
+- The cause: both were cells that repair had upsized (``NAND3x1`` to ``NAND3x2``, ``OR4x1`` to
+  ``OR4x2``), and the stage locked only the cells whose master was unchanged, so the resized ones
+  were legalized with the one-site placement padding. ``_7567_``'s new size overlapped a clock
+  buffer; ``_7921_``'s fitted, but one site short of the padding beside ``_7593_``. A probe on the
+  signed-off database with the two new masters, every cell locked, gave ``DPL-0011 Padding check
+  failed`` on ``_7921_``. Now every cell of the signed-off database is locked, resized ones too,
+  and a resized cell whose new size would overlap a neighbour's padded outline takes its old size
+  one Vt faster instead.
+- The second Vt round of the 3516edf run took three of the top's clock inverters one Vt faster and
+  setup fell from +3.5 to -5.0 ps. The Vt rounds now leave cells on clock nets alone.
+
+Its report (``build/dedup_top_eco/reports/6_kit_eco.rpt``):
+
+.. code-block:: text
+
+   banned instances before: 4 (AOI221x1_ASAP7_75t_R 4)
+   before: setup SS -17.3 ps (tns -46.9), hold FF 7.3 ps (tns 0.0)
+   banned cells swapped: 0, split: 4
+   repair_design: 22 cells added
+   hold repair: 4 cells added
+   after repair, new nets estimated: setup SS 10.6 ps (tns 0.0), hold FF 8.1 ps (tns 0.0)
+     u_merge/_7567_ NAND3x2_ASAP7_75t_R does not fit in place: NAND3x1_ASAP7_75t_L instead
+     u_merge/_7921_ OR4x2_ASAP7_75t_R does not fit in place: OR4x1_ASAP7_75t_L instead
+   changes: 37 added, 4 removed, 6 resized, 0 moved, 47 in all (0.16% of 29670 cells, limit 2967)
+   nets routed again, with those that stopped the router: 88
+   router markers: 0
+   after: setup SS -7.3 ps (tns -7.3), hold FF 3.9 ps (tns 0.0)
+   banned instances after: 0
+   Vt round 1: 43 cells one Vt faster
+   after Vt round 1: setup SS 11.7 ps (tns 0.0), hold FF 3.9 ps (tns 0.0)
+   hold pass: 7 buffers on 7 endpoints
+   hold pass: router markers: 0
+   after the hold pass: setup SS 11.7 ps (tns 0.0), hold FF 8.1 ps (tns 0.0)
+
+The first route stopped on ``u_output_fifo/fab_data[158]_reg/SE`` (DRT-1231, net ``net17625``)
+as in the 3516edf run, and the second routed clean. One Vt round was enough (three before). The
+stage took 29.9 minutes for its last main session, plus the first session's 12 minutes up to the
+router's stop, the Vt round and the hold pass.
+
+The ECO build's ``--release`` sign-off run at 6c9872a (``signoff run
+signoff/dedup_top_eco.toml --release -j 4 --out build/signoff_release/dedup_top_eco``) passed
+every check but ``record``, which needs the build's row in ``runs/signoff.csv`` from a ``--record``
+run, and no ``--record`` run of this build had ended yet:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+           note: placement: frozen.except allows 4 changes
+   PASS  goals        3 of 3 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for dedup_top_eco: run once with --record, and commit it
+   SIGNOFF FAIL dedup_top_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+=====================================  ===============================
+Figure (sign-off, ``--release`` run)   top after the kit-update ECO
+=====================================  ===============================
+banned instances                       0 (4 before), ``make check-eco-levels``
+setup WNS, SS, updated capacitance     +11.7 ps (func), +1820.2 ps (shift)
+hold WNS                               +8.1 ps FF, +35.2 ps SS
+cells added / removed / resized        44 / 4 / 49
+cells moved                            0
+nets routed again                      132
+changed cells                          0.33% (goal at most 10%)
+placed cells                           29,710
+static IR, worst rail                  1.78%
+power on the sustained workload        187.82 mW (186.93 mW frozen)
+clock skew, top's own registers        33.1 ps; insertion 478.6 ps
+routing, DRC, LVS                      0 markers, 0 errors, clean
+=====================================  ===============================
+
+Earlier items, as they stood before the release 1.0 run
+-------------------------------------------------------
 
 - The ECO has not run on the signed-off top, and ``signoff/dedup_top_eco.toml`` has not been run
   as written. Its ``[frozen]`` exception lists the four removed cells by their names in the

@@ -342,7 +342,32 @@ below names the command and the commit its figures come from.
      - 0
      - 0 router markers, 0 DRC errors, LVS clean
      - 29,670
+   * - `release 1.0 run`_
+     - 4ef85da to 45ffbe9
+     - bank, bank ECO
+     - ``make signoff`` (sign-off runs at 6c9872a): SIGNOFF PASS 28 and 29; ``--release`` PASS 29
+       and 30 (f8cba1a); bank ECO stage run again at f8cba1a, database byte-identical
+     - +17.0 / +14.3
+     - 0
+     - +5.8 FF, +2.0 SS / +6.4 FF, +2.7 SS
+     - 0
+     - 0
+     - 22,514 / 22,529
+   * - `release 1.0 run`_
+     - 4ef85da to 45ffbe9
+     - top, top ECO
+     - ``--release`` of the top: SIGNOFF PASS 30 (f8cba1a); make's runs at 6c9872a failed
+       ``levels`` alone (run beside the bank's), started again at 45ffbe9 (see the record); top ECO
+       at f8cba1a: 0 banned, 0 moved, 0.33% changed, ``--release`` 30 passed, ``record`` failed
+       (no row yet); flat timing: slack met, skew 124.4 ps open
+     - +27.2 / +11.7
+     - 0
+     - +6.9 FF, +34.7 SS / +8.1 FF, +35.2 SS
+     - 0
+     - 0 router markers, 0 DRC errors, LVS clean
+     - 29,670 / 29,710
 
+.. _release 1.0 run: release_1.0.rst
 .. _release run of 3516edf: release_run_3516edf.rst
 .. _top signed off, flat row inputs: top_signoff_flat_rows.rst
 .. _ECO slew, row-input and hold pass: eco_slew_row_hold.rst

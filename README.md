@@ -14,34 +14,39 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, the review of th
 
 ## Status
 
-Release 1.0 has not been made: its run, `make signoff` on a clean clone from an empty build
-folder (`runs/release_run_3516edf.rst`), had not finished when this record was written. The
-figures below name their run; "release run" is that run, of 3516edf (started at 4ef85da and moved
-to 3516edf before the only stage that 3516edf changes, as the record says).
+**Release 1.0 is commit 45ffbe9.** Its run is `make signoff` on a clean clone from an empty
+build folder, with `signoff run --release` on each configuration (`runs/release_1.0.rst`). That
+run started at 4ef85da and was moved forward to 3516edf, f8cba1a, 6c9872a and 45ffbe9 while it
+ran; the make's content stamps kept a finished stage only where its inputs were unchanged, and
+the record lists what ran at which commit. 6c9872a and 45ffbe9 differ only in the `Makefile`'s
+ordering of the sign-off runs, and f8cba1a and 6c9872a only in `signoff/pending`. "Release run"
+below is that run.
 
-- The bank is **signed off**: SIGNOFF PASS, 28 checks passed, in the release run, and `signoff
-  run --release` gives SIGNOFF PASS, 29 passed. Its final DEF is byte-identical to that of the
-  closure pass on f115aea.
-- The bank's kit-update ECO build (`make bank-eco`) is **signed off**: SIGNOFF PASS, 29 checks
-  passed in the release run, and SIGNOFF PASS, 30 passed, with `--release`; 0 banned instances,
-  16 cells added and 1 removed (0.075% against the 10% goal).
-- The top is **signed off**: SIGNOFF PASS, 29 checks passed, in the release run of 3516edf:
-  setup +27.2 ps SS, hold +6.9 ps FF and +34.7 ps SS, 0 router markers, 0 DRC errors, LVS clean,
-  29,670 cells. The top of 8027b69 had passed first, in the working build
-  (`runs/top_signoff_flat_rows.rst`). Its `signoff run --release` had not finished at this
-  record (mutants, coverage and routing had passed).
-- The top's kit-update ECO (`make top-eco`) is **built but not yet signed off**: in the release
-  run it took out the 4 banned instances, changed 49 cells (0.17%) in its main pass, recovered
-  setup from -17.3 ps to +10.3 ps at SS with the kit update's capacitance in three Vt rounds, and
-  put 6 hold buffers on 6 endpoints (0 router markers). Its sign-off run was still running when
-  this record was written, so it has no verdict, but its frozen check had already failed: two
-  unchanged cells moved in legalization (0.378 and 0.054 um) and the `hold*` except entry
-  matched nothing. Both are in `signoff/pending`.
-- Flat timing across the hierarchy now meets setup and hold in both modes and corners on the
-  top of 3516edf (func SS setup +14.2 ps, was -4.6 ps; hold +33.0 ps SS, +4.5 ps FF), in the
-  release run's `make check-flat-timing`. It still fails on its skew item: the flat skew of
-  `clk_core` is 124.4 ps at SS against 100 ps (95.7 ps at FF), open in `signoff/pending` with
+| Build | Verdict | Run |
+|---|---|---|
+| bank (`dedup_bank`) | **signed off**: SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | make run at 6c9872a; `--release` at f8cba1a (same inputs) |
+| bank after the kit-update ECO (`dedup_bank_eco`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | make run at 6c9872a; `--release` at f8cba1a (same inputs) |
+| top (`dedup_top`) | **signed off**: `--release` SIGNOFF PASS, 30 passed; the make's run at 6c9872a failed `levels` alone (run beside the bank's); its run again at 45ffbe9 had not ended at this record | `--release` at f8cba1a (same inputs); make's run, see below |
+| top after the kit-update ECO (`dedup_top_eco`) | **not signed off**: `--release` 30 passed, failed `record` alone (no row of its own in `runs/signoff.csv` yet); its `--record` run at 45ffbe9 had not ended at this record; flat timing misses setup (below) | `--release` at 6c9872a |
+
+- The make's first runs of both tops at 6c9872a failed the check `levels` alone: `make signoff`
+  started each top's run beside its bank's, and the top's run found no finished run of the bank
+  (and left the banks out of its power and IR figures). 45ffbe9 orders each top's run after its
+  bank's; both tops' runs were then started again by hand with the make's own command
+  (`signoff run signoff/dedup_top.toml -j 5 --record --out build/signoff/dedup_top`, and the
+  same for `dedup_top_eco`).
+- Flat timing across the hierarchy (`make check-flat-timing`) meets setup and hold in both modes
+  and corners on the frozen build, and fails only on its skew item: the flat skew of `clk_core` at
+  SS is 124.4 ps against 100 ps (95.7 ps at FF). It stays open in `signoff/pending` with its
   three attempts and its cause.
+- On the kit-update ECO build, flat timing (`make check-eco-flat-timing`) **misses setup at SS by
+  40.3 ps** (TNS -356.8 ps) on the crossbar's lines into the input registers of `u_bank3` and
+  `u_bank7`, which the top ECO's own timing with the ECO bank's views reads at +11.7 ps or more;
+  hold passes (+33.9 ps SS, +2.2 ps FF) and the skew is 121.3 ps at SS. The ECO stage repairs
+  and judges only the top's own timing, so none of its passes saw these paths. Open in
+  `signoff/pending` (row `flat_timing`).
+- The kit update took the bank from 1 banned instance to 0 (17 cells changed, 0.075%) and the top
+  from 4 to 0 (44 added, 4 removed, 49 resized, 0 moved: 0.33%), with no cell of either signed-off database moved.
 
 The RTL is frozen at commit 8139e50 (the bank's modules unchanged since 8e986b1), with one change
 after the freeze, 3669f43, which lets Icarus build the RTL view of the reset simulation
@@ -53,28 +58,28 @@ die is 144.342 x 96.930 um (13,991 um2, core 142.182 x 94.770 um), sized for 54%
 |---|---|---|---|
 | Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload` in both sign-off runs, f115aea |
 | Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 22,514 (synthesis 20,058) | bank sign-off run, f115aea |
-| Top cells | plan 21,000, locked ceiling 42,000 | 29,670 after the timing ECO (synthesis 20,904; 29,815 at 8027b69) | top timing ECO, release run 3516edf |
-| Die area, bank / top | at most 13,992 / 200,611 um2 (outline at freeze) | 13,991 / 200,610 um2 | both sign-off runs, release run 3516edf |
-| Bank setup / hold, extracted, every mode and corner | no negative slack | +17.0 ps (SS) / +2.0 ps (SS), +5.8 ps (FF) | bank sign-off run, release run 3516edf (same DEF as f115aea) |
-| Top setup / hold, extracted, every mode and corner | no negative slack | +27.2 ps (SS) / +6.9 ps (FF), +34.7 ps (SS) | top sign-off run, release run 3516edf |
-| Slew, capacitance, fanout | Liberty and SDC limits (320 ps on every pin of the top, bank pins included) | both pass at both levels | sign-off runs, release run 3516edf |
-| Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean | bank sign-off run, release run 3516edf |
-| Top routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean | top sign-off run, release run 3516edf |
-| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | worst rail bank 0.50%, top 1.78% in both sign-off runs of the release run; per rail VDD 0.42% / 1.78% / 2.20%, VSS 0.50% / 1.75% / 2.25% | release run 3516edf; per rail `make check-ir` on the 4c8d08d top (not yet run on the release run) |
-| Power on the sustained workload |  | bank 22.04 mW (19.31 mW in the macros); top 186.93 mW with the eight banks | sign-off runs, release run 3516edf |
+| Top cells | plan 21,000, locked ceiling 42,000 | 29,670 after the timing ECO (synthesis 20,904; 29,815 at 8027b69); 29,710 after the kit-update ECO | top sign-off runs, release 1.0 run |
+| Die area, bank / top | at most 13,992 / 200,611 um2 (outline at freeze) | 13,991 / 200,610 um2 | sign-off runs, release 1.0 run |
+| Bank setup / hold, extracted, every mode and corner | no negative slack | +17.0 ps (SS) / +2.0 ps (SS), +5.8 ps (FF); after the kit-update ECO +14.3 ps / +2.7 ps (SS), +6.4 ps (FF) | bank sign-off runs, release 1.0 run (same DEF as f115aea) |
+| Top setup / hold, extracted, every mode and corner | no negative slack | +27.2 ps (SS) / +6.9 ps (FF), +34.7 ps (SS); after the kit-update ECO +11.7 ps (SS) / +8.1 ps (FF), +35.2 ps (SS) | top sign-off runs, release 1.0 run |
+| Slew, capacitance, fanout | Liberty and SDC limits (320 ps on every pin of the top, bank pins included) | pass at both levels and in both builds | sign-off runs, release 1.0 run |
+| Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | bank sign-off runs, release 1.0 run |
+| Top routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | top sign-off runs, release 1.0 run |
+| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | worst rail bank 0.50%, top 1.78% (both builds); sum VDD 2.20%, VSS 2.25% (ECO build 2.20%, 2.26%) | sign-off runs and `make check-ir`, `make check-eco-ir`, release 1.0 run |
+| Power on the sustained workload |  | bank 22.04 mW (19.31 mW in the macros); top 186.93 mW with the eight banks; after the kit-update ECO 22.10 mW and 187.82 mW | sign-off runs, release 1.0 run |
 | Bank insertion / skew (bank alone, SS, derate on both sides, no common path credited) | plan shares 220 ps / 45 ps | 238.0 ps / 54.6 ps (37.3 ps at FF) | flow report of the final bank, f115aea |
-| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | SS 547.0 ps / 124.4 ps (skew open); FF 408.8 ps / 95.7 ps | `make check-flat-timing`, release run 3516edf |
-| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | setup func SS +14.2 ps (was -4.6 ps at 4ef85da), func FF +239.5 ps, shift SS +1894.9 ps, shift FF +2285.8 ps; hold +33.0 ps SS, +4.5 ps FF in both modes; the check fails on its skew item alone | `make check-flat-timing`, release run 3516edf |
-| Kit update, setup with the raised capacitance (extracted) | margin for the ECO | bank +13.3 ps before its ECO, +14.3 ps after it in its sign-off run; top -17.3 ps before its ECO, +10.3 ps after it with hold +4.0 ps FF before its hold pass (6 buffers, 0 router markers); no sign-off run of the top's ECO yet | sign-off run of the bank ECO and top ECO stage, release run 3516edf |
-| Hold cells on the top's row inputs |  | 812 (901 at 4ef85da, 2,840 before the timing ECO existed) | timing ECO report, release run 3516edf |
+| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | SS 547.0 ps / 124.4 ps (skew open); FF 408.8 ps / 95.7 ps; after the kit-update ECO SS 562.4 ps / 121.3 ps, FF 418.7 ps / 87.3 ps | `make check-flat-timing`, `make check-eco-flat-timing`, release 1.0 run |
+| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | setup func SS +14.2 ps (was -4.6 ps at 4ef85da), func FF +239.5 ps, shift SS +1894.9 ps, shift FF +2285.8 ps; hold +33.0 ps SS, +4.5 ps FF in both modes; after the kit-update ECO setup func SS **-40.3 ps** (TNS -356.8 ps, crossbar lines into `u_bank3` and `u_bank7`), func FF +231.8 ps, shift SS +1820.2 ps, shift FF +2232.3 ps, hold +33.9 ps SS, +2.2 ps FF; the frozen build's check fails on its skew item alone, the ECO build's on setup at SS too | `make check-flat-timing`, `make check-eco-flat-timing`, release 1.0 run |
+| Kit update, setup with the raised capacitance (extracted) | margin for the ECO | bank +13.3 ps before its ECO, +14.3 ps after it; top -17.3 ps before its ECO, +11.7 ps after it (one Vt round, 7 hold buffers, 0 router markers) | kit-update measurement and sign-off runs of the ECO builds, release 1.0 run |
+| Hold cells on the top's row inputs |  | 812 (901 at 4ef85da, 2,840 before the timing ECO existed) | timing ECO report, release runs of 3516edf and 1.0 (same stage) |
 | Bank utilization at placement | 54% | 53.2% | `make check-levels`, f115aea |
-| SLVT share | at most 25% per level | bank 4.38%, top 4.04% (clock trees) | `make check-levels`, release run 3516edf |
-| Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, release run 3516edf |
-| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops) | `make check-scan`, release run 3516edf |
-| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views | `make check-reset`, release run 3516edf |
-| Coverage, lines and branches | 90% | 100% at both levels | both sign-off runs, release run 3516edf |
-| Mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0%; top 96.7% / 100% | both sign-off runs, release run 3516edf |
-| Banned cells of the kit update | 0 after the ECO | bank 1 before its ECO, 0 after; top 4 (AOI221x1) before, 0 after its ECO stage | ECO stage reports, release run 3516edf |
+| SLVT share | at most 25% per level | bank 4.38%, top 4.04% (clock trees); after the kit-update ECO 4.38% and 4.03% | `make check-levels`, `make check-eco-levels`, release 1.0 run |
+| Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, release 1.0 run |
+| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops), both builds | `make check-scan`, `make check-eco-scan`, release 1.0 run |
+| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views, both builds | `make check-reset`, `make check-eco-reset`, release 1.0 run |
+| Coverage, lines and branches | 90% | 100% at both levels; without the two extra bench runs (`--release`) bank 100%, top 99.7% lines and 99.6% branches | sign-off runs, release 1.0 run |
+| Mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0%; top 96.7% / 100%, with and without `--release` | sign-off runs, release 1.0 run |
+| Banned cells of the kit update | 0 after the ECO | bank 1 before its ECO, 0 after; top 4 (AOI221x1) before, 0 after | ECO stage reports and `make check-eco-levels`, release 1.0 run |
 
 Known weaknesses, also in `signoff/pending` where a check covers them: the surviving mutants that
 no test reaches through the ports (bank numbers 1, 8 and 106: a drain re-read of emptied slots,
@@ -87,10 +92,12 @@ to 529 ps and the derate taking some 75 ps of the 100 ps; on flat timing the row
 from a different register than in the top's own run (31.8 ps later on the row-input paths), so
 the timing ECO holds the row inputs to that offset; the timing ECO routes the whole top again, since an incremental route on this top
 stops on the merge registers' scan pins (DRT-1231); the bank's own hold at SS is +2.0 ps against
-its derived input budget (flat timing, with the top's real launch, reads +33.0 ps at SS); the top's
-kit-update ECO's second Vt round made setup worse (+3.5 to -5.0 ps at SS) before the third
-recovered it (+10.3 ps), which is not understood yet; the top's kit-update ECO configuration excepts hold buffers from the placement freeze by their name prefix,
-since one that the ECO resizes may be shifted and their names change from build to build.
+its derived input budget (flat timing, with the top's real launch, reads +33.0 ps at SS); in the
+top's kit-update ECO a resized cell whose new size does not fit in place takes its old size one
+Vt faster instead (two cells in the release 1.0 run), so repair's sizing is not always kept; the
+top ECO's first detailed route stops on a scan-enable pin without access point (DRT-1231) on a
+net that the ECO did not touch, and the stage's second session routes it from the start (12
+minutes lost each time).
 
 ## Tools
 
@@ -123,7 +130,7 @@ with the release candidate's build) it gave `ci: 9 passed, 0 failed` in 27 minut
 | `make bank-picture`, `make top-picture` | a picture of the final layout |
 | `make bank-abstract` | the bank's LEF and Liberty after its global route; `BANK_VIEW_DIR=build/dedup_bank/abstract` starts the top on it before the bank is routed |
 | `make signoff` | both levels and both builds (frozen and kit-update ECO) from RTL to GDS, the sign-off command on all four with `--record`, the views, then the own checks on both builds (`make check-eco` for the ECO builds); about six hours, run as `make -j3 signoff NUM_THREADS=5` (with two jobs the bank's runs can hold both slots while the top waits; the machine's 48 GB ran out once with other runs beside it) |
-| `make signoff-bank`, `make signoff-top`, `make signoff-bank-eco`, `make signoff-top-eco` | one build's whole sign-off run |
+| `make signoff-bank`, `make signoff-top`, `make signoff-bank-eco`, `make signoff-top-eco` | one build's whole sign-off run; a top's run comes after its bank's run, which it reads |
 | `make bank-kit-update`, `make top-kit-update` | banned-cell count and timing of the final database extracted with the kit's rules and with the kit update's wire capacitance (rules written by `scripts/kit_update_rules.py` under `build/`) |
 | `make bank-eco` | the bank's kit-update ECO on a copy of its final database (`flow/stages/kit_eco.tcl`), signed off with `signoff/dedup_bank_eco.toml` |
 | `make top-eco` | the top's kit-update ECO on a copy of its final database with the ECO bank's views (run `make bank-eco-views` first), with its Vt and hold passes on extracted timing; signed off with `signoff/dedup_top_eco.toml` |
