@@ -191,9 +191,9 @@ View set                     Build
                              (``make bank-eco`` on the frozen bank), SIGNOFF PASS with the
                              updated extraction rules in the release 1.0 run
 ``dedup_top_eco``            the top after the kit-update ECO, ``build/dedup_top_eco``, read
-                             with the ``dedup_bank_eco`` set; not signed off: its ``--release``
-                             run passed every check but ``record`` in the release 1.0 run, and
-                             its flat timing misses setup at SS (Known weaknesses)
+                             with the ``dedup_bank_eco`` set; SIGNOFF PASS in the release 1.0
+                             run (its ``--release`` run failed ``record`` alone), but its flat
+                             timing misses setup at SS (Known weaknesses)
 ===========================  ===================================================================
 
 .. list-table::

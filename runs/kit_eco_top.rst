@@ -199,6 +199,14 @@ run, and no ``--record`` run of this build had ended yet:
            error run: runs/signoff.csv has no row for dedup_top_eco: run once with --record, and commit it
    SIGNOFF FAIL dedup_top_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
+Its ``--record`` run at 45ffbe9 (``signoff run signoff/dedup_top_eco.toml -j 5 --record --out
+build/signoff/dedup_top_eco``, the make's command) then passed and wrote the row::
+
+   SIGNOFF PASS dedup_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Flat timing of this build over the ECO banks misses setup at SS by 40.3 ps on the crossbar's
+lines into two banks, which the stage's own timing does not see (``release_1.0.rst``).
+
 =====================================  ===============================
 Figure (sign-off, ``--release`` run)   top after the kit-update ECO
 =====================================  ===============================

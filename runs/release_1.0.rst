@@ -87,15 +87,17 @@ Sign-off runs
 
    signoff run signoff/dedup_top.toml -j 5 --record --out build/signoff/dedup_top              (45ffbe9)
    signoff run signoff/dedup_top_eco.toml -j 5 --record --out build/signoff/dedup_top_eco      (45ffbe9)
-   (both had passed every check up to DRC, ``levels`` not yet reported, when this record was written)
+   SIGNOFF PASS dedup_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS dedup_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The three ``--release`` runs at f8cba1a read the same files as they would at 45ffbe9: the
 configurations, locked limits, constraints, RTL, benches and builds are the same, and
 ``signoff/pending`` differed only in two rows keyed to ``dedup_top_eco``. The top ECO's
 ``--release`` run failed ``record`` alone: ``runs/signoff.csv`` had no row for the build, since
 its first ``--record`` run had not ended ("run once with --record, and commit it"). Its other 30
-checks passed, ``frozen`` and ``goals`` among them. A ``--release`` run of the top ECO after its
-row is committed has not been made.
+checks passed, ``frozen`` and ``goals`` among them. Its ``--record`` run at 45ffbe9 then wrote the row
+(SIGNOFF PASS, 30 passed), which is committed with this record; a ``--release`` run of the top ECO
+after that has not been made.
 
 Without the two extra bench runs, which a ``--release`` run leaves out, coverage is 100% in the
 bank and 99.7% of lines and 99.6% of branches in both tops, and the mutant scores are unchanged
@@ -118,9 +120,9 @@ router markers, DRC errors             0, 0        0, 0        0, 0        0, 0
 LVS                                    clean       clean       clean       clean
 =====================================  ==========  ==========  ==========  ==========
 
-The bank's figures are those of the make's runs at 6c9872a, the tops' those of their
-``--release`` runs (the frozen top's make run at 6c9872a read the same slack, cells, routing, DRC
-and LVS; its power and IR left the banks out, see above).
+The banks' figures are those of the make's runs at 6c9872a, the tops' those of their runs at
+45ffbe9; the ``--release`` runs read the same figures (the frozen top's run at 6c9872a read the
+same slack, cells, routing, DRC and LVS; its power and IR left the banks out, see above).
 
 Kit-update ECO stages
 ---------------------
@@ -160,7 +162,7 @@ the ECO bank's files, as ``make check-eco-flat-timing`` sets them):
      PASS func FF setup WNS 231.8 ps / hold WNS 2.2 ps / insertion 418.7 ps / skew 87.3 ps
      PASS shift SS setup WNS 1820.2 ps / hold WNS 33.9 ps;  FAIL skew 121.3 ps
      PASS shift FF setup WNS 2232.3 ps / hold WNS 2.2 ps / insertion 418.7 ps / skew 87.3 ps
-   scripts/ir_sum.py on the --release runs' reports (the make's check-ir reads the --record runs', which had not ended)
+   make check-ir check-eco-ir   (on the --record runs of 45ffbe9; the --release runs' reports give the same sums)
      PASS VDD: bank 0.4167% + top 1.7796% = 2.1963%;  PASS VSS: bank 0.4973% + top 1.7534% = 2.2507%   (frozen)
      PASS VDD: bank 0.4174% + top 1.7843% = 2.2017%;  PASS VSS: bank 0.4993% + top 1.7581% = 2.2574%   (ECO)
 

@@ -356,10 +356,10 @@ below names the command and the commit its figures come from.
    * - `release 1.0 run`_
      - 4ef85da to 45ffbe9
      - top, top ECO
-     - ``--release`` of the top: SIGNOFF PASS 30 (f8cba1a); make's runs at 6c9872a failed
-       ``levels`` alone (run beside the bank's), started again at 45ffbe9 (see the record); top ECO
-       at f8cba1a: 0 banned, 0 moved, 0.33% changed, ``--release`` 30 passed, ``record`` failed
-       (no row yet); flat timing: slack met, skew 124.4 ps open
+     - top: SIGNOFF PASS 29 (45ffbe9), ``--release`` PASS 30 (f8cba1a); the make's runs at
+       6c9872a failed ``levels`` alone (run beside the bank's); top ECO built at f8cba1a: 0 banned,
+       0 moved, 0.33% changed, SIGNOFF PASS 30 (45ffbe9), ``--release`` 30 passed and ``record``
+       failed (no row yet); flat timing: frozen slack met, skew 124.4 ps open; ECO setup -40.3 ps
      - +27.2 / +11.7
      - 0
      - +6.9 FF, +34.7 SS / +8.1 FF, +35.2 SS

@@ -26,8 +26,8 @@ below is that run.
 |---|---|---|
 | bank (`dedup_bank`) | **signed off**: SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | make run at 6c9872a; `--release` at f8cba1a (same inputs) |
 | bank after the kit-update ECO (`dedup_bank_eco`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | make run at 6c9872a; `--release` at f8cba1a (same inputs) |
-| top (`dedup_top`) | **signed off**: `--release` SIGNOFF PASS, 30 passed; the make's run at 6c9872a failed `levels` alone (run beside the bank's); its run again at 45ffbe9 had not ended at this record | `--release` at f8cba1a (same inputs); make's run, see below |
-| top after the kit-update ECO (`dedup_top_eco`) | **not signed off**: `--release` 30 passed, failed `record` alone (no row of its own in `runs/signoff.csv` yet); its `--record` run at 45ffbe9 had not ended at this record; flat timing misses setup (below) | `--release` at 6c9872a |
+| top (`dedup_top`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | make's command at 45ffbe9 (its run at 6c9872a failed `levels` alone, see below); `--release` at f8cba1a (same inputs) |
+| top after the kit-update ECO (`dedup_top_eco`) | SIGNOFF PASS, 30 passed; `--release` 30 passed and failed `record` alone (it started before the build had a row in `runs/signoff.csv`; not run again); **not closed**: flat timing misses setup (below) | make's command at 45ffbe9; `--release` at 6c9872a |
 
 - The make's first runs of both tops at 6c9872a failed the check `levels` alone: `make signoff`
   started each top's run beside its bank's, and the top's run found no finished run of the bank
