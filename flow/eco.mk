@@ -42,7 +42,11 @@ $(BUILD)/dedup_bank_eco/6_final.gds: $(BUILD)/dedup_bank_eco/stamps/gds
 .PHONY: top-eco
 
 TOP_ECO_BANK_VIEW_DIR := $(BUILD)/views/dedup_bank_eco
-TOP_ECO_BANK_VIEWS := $(addprefix $(TOP_ECO_BANK_VIEW_DIR)/dedup_bank,.lef _SS.lib _TT.lib _FF.lib .gds)
+TOP_ECO_BANK_VIEWS := $(addprefix $(TOP_ECO_BANK_VIEW_DIR)/dedup_bank,.lef _SS.lib _TT.lib _FF.lib .gds .v _SS.spef)
+# Flat rounds of the top's ECO: flat timing of the ECO top over the ECO banks at most this many times,
+# and the flat pass between them, for paths under the margin (ps, the top's setup margin).
+TOP_ECO_FLAT_ROUNDS := 4
+TOP_ECO_FLAT_MARGIN := 10
 
 # The ECO bank's views (make bank-eco-views) are hashed into the top's stamps but are not
 # prerequisites. As prerequisites, make would check the bank's ECO build behind them, whose stamp
@@ -61,13 +65,18 @@ top-eco: $(BUILD)/dedup_top_eco/6_final.odb $(BUILD)/dedup_top_eco/6_final.gds
 
 $(BUILD)/dedup_top_eco/stamps/kit_eco: $(BUILD)/dedup_top/6_final.odb $(BUILD)/dedup_top/reports/kit_update.rpt \
 		$(BUILD)/kit_update/rcx_patterns.rules $(BANK_VIEWS) flow/stages/kit_eco.tcl flow/dedup_top/eco.tcl \
-		flow/dedup_top/clock.tcl flow/dedup_top/setup.tcl $(FLOW_LIB) $(wildcard $(SDC_DIR)/dedup_top_*.sdc) FORCE
+		flow/dedup_top/clock.tcl flow/dedup_top/setup.tcl $(FLOW_LIB) $(wildcard $(SDC_DIR)/dedup_top_*.sdc) \
+		scripts/flat_timing.tcl FORCE
 	$(eco_bank_stamp)
 
 # A run that stops with status 3 met a pin without an access point in detailed routing and wrote
 # that net down, and the next run routes the net again from the start. The first run starts with
 # no such list. Status 4 asks for the stage's Vt pass on extracted timing, each round a session
-# of its own, and status 5 for its hold pass on extracted timing, once.
+# of its own, and status 5 for its hold pass on extracted timing, once. Between the two, the flat
+# rounds: scripts/flat_timing.tcl times the ECO top over the ECO banks' netlist and parasitics
+# (func at SS), writes the output pins of the top's cells on the paths under the margin, and the
+# stage's flat pass (KIT_ECO_PASS=flat) takes those cells one Vt faster; a session that writes no
+# pin list stops the stage, an empty list ends the rounds.
 $(BUILD)/dedup_top_eco/6_final.odb $(BUILD)/dedup_top_eco/6_final.def $(BUILD)/dedup_top_eco/6_final.v \
 		$(BUILD)/dedup_top_eco/6_final.spef $(BUILD)/dedup_top_eco/6_final.sdc &: \
 		$(BUILD)/dedup_top_eco/stamps/kit_eco
@@ -91,6 +100,29 @@ $(BUILD)/dedup_top_eco/6_final.odb $(BUILD)/dedup_top_eco/6_final.def $(BUILD)/d
 			$(TIMED) -o $(BUILD)/dedup_top_eco/logs/kit_eco_vt$$round.time $(OPENROAD) flow/stages/kit_eco.tcl \
 			> $$log 2>&1; \
 		status=$$?; \
+	done; \
+	round=1; \
+	while [ $$status -eq 0 -o $$status -eq 5 ] && [ $$round -le $(TOP_ECO_FLAT_ROUNDS) ]; do \
+		flat=$(BUILD)/dedup_top_eco/flat/round$$round; \
+		rm -rf $$flat; mkdir -p $$flat; \
+		echo "dedup_top_eco: kit_eco, flat timing $$round"; \
+		FLAT_MODES=func FLAT_CORNERS=SS FLAT_NETLIST=$(BUILD)/dedup_top_eco/6_final.v \
+			FLAT_BANK_NETLIST=$(TOP_ECO_BANK_VIEW_DIR)/dedup_bank.v FLAT_SPEF=$(BUILD)/dedup_top_eco/6_final.spef \
+			FLAT_BANK_SPEF=$(TOP_ECO_BANK_VIEW_DIR)/dedup_bank_CORNER.spef FLAT_WORK=$$flat \
+			FLAT_SETUP_PINS=$$flat/pins.txt FLAT_SETUP_MARGIN=$(TOP_ECO_FLAT_MARGIN) \
+			sta -no_init -exit scripts/flat_timing.tcl > $$flat/flat_timing.log 2>&1; \
+		grep -h "^FIGURE flat_setup\|^setup paths under" $$flat/func_SS.log; \
+		if [ ! -f $$flat/pins.txt ]; then status=1; log=$$flat/func_SS.log; break; fi; \
+		[ -s $$flat/pins.txt ] || break; \
+		[ $$round -lt $(TOP_ECO_FLAT_ROUNDS) ] || { echo "dedup_top_eco: flat setup still under the margin after the last flat round"; break; }; \
+		echo "dedup_top_eco: kit_eco, flat round $$round"; \
+		log=$(BUILD)/dedup_top_eco/logs/kit_eco_flat$$round.log; \
+		BLOCK=dedup_top BANK_VIEW_DIR=$(TOP_ECO_BANK_VIEW_DIR) KIT_ECO_PASS=flat KIT_ECO_ROUND=$$round \
+			FLAT_SETUP_PINS=$$flat/pins.txt \
+			$(TIMED) -o $(BUILD)/dedup_top_eco/logs/kit_eco_flat$$round.time $(OPENROAD) flow/stages/kit_eco.tcl \
+			> $$log 2>&1; \
+		status=$$?; \
+		round=$$((round + 1)); \
 	done; \
 	if [ $$status -eq 5 ]; then \
 		echo "dedup_top_eco: kit_eco, hold pass"; \

@@ -254,6 +254,48 @@ if {[catch {
     report_checks -path_delay $side -format full_clock_expanded -digits 4
   }
 
+  # SETUP PATHS FOR REPAIR
+  # With FLAT_SETUP_PINS the session also writes the output pins of the top's own data cells
+  # (outside the banks and the clock network) on the worst setup path to each endpoint whose slack
+  # is under FLAT_SETUP_MARGIN (ps), one a line, for the kit-update ECO's flat pass (flow/eco.mk).
+  # The file is written only here, once the slack is known, so that a session that stops earlier
+  # leaves none.
+  set pins_file [setting FLAT_SETUP_PINS ""]
+  if {$pins_file ne ""} {
+    set margin [setting FLAT_SETUP_MARGIN 0]
+    if {![string is double -strict $margin]} {
+      finish FAIL "FLAT_SETUP_MARGIN is '$margin', not a number of ps"
+    }
+    set bank_pattern "^([join $banks |])/"
+    set names {}
+    set endpoints 0
+    # Path objects do not outlive the next query, so the names are taken first.
+    # The session's time unit is the libraries' ps.
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $margin] {
+      incr endpoints
+      foreach pin [[$path_end path] pins] {
+        lappend names [get_full_name $pin]
+      }
+    }
+    set outputs {}
+    foreach name [lsort -unique $names] {
+      if {[llength $banks] && [regexp $bank_pattern $name]} {
+        continue
+      }
+      # Pins of the clock network (those that a clock reaches) are left out with the rest of the tree.
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 1 && [get_property $pin direction] eq "output"
+          && ![llength [get_property $pin clocks]]} {
+        lappend outputs $name
+      }
+    }
+    set handle [open $pins_file w]
+    puts -nonewline $handle [join $outputs \n][expr {[llength $outputs] ? "\n" : ""}]
+    close $handle
+    puts "setup paths under $margin ps: $endpoints endpoints, [llength $outputs] output pins of the top's cells in $pins_file"
+  }
+
   # OpenSTA still propagates delay through an ideal clock network to the register pins, which a
   # database before its tree would report as insertion. Only slack is judged then.
   if {$clocks eq "ideal"} {

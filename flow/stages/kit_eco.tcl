@@ -116,21 +116,47 @@ proc net_pins {} {
 # 3516edf the second round, which took three of the top's clock inverters faster, left setup at
 # -5.0 ps from +3.5 ps. Each round needs a new session, since outputs written after an extraction
 # lose shapes of the router's (seven M2 shapes were missing from a GDS so written).
-if {$pass eq "vt"} {
+#
+# FLAT PASS
+# The top's own timing reads the banks through their timing views, whose setup arcs carry no
+# derate, where flat timing derates the bank's input path late and its capture clock early. On the
+# ECO build of the release 1.0 run the crossbar lines into two banks read at least +11.7 ps at
+# SS here and -40.3 ps on flat timing. A block that sets eco_flat_rounds has make time the ECO
+# top over the ECO banks flat after the passes above (scripts/flat_timing.tcl, func at SS, on the
+# outputs' own extraction) and write the output pins of the top's cells on the paths within the
+# setup margin; this pass (KIT_ECO_PASS=flat, KIT_ECO_ROUND, FLAT_SETUP_PINS) takes those cells one
+# Vt faster under the same rules as the Vt pass, and make times flat again.
+if {$pass in {vt flat}} {
   set round $::env(KIT_ECO_ROUND)
   set banned [kit_update_banned]
-  note "Vt round $round on extracted timing, before: [slack_line]"
-  if {[lindex [corner_slack SS max] 0] >= $setup_margin} {
-    close $report
-    exit 0
-  }
-
-  # Path objects do not outlive the next timing query, so the pins are named first.
   set pins {}
-  foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 \
-      -slack_max $setup_margin] {
-    foreach pin [[$path_end path] pins] {
-      lappend pins [get_full_name $pin]
+  if {$pass eq "vt"} {
+    note "Vt round $round on extracted timing, before: [slack_line]"
+    if {[lindex [corner_slack SS max] 0] >= $setup_margin} {
+      close $report
+      exit 0
+    }
+    # Path objects do not outlive the next timing query, so the pins are named first.
+    foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max $setup_margin] {
+      foreach pin [[$path_end path] pins] {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  } else {
+    set pins_file $::env(FLAT_SETUP_PINS)
+    set handle [open $pins_file]
+    set pins [split [string trim [read $handle]] \n]
+    close $handle
+    note "flat round $round: [llength $pins] output pins on flat setup paths within the margin ($pins_file), before: [slack_line]"
+    set missing {}
+    foreach name $pins {
+      if {[llength [get_pins -quiet $name]] != 1} {
+        lappend missing $name
+      }
+    }
+    if {[llength $missing]} {
+      error "kit_eco: [llength $missing] pins of the flat paths are not in the database, first [lindex $missing 0]"
     }
   }
   set block_db [ord::get_db_block]
@@ -163,7 +189,7 @@ if {$pass eq "vt"} {
     [$block_db findInst $name] swapMaster [[ord::get_db] findMaster $twin]
     note "  resized $name to $twin"
   }
-  note "Vt round $round: [dict size $swaps] cells one Vt faster"
+  note "[expr {$pass eq "vt" ? "Vt" : "flat"}] round $round: [dict size $swaps] cells one Vt faster"
 
   write_db $out/6_final.odb
   write_def $out/6_final.def
@@ -173,11 +199,11 @@ if {$pass eq "vt"} {
   foreach corner [sta::scenes] {
     read_spef -corner $corner $out/6_final.spef
   }
-  note "after Vt round $round: [slack_line]"
+  note "after [expr {$pass eq "vt" ? "Vt" : "flat"}] round $round: [slack_line]"
   set short [expr {[lindex [corner_slack SS max] 0] < $setup_margin}]
   close $report
   write_reports
-  if {$short && [dict size $swaps] && $round < $eco_vt_rounds} {
+  if {$pass eq "vt" && $short && [dict size $swaps] && $round < $eco_vt_rounds} {
     exit 4
   }
   exit [hold_pass_status]
