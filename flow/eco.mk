@@ -42,7 +42,8 @@ $(BUILD)/dedup_bank_eco/6_final.gds: $(BUILD)/dedup_bank_eco/stamps/gds
 .PHONY: top-eco
 
 TOP_ECO_BANK_VIEW_DIR := $(BUILD)/views/dedup_bank_eco
-TOP_ECO_BANK_VIEWS := $(addprefix $(TOP_ECO_BANK_VIEW_DIR)/dedup_bank,.lef _SS.lib _TT.lib _FF.lib .gds .v _SS.spef)
+TOP_ECO_BANK_VIEWS := $(addprefix $(TOP_ECO_BANK_VIEW_DIR)/dedup_bank,.lef _SS.lib _TT.lib _FF.lib .gds .v)
+TOP_ECO_BANK_SPEF := $(TOP_ECO_BANK_VIEW_DIR)/dedup_bank_SS.spef
 # Flat rounds of the top's ECO: flat timing of the ECO top over the ECO banks at most this many times,
 # and the flat pass between them, for paths under the margin (ps, the top's setup margin).
 TOP_ECO_FLAT_ROUNDS := 4
@@ -51,13 +52,15 @@ TOP_ECO_FLAT_MARGIN := 10
 # The ECO bank's views (make bank-eco-views) are hashed into the top's stamps but are not
 # prerequisites. As prerequisites, make would check the bank's ECO build behind them, whose stamp
 # hashes the stage script that both levels share, and run the bank's ECO again after any change
-# to that script.
+# to that script. The SPEF, which the flat rounds read, is hashed without its *DATE line, which
+# changes each time the bank's stage writes it, also when nothing else does.
 define eco_bank_stamp
-	@for file in $(TOP_ECO_BANK_VIEWS); do \
+	@for file in $(TOP_ECO_BANK_VIEWS) $(TOP_ECO_BANK_SPEF); do \
 		[ -f $$file ] || { echo "dedup_top_eco: $$file is missing, run make bank-eco-views first"; exit 1; }; \
 	done
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(filter-out FORCE,$^) $(TOP_ECO_BANK_VIEWS)) > $@.new
+	@{ sha256sum $(sort $(filter-out FORCE,$^) $(TOP_ECO_BANK_VIEWS)); \
+		grep -v '^\*DATE ' $(TOP_ECO_BANK_SPEF) | sha256sum | sed 's|-$$|$(TOP_ECO_BANK_SPEF) without its date|'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
