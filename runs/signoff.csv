@@ -42,7 +42,7 @@ dedup_top,timed_endpoints,29450
 dedup_top,wire_length_um,835000
 dedup_top_eco,bench_sustained_rows_per_cycle,1.8906
 dedup_top_eco,cell_area_um2,5026.5
-dedup_top_eco,changed_cells_pct,0.326489
+dedup_top_eco,changed_cells_pct,1.31269
 dedup_top_eco,core_area_um2,198563
 dedup_top_eco,die_area_um2,200610
 dedup_top_eco,excepted_endpoints,1885
@@ -50,8 +50,8 @@ dedup_top_eco,exceptions,11
 dedup_top_eco,hold_slack_ns,0.008103
 dedup_top_eco,max_delays_ns,17.111
 dedup_top_eco,period_ns,1.111
-dedup_top_eco,power_mw,187.82
-dedup_top_eco,setup_slack_ns,0.011679
+dedup_top_eco,power_mw,187.825
+dedup_top_eco,setup_slack_ns,0.014608
 dedup_top_eco,synth_cells,20904
 dedup_top_eco,timed_endpoints,29450
 dedup_top_eco,wire_length_um,835024
