@@ -42,8 +42,8 @@ Build and figure                                   SS               FF          
 top over its eight banks, release 1.0, flat        547.0 / 124.4    408.8 / 95.7    release 1.0 run,
 timing, insertion to every sink / skew, late       (skew over the                   ``make check-flat-timing``
 derate                                             limit)
-kit-update ECO top over the ECO banks, release     562.4 / 121.3    418.7 / 87.3    release 1.0 run,
-1.0, flat timing, as above                         (skew over the                   ``make
+kit-update ECO top over the ECO banks, release     562.4 / 121.3    418.7 / 87.3    release 1.1 run,
+1.1, flat timing, as above                         (skew over the                   ``make
                                                    limit)                           check-eco-flat-timing``
 top over its eight banks, 3516edf, flat timing     547.0 / 124.4    408.8 / 95.7    release run of 3516edf
 top over its eight banks, f115aea, flat timing     521.9 / 114.5    402.7 / 96.3    closure pass
@@ -53,10 +53,11 @@ bank after the kit-update ECO, sign-off run,       214.6 / 25.6                 
 mean insertion / skew (210.1 / 24.4 before)
 =================================================  ===============  ==============  ==========================
 
-The records are ``runs/release_1.0.rst``, ``runs/release_run_3516edf.rst``,
+The records are ``runs/release_1.0.rst``, ``runs/release_1.1.rst``, ``runs/release_run_3516edf.rst``,
 ``runs/closure_pass.rst`` and ``runs/kit_eco_bank.rst``. The top's sign-off run in the closure
 pass also gave a port skew of 17.7 ps and a clock slew of 48.1 ps. The ECO builds' flat figures
-come from ``make check-eco-flat-timing`` on their sign-off outputs in the release 1.0 run.
+come from ``make check-eco-flat-timing`` on their sign-off outputs in the release 1.1 run; the
+release 1.0 ECO build read the same insertion and skew.
 The fabric clock drives only a local tree at the east edge. The
 flat timing script measures ``clk_core`` alone, and no run record gives the fabric clock's
 insertion.
@@ -191,9 +192,9 @@ View set                     Build
                              (``make bank-eco`` on the frozen bank), SIGNOFF PASS with the
                              updated extraction rules in the release 1.0 run
 ``dedup_top_eco``            the top after the kit-update ECO, ``build/dedup_top_eco``, read
-                             with the ``dedup_bank_eco`` set; SIGNOFF PASS in the release 1.0
-                             run (its ``--release`` run failed ``record`` alone), but its flat
-                             timing misses setup at SS (Known weaknesses)
+                             with the ``dedup_bank_eco`` set, with the flat rounds of release
+                             1.1; SIGNOFF PASS (``--record`` at 9a28461, ``--release`` at
+                             a7ffa59); flat setup and hold met, skew open as on the frozen top
 ===========================  ===================================================================
 
 .. list-table::
@@ -267,7 +268,9 @@ the SDC of every set by ``flow/stages/views_modes.tcl``. The rules are in ``flow
 What has been run: the release 1.0 run (``runs/release_1.0.rst``) wrote all four sets with ``make
 views``: the two bank sets by the make itself, the two top sets by ``make views`` in the same
 clone once the tops' builds were done. The bank ECO's set was written twice in that run, and came
-out byte-identical.
+out byte-identical. The release 1.1 run wrote the ``dedup_top_eco`` set again with ``make
+top-eco-views`` from its new build (``runs/release_1.1.rst``); the bank ECO's set was written
+again and came out byte-identical but for the date line of its SPEF files.
 
 Bank pin order
 --------------
@@ -289,10 +292,12 @@ Known weaknesses
 The pending list of sign-off (``signoff/pending``) holds every open miss with its figure. Those
 that concern integration are:
 
-- The top's kit-update ECO build misses flat setup at SS by 40.3 ps (TNS -356.8 ps) on the
-  crossbar's lines into the input registers of ``u_bank3`` and ``u_bank7``, although its own
-  sign-off timing with the ECO bank's views reads +11.7 ps (release 1.0 run). A chip that takes
-  the kit update should not use the ``dedup_top_eco`` set before that is closed.
+- A bank's Liberty view gives the top setup arcs without the bank's derates, which read about
+  52 ps more optimistic than flat timing on the crossbar's lines into ``u_bank3`` and ``u_bank7``
+  after the kit update. The release 1.0 ``dedup_top_eco`` set missed flat setup at SS by 40.3 ps
+  there; release 1.1's meets it (+9.4 ps) by the ECO stage's flat rounds. Use the release 1.1
+  ``dedup_top_eco`` set, and judge any change to the top on flat timing, not on the top's own
+  timing alone.
 - The flat skew of ``clk_core`` at SS is 124.4 ps against 100 ps on the frozen build (121.3 ps on
   the ECO build; 95.7 and 87.3 ps at FF), between a bank's probe registers (latest) and the top's
   row-input registers (earliest).

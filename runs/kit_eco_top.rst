@@ -224,6 +224,72 @@ clock skew, top's own registers        33.1 ps; insertion 478.6 ps
 routing, DRC, LVS                      0 markers, 0 errors, clean
 =====================================  ===============================
 
+Flat rounds, release 1.1 run
+----------------------------
+
+The release 1.0 build met the top's own timing (+11.7 ps) and missed flat setup at SS by 40.3 ps
+(TNS -356.8 ps) on the crossbar's lines into ``u_bank3`` and ``u_bank7``. The top's own timing
+reads a bank through its Liberty view, whose setup arc at an input pin is the bank's input path
+less its capture clock, computed without the bank's derates; the top derates the view's delay
+arcs, not its setup arcs. Flat timing derates the bank's input path late and its capture clock
+early, and on these lines the difference was about 52 ps. The stage repaired only the timing
+that it read.
+
+Flat rounds (95b072c; ``flow/eco.mk``, ``flow/stages/kit_eco.tcl``, ``scripts/flat_timing.tcl``):
+after the Vt rounds, make runs ``scripts/flat_timing.tcl`` on the stage's outputs (func at SS,
+the ECO top's netlist and its own extraction with the updated rules, over the ECO bank's netlist
+and SPEF from its views). With ``FLAT_SETUP_PINS`` set, the session writes the output pins of the
+top's data cells (outside the banks and the clock network) on the worst path to each endpoint
+under 10 ps. The stage's flat pass (``KIT_ECO_PASS=flat``) takes those cells one Vt faster under
+the Vt pass's rules (no register, no clock cell, no banned twin, FF hold slack of at least 16 ps
+at the pin), extracts again, and make times flat again, at most four times. A session that writes
+no list stops the stage; an empty list ends the rounds.
+
+A probe first: on a copy of the release 1.0 ECO build, OpenSTA's ``replace_cell`` on the data
+cells of the failing paths moved flat setup from -40.3 to +0.1 ps. The flat timing of that build
+on the stage's own extraction read -40.3 ps, TNS -356.8 ps, the same as on sign-off's
+extraction, so the stage's flat timing serves as the judge of its rounds. The first probe also
+took clock cells on the launch paths faster (the paths' pin lists include the propagated clock
+network); the script leaves pins that a clock reaches out of its list.
+
+``make top-eco`` at 95b072c and again at 9a28461 (the same database; ``release_1.1.rst``):
+
+.. code-block:: text
+
+   dedup_top_eco: kit_eco, flat timing 1
+   FIGURE flat_setup_wns_ps_func_SS -40.3
+   FIGURE flat_setup_tns_ps_func_SS -356.8
+   setup paths under 10 ps: 48 endpoints, 325 output pins of the top's cells in build/dedup_top_eco/flat/round1/pins.txt
+   dedup_top_eco: kit_eco, flat round 1
+   dedup_top_eco: kit_eco, flat timing 2
+   FIGURE flat_setup_wns_ps_func_SS 10.7
+   FIGURE flat_setup_tns_ps_func_SS 0.0
+   setup paths under 10 ps: 0 endpoints, 0 output pins of the top's cells in build/dedup_top_eco/flat/round2/pins.txt
+   dedup_top_eco: kit_eco, hold pass
+
+   flat round 1: 294 cells one Vt faster
+   after flat round 1: setup SS 24.2 ps (tns 0.0), hold FF 3.9 ps (tns 0.0)
+   hold pass: 7 buffers on 7 endpoints
+   after the hold pass: setup SS 24.2 ps (tns 0.0), hold FF 8.1 ps (tns 0.0)
+
+The 294 cells went from RVT to LVT but for three that were LVT already (to SLVT): 95 BUFx3, 56
+BUFx2, 41 AO21x1, 36 BUFx5, 28 NOR2x1, 13 INVx4 and 25 others: the repeaters and the
+crossbar's NOR2/AO21 select logic on the 48 endpoints' paths. No footprint or wire changed, so
+nothing was routed again for them. The top's SLVT share is 4.04% (4.03% in release 1.0).
+
+Both new failure paths were run once on a copy of the build (scratch folder, not committed):
+the flat session with ``FLAT_SETUP_MARGIN=abc`` ended ``session: FAIL: FLAT_SETUP_MARGIN is
+'abc', not a number of ps`` (exit 1) and wrote no pin list, which stops the stage; the flat pass
+given a list with one unknown pin stopped with ``kit_eco: 1 pins of the flat paths are not in the
+database, first no_such_cell_4711/Y`` (exit 1) before changing anything.
+
+Sign-off of that build (``release_1.1.rst``): SIGNOFF PASS, 30 passed; setup +14.6 ps at SS
+(the stage's own timing reads +24.2 ps), hold +8.1 ps FF and +35.2 ps SS; 44 added, 4 removed,
+342 resized, 0 moved, 1.31% of cells changed; 187.83 mW. Flat timing (``make
+check-eco-flat-timing``): func SS setup +9.4 ps (was -40.3 ps), hold +33.9 ps SS and +2.2 ps FF,
+every mode and corner met; the check fails on the skew item alone (121.3 ps at SS), as on the
+frozen build.
+
 Earlier items, as they stood before the release 1.0 run
 -------------------------------------------------------
 

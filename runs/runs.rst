@@ -366,7 +366,20 @@ below names the command and the commit its figures come from.
      - 0
      - 0 router markers, 0 DRC errors, LVS clean
      - 29,670 / 29,710
+   * - `release 1.1 run`_
+     - 95b072c to a7ffa59
+     - top ECO
+     - ``make top-eco`` (9a28461) with one flat round (294 cells one Vt faster): 0 banned, 0 moved,
+       1.31% changed, SIGNOFF PASS 30 (9a28461), ``--release`` PASS 31 (a7ffa59); flat
+       setup func SS +9.4 ps (was -40.3 ps), skew 121.3 ps open
+     - +14.6
+     - 0
+     - +8.1 FF, +35.2 SS
+     - 0
+     - 0 router markers, 0 DRC errors, LVS clean
+     - 29,710
 
+.. _release 1.1 run: release_1.1.rst
 .. _release 1.0 run: release_1.0.rst
 .. _release run of 3516edf: release_run_3516edf.rst
 .. _top signed off, flat row inputs: top_signoff_flat_rows.rst
