@@ -55,6 +55,10 @@ below is that run.
 - The kit update took the bank from 1 banned instance to 0 (17 cells changed, 0.075%) and the top
   from 4 to 0 (44 added, 4 removed, 342 resized, 0 moved: 1.31%; 49 resized and 0.33% in release
   1.0), with no cell of either signed-off database moved.
+- Open: the flat clock skew at SS (124.4 ps frozen, 121.3 ps ECO, limit 100 ps; `signoff/pending`
+  rows `clock_skew` and `flat_timing`), and one `make signoff` from an empty build folder at a
+  single commit, which neither release has had (release 1.0's run moved between commits, and
+  release 1.1 rebuilt only the top ECO in the same clone).
 
 The RTL is frozen at commit 8139e50 (the bank's modules unchanged since 8e986b1), with one change
 after the freeze, 3669f43, which lets Icarus build the RTL view of the reset simulation
