@@ -39,12 +39,14 @@ Measured insertion and skew of ``clk_core``:
 =================================================  ===============  ==============  ==========================
 Build and figure                                   SS               FF              Run
 =================================================  ===============  ==============  ==========================
-top over its eight banks, release 1.0, flat        547.0 / 124.4    408.8 / 95.7    release 1.0 run,
+top over its eight banks, release 1.2, flat        547.0 / 124.4    408.8 / 95.7    release 1.2 run,
 timing, insertion to every sink / skew, late       (skew over the                   ``make check-flat-timing``
 derate                                             limit)
-kit-update ECO top over the ECO banks, release     562.4 / 121.3    418.7 / 87.3    release 1.1 run,
-1.1, flat timing, as above                         (skew over the                   ``make
+kit-update ECO top over the ECO banks, release     562.4 / 121.3    418.7 / 87.3    release 1.2 run,
+1.2, flat timing, as above                         (skew over the                   ``make
                                                    limit)                           check-eco-flat-timing``
+top over its eight banks, release 1.0              547.0 / 124.4    408.8 / 95.7    release 1.0 run
+kit-update ECO top, release 1.1                    562.4 / 121.3    418.7 / 87.3    release 1.1 run
 top over its eight banks, 3516edf, flat timing     547.0 / 124.4    408.8 / 95.7    release run of 3516edf
 top over its eight banks, f115aea, flat timing     521.9 / 114.5    402.7 / 96.3    closure pass
 bank alone, f115aea, flow report, insertion /      238.0 / 54.6     152.1 / 37.3    closure pass
@@ -53,11 +55,12 @@ bank after the kit-update ECO, sign-off run,       214.6 / 25.6                 
 mean insertion / skew (210.1 / 24.4 before)
 =================================================  ===============  ==============  ==========================
 
-The records are ``runs/release_1.0.rst``, ``runs/release_1.1.rst``, ``runs/release_run_3516edf.rst``,
+The records are ``runs/release_1.2.rst``, ``runs/release_1.0.rst``, ``runs/release_1.1.rst``, ``runs/release_run_3516edf.rst``,
 ``runs/closure_pass.rst`` and ``runs/kit_eco_bank.rst``. The top's sign-off run in the closure
 pass also gave a port skew of 17.7 ps and a clock slew of 48.1 ps. The ECO builds' flat figures
-come from ``make check-eco-flat-timing`` on their sign-off outputs in the release 1.1 run; the
-release 1.0 ECO build read the same insertion and skew.
+come from ``make check-eco-flat-timing`` on their sign-off outputs in the release 1.2 run (and
+the same in the release 1.1 run, whose build it made again byte for byte); the release 1.0 ECO
+build read the same insertion and skew.
 The fabric clock drives only a local tree at the east edge. The
 flat timing script measures ``clk_core`` alone, and no run record gives the fabric clock's
 insertion.
@@ -184,17 +187,20 @@ so that the top's flow can read either bank set through ``BANK_VIEW_DIR``.
 ===========================  ===================================================================
 View set                     Build
 ===========================  ===================================================================
-``dedup_bank``               the frozen bank, ``build/dedup_bank``, SIGNOFF PASS in the release
-                             1.0 run (final DEF byte-identical to the closure pass on f115aea)
+``dedup_bank``               the frozen bank, ``build/dedup_bank``, SIGNOFF PASS with and
+                             without ``--release`` in the release 1.2 run (final DEF
+                             byte-identical to the closure pass on f115aea)
 ``dedup_top``                the frozen top, ``build/dedup_top``, built on the ``dedup_bank``
-                             set, SIGNOFF PASS with ``--release`` in the release 1.0 run
+                             set, SIGNOFF PASS with and without ``--release`` in the release 1.2
+                             run
 ``dedup_bank_eco``           the bank after the kit-update ECO, ``build/dedup_bank_eco``
                              (``make bank-eco`` on the frozen bank), SIGNOFF PASS with the
-                             updated extraction rules in the release 1.0 run
+                             updated extraction rules, with and without ``--release``, in the
+                             release 1.2 run
 ``dedup_top_eco``            the top after the kit-update ECO, ``build/dedup_top_eco``, read
                              with the ``dedup_bank_eco`` set, with the flat rounds of release
-                             1.1; SIGNOFF PASS (``--record`` at 9a28461, ``--release`` at
-                             a7ffa59); flat setup and hold met, skew open as on the frozen top
+                             1.1; SIGNOFF PASS in the release 1.2 run (and with ``--release``); flat
+                             setup and hold met, skew open as on the frozen top
 ===========================  ===================================================================
 
 .. list-table::
@@ -265,12 +271,18 @@ the SDC of every set by ``flow/stages/views_modes.tcl``. The rules are in ``flow
 - The bank's views serve the top's own flow, and the top's views serve the chip. Both are handed
   over with the sign-off results of each level and build.
 
-What has been run: the release 1.0 run (``runs/release_1.0.rst``) wrote all four sets with ``make
-views``: the two bank sets by the make itself, the two top sets by ``make views`` in the same
-clone once the tops' builds were done. The bank ECO's set was written twice in that run, and came
-out byte-identical. The release 1.1 run wrote the ``dedup_top_eco`` set again with ``make
-top-eco-views`` from its new build (``runs/release_1.1.rst``); the bank ECO's set was written
-again and came out byte-identical but for the date line of its SPEF files.
+What has been run: the release 1.2 run (``runs/release_1.2.rst``) wrote all four sets with ``make
+views`` as part of one ``make signoff`` at 715abf1 from an empty build folder. They equal the sets
+of releases 1.0 and 1.1 in content: SPEF files differ in their date line, GDS files in the date
+fields of their library and structure records, the bank's mode SDCs in the order of two derate
+lines, and the tops' FF Liberty views (and the top ECO's SS view) in the order of the two setup
+arcs of ``rst_core_n``, one to each clock. Before it, the release 1.0 run
+(``runs/release_1.0.rst``) wrote all four sets with ``make views``: the two bank sets by the make
+itself, the two top sets by ``make views`` in the same clone once the tops' builds were done. The
+bank ECO's set was written twice in that run, and came out byte-identical. The release 1.1 run
+wrote the ``dedup_top_eco`` set again with ``make top-eco-views`` from its new build
+(``runs/release_1.1.rst``); the bank ECO's set was written again and came out byte-identical but
+for the date line of its SPEF files.
 
 Bank pin order
 --------------
@@ -295,15 +307,15 @@ that concern integration are:
 - A bank's Liberty view gives the top setup arcs without the bank's derates, which read about
   52 ps more optimistic than flat timing on the crossbar's lines into ``u_bank3`` and ``u_bank7``
   after the kit update. The release 1.0 ``dedup_top_eco`` set missed flat setup at SS by 40.3 ps
-  there; release 1.1's meets it (+9.4 ps) by the ECO stage's flat rounds. Use the release 1.1
-  ``dedup_top_eco`` set, and judge any change to the top on flat timing, not on the top's own
+  there; release 1.1's and 1.2's (the same build) meet it (+9.4 ps) by the ECO stage's flat
+  rounds. Use the release 1.2 ``dedup_top_eco`` set, and judge any change to the top on flat timing, not on the top's own
   timing alone.
 - The flat skew of ``clk_core`` at SS is 124.4 ps against 100 ps on the frozen build (121.3 ps on
   the ECO build; 95.7 and 87.3 ps at FF), between a bank's probe registers (latest) and the top's
   row-input registers (earliest).
 - Flat timing counts the row budget from the register nearest the mean clock arrival, which on
   these paths is 31.8 ps later than the top's own reference. The timing ECO holds the row inputs
-  to that offset: flat setup at SS is +14.2 ps, hold +33.0 ps at SS and +4.5 ps at FF (release 1.0
+  to that offset: flat setup at SS is +14.2 ps, hold +33.0 ps at SS and +4.5 ps at FF (release 1.2
   run). A chip that counts the budget from the top's own reference sees 32 ps more.
 - The bank's own hold at SS is +2.0 ps against its derived input budget. Flat timing with the
   top's real launch reads +32.9 ps.

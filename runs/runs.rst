@@ -378,7 +378,21 @@ below names the command and the commit its figures come from.
      - 0
      - 0 router markers, 0 DRC errors, LVS clean
      - 29,710
+   * - `release 1.2 run`_
+     - 715abf1
+     - bank, bank ECO, top, top ECO
+     - one ``make -j2 signoff NUM_THREADS=10`` from an empty build folder at one commit (3 h 16
+       min), ``--release`` on each; every database byte-identical to releases 1.0 and 1.1; SIGNOFF
+       PASS 28 / 29 / 29 / 30, ``--release`` PASS 29 / 30 / 30 / 31; flat timing met
+       in both builds, skew 124.4 / 121.3 ps open
+     - +17.0 / +14.3 / +27.2 / +14.6
+     - 0
+     - +5.8 FF, +2.0 SS / +6.4 FF, +2.7 SS / +6.9 FF, +34.7 SS / +8.1 FF, +35.2 SS
+     - 0
+     - 0 router markers, 0 DRC errors, LVS clean
+     - 22,514 / 22,529 / 29,670 / 29,710
 
+.. _release 1.2 run: release_1.2.rst
 .. _release 1.1 run: release_1.1.rst
 .. _release 1.0 run: release_1.0.rst
 .. _release run of 3516edf: release_run_3516edf.rst

@@ -14,51 +14,37 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, the review of th
 
 ## Status
 
-**Release 1.1 is commit a7ffa59.** It changes one build of release 1.0, the top after the
-kit-update ECO, whose ECO stage gained flat rounds that met its flat setup (`runs/release_1.1.rst`):
-that build was made again by `make top-eco` at 9a28461 and signed off at 9a28461 (`--record`)
-and a7ffa59 (`--release`). The other three builds and their sign-off runs are those of release
-1.0.
-
-**Release 1.0 is commit 45ffbe9.** Its run is `make signoff` on a clean clone from an empty
-build folder, with `signoff run --release` on each configuration (`runs/release_1.0.rst`). That
-run started at 4ef85da and was moved forward to 3516edf, f8cba1a, 6c9872a and 45ffbe9 while it
-ran; the make's content stamps kept a finished stage only where its inputs were unchanged, and
-the record lists what ran at which commit. 6c9872a and 45ffbe9 differ only in the `Makefile`'s
-ordering of the sign-off runs, and f8cba1a and 6c9872a only in `signoff/pending`. "Release run"
-below is that run.
+**Release 1.2 is commit 715abf1.** Its run is one `make -j2 signoff NUM_THREADS=10` on a clean
+clone of 715abf1 from an empty build folder, at that commit from start to end (3 h 16 min), then
+`signoff run --release` on each configuration at the same commit (`runs/release_1.2.rst`). Every
+database it built is byte-identical to the one of release 1.0 (bank, bank ECO, top) or release 1.1
+(top ECO), and the views equal theirs in content, so the figures below are those of releases 1.0
+and 1.1, now from one run at one commit. "Release run" below is this run.
 
 | Build | Verdict | Run |
 |---|---|---|
-| bank (`dedup_bank`) | **signed off**: SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | make run at 6c9872a; `--release` at f8cba1a (same inputs) |
-| bank after the kit-update ECO (`dedup_bank_eco`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | make run at 6c9872a; `--release` at f8cba1a (same inputs) |
-| top (`dedup_top`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | make's command at 45ffbe9 (its run at 6c9872a failed `levels` alone, see below); `--release` at f8cba1a (same inputs) |
-| top after the kit-update ECO (`dedup_top_eco`) | **signed off**: SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed; flat timing meets setup and hold, and fails on the skew item alone as on the frozen build (below) | release 1.1: build by `make top-eco` and `--record` run at 9a28461, `--release` at a7ffa59 (release 1.0's build: PASS 30 at 45ffbe9, flat setup -40.3 ps) |
+| bank (`dedup_bank`) | **signed off**: SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | release 1.2 run, 715abf1 |
+| bank after the kit-update ECO (`dedup_bank_eco`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | release 1.2 run, 715abf1 |
+| top (`dedup_top`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | release 1.2 run, 715abf1 |
+| top after the kit-update ECO (`dedup_top_eco`) | **signed off**: SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed; flat timing meets setup and hold, and fails on the skew item alone as on the frozen build | release 1.2 run, 715abf1 |
 
-- The make's first runs of both tops at 6c9872a failed the check `levels` alone: `make signoff`
-  started each top's run beside its bank's, and the top's run found no finished run of the bank
-  (and left the banks out of its power and IR figures). 45ffbe9 orders each top's run after its
-  bank's; both tops' runs were then started again by hand with the make's own command
-  (`signoff run signoff/dedup_top.toml -j 5 --record --out build/signoff/dedup_top`, and the
-  same for `dedup_top_eco`).
-- Flat timing across the hierarchy (`make check-flat-timing`) meets setup and hold in both modes
-  and corners on the frozen build, and fails only on its skew item: the flat skew of `clk_core` at
-  SS is 124.4 ps against 100 ps (95.7 ps at FF). It stays open in `signoff/pending` with its
-  three attempts and its cause.
-- On the kit-update ECO build of release 1.0, flat timing missed setup at SS by 40.3 ps (TNS
-  -356.8 ps) on the crossbar's lines into the input registers of `u_bank3` and `u_bank7`, which
-  the top ECO's own timing with the ECO bank's views read at +11.7 ps: a bank's Liberty setup
-  arcs carry no derate, where flat timing derates the bank's input path and capture clock. In
-  release 1.1 the ECO stage times the ECO top over the ECO banks flat and takes the top's data
-  cells on paths under 10 ps one Vt faster (294 cells in one round); flat setup at SS is +9.4 ps,
-  hold +33.9 ps SS and +2.2 ps FF, and the check fails on its skew item alone (121.3 ps at SS).
+- The own checks in the make passed, except the two flat-timing checks (`make check-flat-timing`
+  and `make check-eco-flat-timing`), which meet setup and hold in both modes and corners and fail
+  on their skew item alone: the flat skew of `clk_core` at SS is 124.4 ps on the frozen build and
+  121.3 ps after the kit-update ECO, against 100 ps (95.7 ps and 87.3 ps at FF). So the make ends
+  with its failure line, and this item stays open in `signoff/pending` (rows `clock_skew` and
+  `flat_timing`) with its three attempts and its cause.
 - The kit update took the bank from 1 banned instance to 0 (17 cells changed, 0.075%) and the top
-  from 4 to 0 (44 added, 4 removed, 342 resized, 0 moved: 1.31%; 49 resized and 0.33% in release
-  1.0), with no cell of either signed-off database moved.
-- Open: the flat clock skew at SS (124.4 ps frozen, 121.3 ps ECO, limit 100 ps; `signoff/pending`
-  rows `clock_skew` and `flat_timing`), and one `make signoff` from an empty build folder at a
-  single commit, which neither release has had (release 1.0's run moved between commits, and
-  release 1.1 rebuilt only the top ECO in the same clone).
+  from 4 to 0 (44 added, 4 removed, 342 resized, 0 moved: 1.31%), with no cell of either
+  signed-off database moved.
+- Open: the flat clock skew at SS, above. No other row of either level is in `signoff/pending`;
+  the known weaknesses are listed below the targets.
+
+Earlier releases: **release 1.1 is commit a7ffa59** (the top ECO's stage gained flat rounds that met its flat setup, `runs/release_1.1.rst`),
+and **release 1.0 is commit 45ffbe9** (`runs/release_1.0.rst`; its make moved between commits while
+it ran, and its first runs of the tops failed `levels` until 45ffbe9 ordered each top's run after
+its bank's). The release 1.2 run made their bank, bank ECO and top builds and release 1.1's top
+ECO build again byte for byte; release 1.0's top ECO build, without the flat rounds, is replaced.
 
 The RTL is frozen at commit 8139e50 (the bank's modules unchanged since 8e986b1), with one change
 after the freeze, 3669f43, which lets Icarus build the RTL view of the reset simulation
@@ -68,30 +54,30 @@ die is 144.342 x 96.930 um (13,991 um2, core 142.182 x 94.770 um), sized for 54%
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload` in both sign-off runs, f115aea |
-| Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 22,514 (synthesis 20,058) | bank sign-off run, f115aea |
-| Top cells | plan 21,000, locked ceiling 42,000 | 29,670 after the timing ECO (synthesis 20,904; 29,815 at 8027b69); 29,710 after the kit-update ECO | top sign-off runs, release 1.0 and 1.1 runs |
-| Die area, bank / top | at most 13,992 / 200,611 um2 (outline at freeze) | 13,991 / 200,610 um2 | sign-off runs, release 1.0 run |
-| Bank setup / hold, extracted, every mode and corner | no negative slack | +17.0 ps (SS) / +2.0 ps (SS), +5.8 ps (FF); after the kit-update ECO +14.3 ps / +2.7 ps (SS), +6.4 ps (FF) | bank sign-off runs, release 1.0 run (same DEF as f115aea) |
-| Top setup / hold, extracted, every mode and corner | no negative slack | +27.2 ps (SS) / +6.9 ps (FF), +34.7 ps (SS); after the kit-update ECO +14.6 ps (SS) / +8.1 ps (FF), +35.2 ps (SS) | top sign-off run, release 1.0 run; top ECO sign-off run, release 1.1 run |
-| Slew, capacitance, fanout | Liberty and SDC limits (320 ps on every pin of the top, bank pins included) | pass at both levels and in both builds | sign-off runs, release 1.0 run |
-| Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | bank sign-off runs, release 1.0 run |
-| Top routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | top sign-off runs, release 1.0 run |
-| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | worst rail bank 0.50%, top 1.78% (both builds); sum VDD 2.20%, VSS 2.25% (ECO build 2.20%, 2.26%) | sign-off runs and `make check-ir`, release 1.0 run; `make check-eco-ir`, release 1.1 run |
-| Power on the sustained workload |  | bank 22.04 mW (19.31 mW in the macros); top 186.93 mW with the eight banks; after the kit-update ECO 22.10 mW and 187.83 mW | sign-off runs, release 1.0 run (top ECO: release 1.1 run) |
+| Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload` in the sign-off runs, release 1.2 run (715abf1) |
+| Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 22,514 (synthesis 20,058) | bank sign-off run, release 1.2 run (715abf1) |
+| Top cells | plan 21,000, locked ceiling 42,000 | 29,670 after the timing ECO (synthesis 20,904; 29,815 at 8027b69); 29,710 after the kit-update ECO | top sign-off runs, release 1.2 run (715abf1) |
+| Die area, bank / top | at most 13,992 / 200,611 um2 (outline at freeze) | 13,991 / 200,610 um2 | sign-off runs, release 1.2 run (715abf1) |
+| Bank setup / hold, extracted, every mode and corner | no negative slack | +17.0 ps (SS) / +2.0 ps (SS), +5.8 ps (FF); after the kit-update ECO +14.3 ps / +2.7 ps (SS), +6.4 ps (FF) | bank sign-off runs, release 1.2 run (715abf1) |
+| Top setup / hold, extracted, every mode and corner | no negative slack | +27.2 ps (SS) / +6.9 ps (FF), +34.7 ps (SS); after the kit-update ECO +14.6 ps (SS) / +8.1 ps (FF), +35.2 ps (SS) | top sign-off runs, release 1.2 run (715abf1) |
+| Slew, capacitance, fanout | Liberty and SDC limits (320 ps on every pin of the top, bank pins included) | pass at both levels and in both builds | sign-off runs, release 1.2 run (715abf1) |
+| Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | bank sign-off runs, release 1.2 run (715abf1) |
+| Top routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | top sign-off runs, release 1.2 run (715abf1) |
+| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | worst rail bank 0.50%, top 1.78% (both builds); sum VDD 2.20%, VSS 2.25% (ECO build 2.20%, 2.26%) | sign-off runs, `make check-ir` and `make check-eco-ir`, release 1.2 run (715abf1) |
+| Power on the sustained workload |  | bank 22.04 mW (19.31 mW in the macros); top 186.93 mW with the eight banks; after the kit-update ECO 22.10 mW and 187.83 mW | sign-off runs, release 1.2 run (715abf1) |
 | Bank insertion / skew (bank alone, SS, derate on both sides, no common path credited) | plan shares 220 ps / 45 ps | 238.0 ps / 54.6 ps (37.3 ps at FF) | flow report of the final bank, f115aea |
-| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | SS 547.0 ps / 124.4 ps (skew open); FF 408.8 ps / 95.7 ps; after the kit-update ECO SS 562.4 ps / 121.3 ps (skew open), FF 418.7 ps / 87.3 ps | `make check-flat-timing`, release 1.0 run; `make check-eco-flat-timing`, release 1.1 run |
-| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | setup func SS +14.2 ps (was -4.6 ps at 4ef85da), func FF +239.5 ps, shift SS +1894.9 ps, shift FF +2285.8 ps; hold +33.0 ps SS, +4.5 ps FF in both modes; after the kit-update ECO setup func SS +9.4 ps (-40.3 ps in release 1.0), func FF +231.8 ps, shift SS +1820.2 ps, shift FF +2232.3 ps, hold +33.9 ps SS, +2.2 ps FF; both builds' checks fail on their skew item alone | `make check-flat-timing`, release 1.0 run; `make check-eco-flat-timing`, release 1.1 run |
-| Kit update, setup with the raised capacitance (extracted) | margin for the ECO | bank +13.3 ps before its ECO, +14.3 ps after it; top -17.3 ps before its ECO, +14.6 ps after it (one Vt round, one flat round, 7 hold buffers, 0 router markers) | kit-update measurement and sign-off runs of the ECO builds, release 1.0 run (top ECO: release 1.1 run) |
+| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | SS 547.0 ps / 124.4 ps (skew open); FF 408.8 ps / 95.7 ps; after the kit-update ECO SS 562.4 ps / 121.3 ps (skew open), FF 418.7 ps / 87.3 ps | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.2 run (715abf1) |
+| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | setup func SS +14.2 ps (was -4.6 ps at 4ef85da), func FF +239.5 ps, shift SS +1894.9 ps, shift FF +2285.8 ps; hold +33.0 ps SS, +4.5 ps FF in both modes; after the kit-update ECO setup func SS +9.4 ps (-40.3 ps in release 1.0), func FF +231.8 ps, shift SS +1820.2 ps, shift FF +2232.3 ps, hold +33.9 ps SS, +2.2 ps FF; both builds' checks fail on their skew item alone | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.2 run (715abf1) |
+| Kit update, setup with the raised capacitance (extracted) | margin for the ECO | bank +13.3 ps before its ECO, +14.3 ps after it; top -17.3 ps before its ECO, +14.6 ps after it (one Vt round, one flat round, 7 hold buffers, 0 router markers) | ECO stage reports and sign-off runs of the ECO builds, release 1.2 run (715abf1) |
 | Hold cells on the top's row inputs |  | 812 (901 at 4ef85da, 2,840 before the timing ECO existed) | timing ECO report, release runs of 3516edf and 1.0 (same stage) |
-| Bank utilization at placement | 54% | 53.2% | `make check-levels`, f115aea |
-| SLVT share | at most 25% per level | bank 4.38%, top 4.04% (clock trees); after the kit-update ECO 4.38% and 4.04% | `make check-levels`, release 1.0 run; `make check-eco-levels`, release 1.1 run |
-| Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, release 1.0 run |
-| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops), both builds | `make check-scan`, release 1.0 run; `make check-eco-scan`, release 1.1 run |
-| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views, both builds | `make check-reset`, release 1.0 run; `make check-eco-reset`, release 1.1 run |
-| Coverage, lines and branches | 90% | 100% at both levels; without the two extra bench runs (`--release`) bank 100%, top 99.7% lines and 99.6% branches | sign-off runs, release 1.0 run |
-| Mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0%; top 96.7% / 100%, with and without `--release` | sign-off runs, release 1.0 run |
-| Banned cells of the kit update | 0 after the ECO | bank 1 before its ECO, 0 after; top 4 (AOI221x1) before, 0 after | ECO stage reports and `make check-eco-levels`, release 1.0 and 1.1 runs |
+| Bank utilization at placement | 54% | 53.20% | `make check-levels`, release 1.2 run (715abf1) |
+| SLVT share | at most 25% per level | bank 4.38%, top 4.04% (clock trees); after the kit-update ECO 4.38% and 4.04% | `make check-levels` and `make check-eco-levels`, release 1.2 run (715abf1) |
+| Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, release 1.2 run (715abf1) |
+| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops), both builds | `make check-scan` and `make check-eco-scan`, release 1.2 run (715abf1) |
+| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views, both builds | `make check-reset` and `make check-eco-reset`, release 1.2 run (715abf1) |
+| Coverage, lines and branches | 90% | 100% at both levels; without the two extra bench runs (`--release`) bank 100%, top 99.7% lines and 99.6% branches | sign-off runs, release 1.2 run (715abf1) |
+| Mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0%; top 96.7% / 100%, with and without `--release` | sign-off runs, release 1.2 run (715abf1) |
+| Banned cells of the kit update | 0 after the ECO | bank 1 before its ECO, 0 after; top 4 (AOI221x1) before, 0 after | ECO stage reports and `make check-eco-levels`, release 1.2 run (715abf1) |
 
 Known weaknesses, also in `signoff/pending` where a check covers them: the surviving mutants that
 no test reaches through the ports (bank numbers 1, 8 and 106: a drain re-read of emptied slots,
@@ -144,7 +130,7 @@ with the release candidate's build) it gave `ci: 9 passed, 0 failed` in 27 minut
 | `make views` | all four view sets |
 | `make bank-picture`, `make top-picture` | a picture of the final layout |
 | `make bank-abstract` | the bank's LEF and Liberty after its global route; `BANK_VIEW_DIR=build/dedup_bank/abstract` starts the top on it before the bank is routed |
-| `make signoff` | both levels and both builds (frozen and kit-update ECO) from RTL to GDS, the sign-off command on all four with `--record`, the views, then the own checks on both builds (`make check-eco` for the ECO builds); about six hours, run as `make -j3 signoff NUM_THREADS=5` (with two jobs the bank's runs can hold both slots while the top waits; the machine's 48 GB ran out once with other runs beside it) |
+| `make signoff` | both levels and both builds (frozen and kit-update ECO) from RTL to GDS, the sign-off command on all four with `--record`, the views, then the own checks on both builds (`make check-eco` for the ECO builds); 3 h 16 min as `make -j2 signoff NUM_THREADS=10` in the release 1.2 run, whose databases came out byte-identical to those made at five and seven threads; the largest stage (the bank's kit-update ECO) peaked at 15,254,548 kB, and two jobs side by side stayed within the machine's 48 GB with a `--release` run beside them |
 | `make signoff-bank`, `make signoff-top`, `make signoff-bank-eco`, `make signoff-top-eco` | one build's whole sign-off run; a top's run comes after its bank's run, which it reads |
 | `make bank-kit-update`, `make top-kit-update` | banned-cell count and timing of the final database extracted with the kit's rules and with the kit update's wire capacitance (rules written by `scripts/kit_update_rules.py` under `build/`) |
 | `make bank-eco` | the bank's kit-update ECO on a copy of its final database (`flow/stages/kit_eco.tcl`), signed off with `signoff/dedup_bank_eco.toml` |
@@ -156,7 +142,8 @@ with the release candidate's build) it gave `ci: 9 passed, 0 failed` in 27 minut
 Every stage saves a database under `build/<level>/` and is redone when the content of its inputs
 changes. `build/` is not committed. `ROUTE_END_ITERATION=N` stops detailed routing after that
 iteration for a time-boxed run; the routes recorded in `runs/` name the value they used. Both
-levels route clean without it (bank 30 minutes at 10 threads, top 23 minutes at 8).
+levels route clean without it (detailed route of the release 1.2 run at ten threads: bank 19
+minutes, top 17 minutes).
 
 ## Repository
 
