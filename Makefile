@@ -25,7 +25,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 	bank-synth bank-floorplan bank-gpl bank-place bank-abstract bank-kit-update bank-image \
 	top-synth top-floorplan top-gpl top-place top-kit-update top-image \
 	views signoff signoff-bank signoff-top signoff-bank-eco signoff-top-eco \
-	check-eco check-eco-levels check-eco-scan check-eco-reset check-eco-flat-timing check-eco-ir \
+	check-eco check-eco-levels check-eco-scan check-eco-reset check-eco-flat-timing check-eco-ir skew-decomposition eco-skew-decomposition \
 	clean-bank clean-top FORCE
 
 all: bank-place top-place
@@ -82,6 +82,17 @@ check-eco-flat-timing:
 		FLAT_SPEF=$(ECO_SIGNOFF)/dedup_top_eco/parasitics/CORNER.spef \
 		FLAT_BANK_SPEF=$(ECO_SIGNOFF)/dedup_bank_eco/parasitics/CORNER.spef FLAT_WORK=build/checks/flat_timing_eco \
 		sta -no_init -exit scripts/flat_timing.tcl
+
+# Diagnosis of the flat skew at SS (not a check): the judged figure split into the spread of the
+# arrivals, the derate and the Liberty's capacitance ranges (scripts/skew_decomposition.sh).
+skew-decomposition:
+	scripts/skew_decomposition.sh SS func
+
+eco-skew-decomposition:
+	FLAT_NETLIST=$(ECO_SIGNOFF)/dedup_top_eco/layout/final.v FLAT_BANK_NETLIST=$(ECO_SIGNOFF)/dedup_bank_eco/layout/final.v \
+		FLAT_SPEF=$(ECO_SIGNOFF)/dedup_top_eco/parasitics/CORNER.spef \
+		FLAT_BANK_SPEF=$(ECO_SIGNOFF)/dedup_bank_eco/parasitics/CORNER.spef SKEW_WORK=build/checks/skew_decomposition_eco \
+		scripts/skew_decomposition.sh SS func
 
 check-eco-ir:
 	scripts/ir_sum.py $(ECO_SIGNOFF)/dedup_bank_eco/report.json $(ECO_SIGNOFF)/dedup_top_eco/report.json

@@ -312,7 +312,9 @@ that concern integration are:
   timing alone.
 - The flat skew of ``clk_core`` at SS is 124.4 ps against 100 ps on the frozen build (121.3 ps on
   the ECO build; 95.7 and 87.3 ps at FF), between a bank's probe registers (latest) and the top's
-  row-input registers (earliest).
+  row-input registers (earliest). Of the 124.4 ps, the arrivals themselves spread 55.9 ps, the
+  5% derate adds about 35 ps, and the Liberty's input capacitance ranges, whose lower values load
+  the early analysis, about 33 ps (``runs/clock_skew_decomposition.rst``).
 - Flat timing counts the row budget from the register nearest the mean clock arrival, which on
   these paths is 31.8 ps later than the top's own reference. The timing ECO holds the row inputs
   to that offset: flat setup at SS is +14.2 ps, hold +33.0 ps at SS and +4.5 ps at FF (release 1.2

@@ -86,7 +86,7 @@ that reaches only disabled macro address pins; their reasons are in the closing 
 function checks); a `rst_fabric_n` pulse in test mode that holds no core clock edge while the
 output FIFO holds words repeats those words, which the specification rules out; the flat skew at
 SS is over its limit, with the top's registers spread over 506 to 545 ps against the banks' 483
-to 529 ps and the derate taking some 75 ps of the 100 ps; on flat timing the row budget counts
+to 529 ps and of the 124.4 ps the arrivals themselves spread 55.9 ps, the 5% derate adds about 35 ps and the Liberty's input capacitance ranges, whose lower values load the early analysis, about 33 ps (`make skew-decomposition`, `runs/clock_skew_decomposition.rst`); on flat timing the row budget counts
 from a different register than in the top's own run (31.8 ps later on the row-input paths), so
 the timing ECO holds the row inputs to that offset; the timing ECO routes the whole top again, since an incremental route on this top
 stops on the merge registers' scan pins (DRT-1231); the bank's own hold at SS is +2.0 ps against
@@ -136,6 +136,7 @@ with the release candidate's build) it gave `ci: 9 passed, 0 failed` in 27 minut
 | `make bank-eco` | the bank's kit-update ECO on a copy of its final database (`flow/stages/kit_eco.tcl`), signed off with `signoff/dedup_bank_eco.toml` |
 | `make top-eco` | the top's kit-update ECO on a copy of its final database with the ECO bank's views (run `make bank-eco-views` first), with its Vt and hold passes on extracted timing; signed off with `signoff/dedup_top_eco.toml` |
 | `make check-reset`, `check-scan`, `check-flat-timing`, `check-levels`, `check-ir` | the project's own checks of what the sign-off command does not measure |
+| `make skew-decomposition`, `make eco-skew-decomposition` | a diagnosis, not a check: the flat skew at SS split into the spread of the arrivals, the derate and the Liberty's capacitance ranges, on the sign-off outputs (`scripts/skew_decomposition.sh`) |
 | `make model` | the Murphi models (outside CI) |
 | `scripts/check_faults.sh` | shows each own check failing on a damaged input |
 
