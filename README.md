@@ -116,9 +116,10 @@ It runs, two groups side by side: `signoff run --only lock,design,bench,coverage
 levels, the macro model test, the bank flow through global placement (`make ci-flow`) with
 `signoff run --early` on its database and the floorplan check (and that check failing on a
 damaged copy), and the top's synthesis with `signoff run --early` on its netlist. It ends with a
-line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of 09d514a with an
-empty HOME and no flow variables set (`CI_THREADS=2`, `CI_SIGNOFF_THREADS=2`, on a machine busy
-with the release candidate's build) it gave `ci: 9 passed, 0 failed` in 27 minutes.
+line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of 883a1f2 with an
+empty HOME and no flow variables set, on an otherwise idle machine, `.ci/run` gave `ci: 9 passed,
+0 failed` in 8 minutes 26 seconds (27 minutes at 09d514a with `CI_THREADS=2`,
+`CI_SIGNOFF_THREADS=2` on a machine busy with a release build).
 
 ## Building
 
