@@ -80,25 +80,27 @@ die is 144.342 x 96.930 um (13,991 um2, core 142.182 x 94.770 um), sized for 54%
 | Banned cells of the kit update | 0 after the ECO | bank 1 before its ECO, 0 after; top 4 (AOI221x1) before, 0 after | ECO stage reports and `make check-eco-levels`, release 1.2 run (715abf1) |
 
 Known weaknesses, also in `signoff/pending` where a check covers them: the surviving mutants that
-no test reaches through the ports (bank numbers 1, 8 and 106: a drain re-read of emptied slots,
-an inverted payload gate clock that nothing reads in the loading cycle, an idle scan-slot bit
-that reaches only disabled macro address pins; their reasons are in the closing notes of the
-function checks); a `rst_fabric_n` pulse in test mode that holds no core clock edge while the
-output FIFO holds words repeats those words, which the specification rules out; the flat skew at
-SS is over its limit, with the top's registers spread over 506 to 545 ps against the banks' 483
-to 529 ps and of the 124.4 ps the arrivals themselves spread 55.9 ps, the 5% derate adds about 35 ps and the Liberty's input capacitance ranges, whose lower values load the early analysis, about 33 ps (`make skew-decomposition`, `runs/clock_skew_decomposition.rst`); on flat timing the row budget counts
-from a different register than in the top's own run (31.8 ps later on the row-input paths), so
-the timing ECO holds the row inputs to that offset; the timing ECO routes the whole top again, since an incremental route on this top
-stops on the merge registers' scan pins (DRT-1231); the bank's own hold at SS is +2.0 ps against
-its derived input budget (flat timing, with the top's real launch, reads +33.0 ps at SS); in the
-top's kit-update ECO a resized cell whose new size does not fit in place takes its old size one
-Vt faster instead (two cells in the release 1.0 run), so repair's sizing is not always kept; the
-top ECO's first detailed route stops on a scan-enable pin without access point (DRT-1231) on a
-net that the ECO did not touch, and the stage's second session routes it from the start (12
-minutes lost each time); the top's own timing reads a bank through Liberty views whose setup arcs
-carry no derate, about 52 ps more optimistic than flat timing on the crossbar lines into the banks
-after the kit update, so the top ECO is repaired against flat timing in its flat rounds, while the
-frozen top's flow is not (its flat setup is met, +14.2 ps).
+no test reaches through the ports (bank numbers 1, 8 and 106: a drain re-read of emptied slots, an
+inverted payload gate clock that nothing reads in the loading cycle, an idle scan-slot bit that
+reaches only disabled macro address pins; their reasons are in the closing notes of the function
+checks); a `rst_fabric_n` pulse in test mode that holds no core clock edge while the output FIFO
+holds words repeats those words, which the specification rules out; the flat skew at SS is over its
+limit, with the top's registers spread over 506 to 545 ps against the banks' 483 to 529 ps, and of
+the 124.4 ps the arrivals themselves spread 55.9 ps, the 5% derate adds about 35 ps and the
+Liberty's input capacitance ranges, whose lower values load the early analysis, about 33 ps (`make
+skew-decomposition`, `runs/clock_skew_decomposition.rst`); on flat timing the row budget counts
+from a different register than in the top's own run (31.8 ps later on the row-input paths), so the
+timing ECO holds the row inputs to that offset; the timing ECO routes the whole top again, since an
+incremental route on this top stops on the merge registers' scan pins (DRT-1231); the bank's own
+hold at SS is +2.0 ps against its derived input budget (flat timing, with the top's real launch,
+reads +33.0 ps at SS); in the top's kit-update ECO a resized cell whose new size does not fit in
+place takes its old size one Vt faster instead (two cells in the release 1.0 run), so repair's
+sizing is not always kept; the top ECO's first detailed route stops on a scan-enable pin without
+access point (DRT-1231) on a net that the ECO did not touch, and the stage's second session routes
+it from the start (12 minutes lost each time); the top's own timing reads a bank through Liberty
+views whose setup arcs carry no derate, about 52 ps more optimistic than flat timing on the
+crossbar lines into the banks after the kit update, so the top ECO is repaired against flat timing
+in its flat rounds, while the frozen top's flow is not (its flat setup is met, +14.2 ps).
 
 ## Tools
 
