@@ -20,12 +20,12 @@ dedup_bank_RTL := $(filter-out $(TOP_ONLY_RTL),$(RTL))
 dedup_top_RTL := $(RTL)
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
-.PHONY: all model test-models platform ci-flow ci \
-	check-reset check-scan check-flat-timing check-levels check-ir check-faults \
+.PHONY: all model test-models platform derated-libs ci-flow ci \
+	check-reset check-scan check-flat-timing check-view-agreement check-levels check-ir check-faults \
 	bank-synth bank-floorplan bank-gpl bank-place bank-abstract bank-kit-update bank-image \
 	top-synth top-floorplan top-gpl top-place top-kit-update top-image \
 	views signoff signoff-bank signoff-top signoff-bank-eco signoff-top-eco \
-	check-eco check-eco-levels check-eco-scan check-eco-reset check-eco-flat-timing check-eco-ir skew-decomposition eco-skew-decomposition \
+	check-eco check-eco-levels check-eco-scan check-eco-reset check-eco-flat-timing check-eco-view-agreement check-eco-ir skew-decomposition eco-skew-decomposition tree-flat-timing \
 	clean-bank clean-top FORCE
 
 all: bank-place top-place
@@ -52,6 +52,11 @@ check-flat-timing:
 check-levels:
 	openroad -no_init -no_splash -exit scripts/level_figures.tcl
 
+# The top's own timing through the banks' views against flat timing, on the crossbar lines into
+# the banks and the banks' lines into the merge (scripts/view_agreement.tcl)
+check-view-agreement:
+	sta -no_init -exit scripts/view_agreement.tcl
+
 check-ir:
 	scripts/ir_sum.py
 
@@ -62,7 +67,7 @@ check-faults:
 # scan shift and the reset simulation on their netlists, flat timing and the IR sum on their
 # sign-off runs.
 ECO_SIGNOFF := $(BUILD)/signoff
-check-eco: check-eco-levels check-eco-scan check-eco-reset check-eco-flat-timing check-eco-ir
+check-eco: check-eco-levels check-eco-scan check-eco-reset check-eco-flat-timing check-eco-view-agreement check-eco-ir
 
 check-eco-levels:
 	BANK_PLACED_ODB= BANK_ODB=$(BUILD)/dedup_bank_eco/6_final.odb TOP_ODB=$(BUILD)/dedup_top_eco/6_final.odb \
@@ -83,6 +88,13 @@ check-eco-flat-timing:
 		FLAT_BANK_SPEF=$(ECO_SIGNOFF)/dedup_bank_eco/parasitics/CORNER.spef FLAT_WORK=build/checks/flat_timing_eco \
 		sta -no_init -exit scripts/flat_timing.tcl
 
+check-eco-view-agreement:
+	FLAT_NETLIST=$(ECO_SIGNOFF)/dedup_top_eco/layout/final.v FLAT_BANK_NETLIST=$(ECO_SIGNOFF)/dedup_bank_eco/layout/final.v \
+		FLAT_SPEF=$(ECO_SIGNOFF)/dedup_top_eco/parasitics/CORNER.spef \
+		FLAT_BANK_SPEF=$(ECO_SIGNOFF)/dedup_bank_eco/parasitics/CORNER.spef \
+		AGREE_BANK_LIB=$(BUILD)/views/dedup_bank_eco/dedup_bank_CORNER.lib AGREE_WORK=build/checks/view_agreement_eco \
+		sta -no_init -exit scripts/view_agreement.tcl
+
 # Diagnosis of the flat skew at SS (not a check): the judged figure split into the spread of the
 # arrivals, the derate and the Liberty's capacitance ranges (scripts/skew_decomposition.sh).
 skew-decomposition:
@@ -93,6 +105,24 @@ eco-skew-decomposition:
 		FLAT_SPEF=$(ECO_SIGNOFF)/dedup_top_eco/parasitics/CORNER.spef \
 		FLAT_BANK_SPEF=$(ECO_SIGNOFF)/dedup_bank_eco/parasitics/CORNER.spef SKEW_WORK=build/checks/skew_decomposition_eco \
 		scripts/skew_decomposition.sh SS func
+
+# FLAT TIMING BEFORE ROUTING
+# Both levels' clocked databases (TREE_STAGE) with their wires estimated from placement, timed
+# flat in func mode at SS, and the skew split into its parts. A diagnosis for judging a tree
+# before routing; its slack is that of an unrepaired design and is not judged.
+TREE_STAGE ?= 4_1_tree
+TREE_WORK := build/checks/tree_flat_timing
+TREE_FLAT := FLAT_NETLIST=$(BUILD)/dedup_top/estimate/$(TREE_STAGE).v \
+	FLAT_BANK_NETLIST=$(BUILD)/dedup_bank/estimate/$(TREE_STAGE).v \
+	FLAT_SPEF=$(BUILD)/dedup_top/estimate/$(TREE_STAGE).spef \
+	FLAT_BANK_SPEF=$(BUILD)/dedup_bank/estimate/$(TREE_STAGE).spef FLAT_MODES=func FLAT_CORNERS=SS
+
+$(BUILD)/%/estimate/$(TREE_STAGE).v: $(BUILD)/%/$(TREE_STAGE).odb flow/stages/estimate.tcl
+	$(call run_stage,$*,env STAGE=$(TREE_STAGE) $(OPENROAD),estimate)
+
+tree-flat-timing: $(BUILD)/dedup_bank/estimate/$(TREE_STAGE).v $(BUILD)/dedup_top/estimate/$(TREE_STAGE).v
+	-$(TREE_FLAT) FLAT_WORK=$(TREE_WORK) sta -no_init -exit scripts/flat_timing.tcl
+	$(TREE_FLAT) SKEW_WORK=$(TREE_WORK)/decomposition scripts/skew_decomposition.sh SS func
 
 check-eco-ir:
 	scripts/ir_sum.py $(ECO_SIGNOFF)/dedup_bank_eco/report.json $(ECO_SIGNOFF)/dedup_top_eco/report.json
@@ -119,6 +149,24 @@ build/platform/ready:
 $(BUILD)/kit_update/rcx_patterns.rules: scripts/kit_update_rules.py flow/lib/kit_update.tcl \
 		$(PLATFORM_DIR)/rcx_patterns.rules
 	scripts/kit_update_rules.py $(PLATFORM_DIR)/rcx_patterns.rules $@
+
+# DERATED LIBERTY
+# The timing views are written from copies of the Liberty files that they read, with the cell
+# delay tables scaled by the bank's early and late derates, because write_timing_model drops
+# set_timing_derate. The generator reads the factors from the bank's constraints. The ready file
+# holds its summary, so that the views' stamps change when the factors do.
+DERATED_LIBS := $(BUILD)/derated_libs/ready
+DERATE_SDC := $(SDC_DIR)/dedup_bank_common.sdc
+MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+derated-libs: $(DERATED_LIBS)
+
+$(DERATED_LIBS): scripts/derate_liberty.py $(DERATE_SDC) build/platform/ready $(MACRO_LIBS)
+	@mkdir -p $(@D)
+	scripts/derate_liberty.py $(DERATE_SDC) early $(@D)/early build/platform/lib/*.lib $(MACRO_LIBS) > $@.new
+	scripts/derate_liberty.py $(DERATE_SDC) late $(@D)/late build/platform/lib/*.lib $(MACRO_LIBS) >> $@.new
+	@mv $@.new $@
+	@cat $@
 
 # CONTENT STAMPS
 # A stamp holds the sha256 of a stage's inputs and is rewritten only when they change, so a stage
@@ -240,7 +288,7 @@ $(BUILD)/$(1)/$(1)_final.png: $(BUILD)/$(1)/6_final.odb flow/stages/image.tcl
 # GDS, LEF, one Liberty view a corner (each in a session of its own), netlist, SPEF, SDC and the
 # pin order, under $(BUILD)/views/BLOCK.
 $(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef flow/stages/views.tcl \
-		$$($(1)_COMMON) FORCE
+		$(DERATED_LIBS) scripts/derate_liberty.py $$($(1)_COMMON) FORCE
 	$$(stamp)
 
 $(1)_VIEWS := $(BUILD)/views/$(1)/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/views/$(1)/$(1)_$(corner).lib)
@@ -309,7 +357,8 @@ bank-place: $(BUILD)/dedup_bank/3_place.odb
 bank-kit-update: $(BUILD)/dedup_bank/reports/kit_update.rpt
 bank-image: $(BUILD)/dedup_bank/dedup_bank_place.png
 
-$(BUILD)/dedup_bank/stamps/abstract: $(BUILD)/dedup_bank/5_1_grt.odb flow/stages/abstract.tcl $(dedup_bank_COMMON) FORCE
+$(BUILD)/dedup_bank/stamps/abstract: $(BUILD)/dedup_bank/5_1_grt.odb flow/stages/abstract.tcl $(DERATED_LIBS) \
+		scripts/derate_liberty.py $(dedup_bank_COMMON) FORCE
 	$(stamp)
 
 bank-abstract: $(BANK_ABSTRACT)
@@ -341,7 +390,8 @@ views: bank-views top-views
 # that can, and make fails if any of them failed.
 signoff:
 	@$(MAKE) -k signoff-bank signoff-top signoff-bank-eco signoff-top-eco; first=$$?; \
-	$(MAKE) -k views check-reset check-scan check-flat-timing check-levels check-ir check-faults check-eco; \
+	$(MAKE) -k views check-reset check-scan check-flat-timing check-view-agreement check-levels check-ir check-faults \
+		check-eco; \
 	second=$$?; \
 	[ $$first -eq 0 ] && [ $$second -eq 0 ] || { echo "signoff: some runs or checks failed, see above"; exit 1; }
 

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by reviewers who had no part in it, in three
 passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). Each finding
 below was shown with a failing case, and the plan was fixed as listed. L6 and L7 were raised
-against the plan after that review and are kept in the same form.
+against the plan after that review, and B5 against its skew budget after the release 1.2 run, and
+they are kept in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +163,19 @@ against the plan after that review and are kept in the same form.
        220 ps bank and 45 ps derate and margin. Skew split as 25 ps and 45 ps with the derate
        included.
      - The insertion and skew script on flat timing after the clock tree, in both builds
+   * - B5
+     - The release 1.2 run (715abf1) reads 124.4 ps of flat skew at SS: 55.9 ps of spread, about
+       35 ps of derate and about 33 ps from the Liberty's input capacitance ranges, whose lower
+       values load the early path. B4's split did not count the capacitance ranges, and the
+       bank's stock tree put nine stages and about 230 ps behind each gated register, so the
+       unshared path was about 350 ps and derate and capacitance ranges alone took 68 ps.
+     - major
+     - Skew budget rebuilt from the three parts as fractions of the unshared path (plan, Clock
+       insertion and skew). The bank's tree is built by script at a fixed depth and its leaves
+       are balanced by drive steps, the top's leaves too, and the top's tree stage times its
+       clock nets on M7. Bank tree 200 ps, spread 32 ps, skew 95 ps after the kit update.
+     - ``make tree-flat-timing`` at the tree stage, and ``make check-flat-timing`` and ``make
+       check-eco-flat-timing`` on the routed builds
    * - Note
      - The kit's fakeram simulation models OR each write into the stored word, so the clearing
        sweep clears nothing in a plain simulation.

@@ -263,7 +263,16 @@ the SDC of every set by ``flow/stages/views_modes.tcl``. The rules are in ``flow
   ``timing_views`` is set. The top's set them in every session, so the top's timing views read its
   functional constraints through ``flow/view_constraints/dedup_top_func.sdc``, which disables
   ``set_driving_cell`` while they are read.
-- The Liberty views carry no derate, because the parent derates every instance again. Their arcs
+- The Liberty views carry the block's own derates. ``write_timing_model`` ignores
+  ``set_timing_derate``, so the views are written from copies of the kit's Liberty files whose
+  cell delay tables are scaled by the derates of ``constraints/dedup_bank_common.sdc``
+  (``scripts/derate_liberty.py``, ``make derated-libs``). The early copies time min analysis and
+  the late copies max analysis, so a setup arc takes the late data and early clock inside the
+  block and a hold arc the reverse. Wire delays inside the block are not derated, which leaves
+  out about 2 ps of the bank's clock insertion at SS and 1 to 2 ps of each setup and hold arc.
+- The clock-to-output arcs come from the block's late analysis alone. The top's constraints
+  therefore set the cell delay derate of the bank instances to 1.0 late and to 0.95 / 1.05
+  early, which brings those arcs back to the early derate in the top's hold checks. The arcs
   through the macros rest on the kit's typical-only SRAM model and are estimates.
 - The SDC views have every budget resolved to a number, measured from the clock pin of the
   register nearest the mean clock arrival on the extracted routes, so they need no script of the

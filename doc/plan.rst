@@ -589,13 +589,20 @@ The core clock enters at the southwest corner, where the chip's clock spine ends
 - From the centre a balanced H-tree on M7/M6 with non-default rules reaches the eight bank clock
   pins at the middle of their pin edges, 152 + 76 + 50 = 278 um on every branch, and feeds the
   local trees of the spine. The longest path from the pin to a bank is about 457 + 278 = 735 um.
-- Inside a bank a stock tree is built, with the macros' clock pins on the register tree. At both
-  levels every leaf whose sinks arrive more than 10 ps before the 90th percentile of all sinks
-  then gets a small buffer ahead of its driver, which narrows the spread without raising the
-  insertion and adds little clock power.
-- Clock buffers and clock gates are LVT at both levels. Clock wires are estimated on M5
-  (``set_wire_rc -clock``), because the platform's default clock estimate is about 2.7 times as
-  resistive as M5 and would oversize the tree.
+- Inside a bank the tree is built by script at a fixed depth: a BUFx24 root, eight BUFx24 branch
+  buffers, then the clock gates (ICGx4, each moved to the middle of its leaves and followed by a
+  BUFx24 drive) or, for the free registers, a group buffer and a drive in their place, and leaf
+  buffers for groups of at most 24 registers within 30 um. The stock tree builder gave the gated
+  registers nine stages and 238 ps. The macros' clock pins hang on the register tree.
+- At both levels every leaf whose sinks arrive more than a tolerance (20 ps in the bank, 10 ps at
+  the top) before the 90th percentile of all sinks gets a small buffer ahead of its driver. Every
+  leaf buffer is then taken one drive step at a time (BUFx4 to BUFx24) towards a high percentile
+  of the leaves' mean arrivals (97th in the bank, 90th at the top), the leaves still early at the
+  smallest drive get a delay buffer, and the drives are set once more. A drive step moves a leaf
+  by a few ps, where a delay buffer moves it by about 30 ps.
+- Clock buffers are SLVT and clock gates LVT at both levels. Clock wires are estimated on M5 in
+  the bank and on M7 at the top, where the trunk and H-tree run (``set_wire_rc -clock``). On M5
+  the top's tree stage put the bank pins about 95 ps later than the extracted routes did.
 
 The fabric clock enters on the east edge next to the FIFO's read side and drives a local tree.
 
@@ -704,28 +711,58 @@ of the closure pass.
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-=====================================================  ====
-Insertion share                                        ps
-=====================================================  ====
-top trunk and H-tree to each bank pin, about 735 um    330
-inside a bank, behind a clock gate                     220
-late derate, 5% of 550                                 28
-margin                                                 17
-limit                                                  595
-=====================================================  ====
+Flat skew is the late arrival at one sink less the early arrival at another, less the late-early
+difference at their last common pin. The part of the two paths that they share drops out, and
+three things make up the rest:
 
-Skew is at most 100 ps with the 5% derate on the unshared tree included. Bank pin arrivals are
-held within 25 ps of each other and the sinks of a bank within 45 ps, so two sinks differ by at
-most 25 + 45 = 70 ps, and 30 ps remain for the kit update. The spine's flops are balanced to the
-banks' sinks.
+- the spread of the nominal arrivals,
+- the 5% derate, late on one path and early on the other, which adds 10% of the unshared path,
+- the Liberty's input capacitance ranges. Early analysis loads every net with the lower value of
+  each pin's range (INVx13 pin A 5.28 against 7.45 fF), which makes the early path about 9% of
+  the unshared path faster again.
 
-- Two bank pins share the trunk and part at the centre. Each has about 330 x 278 / 735 = 125 ps
-  of its own, so the derate takes about 0.05 x 2 x 125 = 12 ps of the 25 ps.
-- Within a bank the unshared part is at most the 220 ps tree, so the derate takes at most
-  0.05 x 2 x 220 = 22 ps of the 45 ps.
+The release 1.2 run (715abf1) gives the split at SS. Its worst pair, a gated probe-entry register
+of ``u_bank3`` and a row-input register of the top, read 124.4 ps: 55.9 ps of spread, about 35 ps
+of derate and about 33 ps of capacitance ranges. From the derate term the two unshared paths add
+up to 35 / 0.05 = 700 ps, about 350 ps each, so derate and capacitance ranges together cost about
+0.19 of the unshared path. The shared part, the trunk from the ``clk_core`` pin to the H-tree's
+centre, is about 170 ps (547 ps of insertion less 350 ps and the derate on it). It is free, since
+common-path pessimism removal takes it out, so a longer trunk costs insertion and no skew. Every
+stage after the centre costs about 0.19 of its delay.
 
-Both figures are measured by the project's insertion and skew script on flat timing, because the
-sign-off command counts only one level's registers.
+The unshared path of a bank register is the top's H-tree from the centre to the bank pin and the
+bank's own tree. A register of the top is clocked from the same centre through a chain and a tree
+of its own that are as long. The H-tree's wire from the centre to a bank pin is 278 um on every
+branch, and at the tree stage four INVx13 stages 90 um apart cover it in about 150 ps on M7
+(about 125 ps extracted). Two stages of BUFx24 170 um apart took 164 ps, and six INVx13 stages
+60 um apart 162 ps, so the H-tree stays as it is and the bank's tree is where the unshared path
+can shrink.
+
+================================================  ===========  ======
+Share at SS after the kit update, ps              release 1.2  plan
+================================================  ===========  ======
+shared trunk, pin to centre                       170          170
+top H-tree, centre to bank pin                    125          125
+bank tree, pin to register                        230          200
+unshared path                                     355          325
+derate, 0.10 of the unshared path                 35           33
+capacitance ranges, 0.09 of the unshared path     33           30
+spread of the nominal arrivals                    56           32
+skew                                              124          95
+insertion, late with derate                       547          520
+================================================  ===========  ======
+
+The spread of 32 ps is split as 2 ps between bank pins (the H-tree is symmetrical and its pins
+arrive within 1.6 ps at the tree stage), 25 ps within a bank, and 5 ps for the top's registers,
+which are clocked at the middle of the banks' window. The kit update's extra wire capacitance
+lengthens the unshared path by about 3% (535.6 against 520.9 ps of nominal insertion in the
+release 1.2 run), which the 5 ps left below the 100 ps limit covers. Insertion stays well inside
+595 ps.
+
+We measure both figures on flat timing, because the sign-off command counts only one level's
+registers: at the tree stage on the placed and clocked databases with estimated wires (``make
+tree-flat-timing``, which also splits the skew into its parts), and after sign-off on the
+extracted builds (``make check-flat-timing``, ``make check-eco-flat-timing``).
 
 Static IR drop
 ~~~~~~~~~~~~~~

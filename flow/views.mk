@@ -44,7 +44,7 @@ endef
 # the frozen build's are.
 define eco_views
 $(3)/stamps/views: $(3)/6_final.odb $(3)/6_final.spef flow/stages/views_eco.tcl flow/$(2)/setup.tcl \
-		$(FLOW_LIB) $(wildcard $(SDC_DIR)/$(2)_*.sdc) $(4) FORCE
+		$(FLOW_LIB) $(wildcard $(SDC_DIR)/$(2)_*.sdc) $(DERATED_LIBS) scripts/derate_liberty.py $(4) FORCE
 	$$(stamp)
 
 $(1)_VIEWS := $(addprefix $(BUILD)/views/$(1)/$(2),.lef .v _pin_order.rpt _SS.lib _TT.lib _FF.lib)

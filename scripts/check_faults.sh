@@ -107,6 +107,13 @@ else
   failures=$((failures + 1))
 fi
 
+# VIEW AGREEMENT
+# A bank timing view that is not there must stop the comparison.
+mkdir -p "$work/agreement"
+expect "view_agreement without the bank's timing view" "no bank timing view" "$work/agreement/missing.log" \
+  env AGREE_BANK_LIB="$work/agreement/missing/dedup_bank_CORNER.lib" AGREE_WORK="$work/agreement/missing" \
+  sta -no_init -exit scripts/view_agreement.tcl
+
 # LEVEL FIGURES
 # Every RVT cell of a copy of the bank database becomes its SLVT twin.
 mkdir -p "$work/levels"

@@ -43,6 +43,10 @@ set report_paths {macro_to_decision u_pair*_key/u_macro/rd_out*}
 # parasitics and the flat timing of the top.
 set setup_margin 10
 set hold_margin 8
+# Endpoints that repair leaves inside the hold margin get a buffer each. The input capture flops
+# sit about 20 ps after the mean clock arrival that the input budgets count from, and repair left
+# 170 of them between 0 and 8 ps at the tree stage, which the routed tree took to -7.8 ps at FF.
+set hold_mend_margin 8
 # repair_design aims this far (percent) inside the slew and capacitance limits, so that extracted
 # wires stay under them.
 set slew_margin 10

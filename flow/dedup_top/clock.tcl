@@ -16,6 +16,13 @@ set clock_insertion_ps 595    ;# to every sink, the banks' own insertion include
 set clock_gate_buffer BUFx2_ASAP7_75t_L
 set clock_gate_tolerance_ps 10
 set clock_leaf_tolerance_ps 10   ;# leaves this far before the 90th percentile get a stage more
+set clock_second_tolerance_ps 10 ;# the same once the drives are set
+set clock_leaf_sizes {
+  BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+}
+set clock_size_tolerance_ps 3   ;# leaves this far from the target take a drive step
+set clock_size_percentile 0.9   ;# of the leaves' mean arrivals, the target of the drive steps
 set clock_skew_ps 100
 
 # One clock buffer or inverter at (x, y) um, driven by net input. Returns the net it drives, and
@@ -139,7 +146,7 @@ proc add_delay {knobs target} {
 proc build_clock_tree {} {
   global clock_buffers clock_root_buffer clock_pin_buffer clock_tap_inverter clock_pin_load
   global clock_pin_skew_ps clock_delay_buffer extra_libs
-  global clock_held_nets clock_inversions spine_tree_offset
+  global clock_held_nets clock_inversions spine_tree_offset clock_leaf_target_ps
   set clock_held_nets {}
   set clock_inversions [dict create]
   set block_db [ord::get_db_block]
@@ -342,8 +349,11 @@ proc build_clock_tree {} {
 
   # SPINE BALANCE
   # The spine's flops are clocked with the banks' own sinks: at the mean arrival at the bank pins
-  # plus the middle of the bank's insertion, which its Liberty view gives as its shortest and
-  # longest clock tree paths.
+  # plus the bank's longest clock tree path in its Liberty view, which carries the late derate as
+  # the arrivals here do. On flat timing of the placed top over the routed bank, the top's
+  # registers then sit at the banks' median. The view's shortest path is an early one, with the
+  # lower pin capacitances, and the middle of the two put the top's registers 14 ps before the
+  # banks' median. The target is also the one that the leaves are balanced to (clock_leaf_target_ps).
   set view [string map [list CORNER SS] [lindex $extra_libs 0]]
   set handle [open $view]
   set text [read $handle]
@@ -354,7 +364,7 @@ proc build_clock_tree {} {
       error "clock: no ${side}_clock_tree_path in $view"
     }
   }
-  set bank_insertion [expr {($bank_min + $bank_max) / 2.0}]
+  set bank_insertion $bank_max
 
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -366,6 +376,7 @@ proc build_clock_tree {} {
   set pin_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals]}]
   set pin_spread [expr {[tcl::mathfunc::max {*}$pin_arrivals] - [tcl::mathfunc::min {*}$pin_arrivals]}]
   set spine_target [expr {$pin_mean + $bank_insertion}]
+  set clock_leaf_target_ps $spine_target
   puts [format "clock: bank pins %.1f to %.1f ps, bank view %.1f to %.1f ps, spine target %.1f ps" \
     [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $bank_min $bank_max $spine_target]
   if {$pin_spread > $clock_pin_skew_ps} {

@@ -35,6 +35,9 @@ set signal_layers M2-M7
 # The router gives the clock layers only to clock nets that drive no register, which here are the
 # trunk, the H-tree and the upper levels of the local trees.
 set clock_layers M6-M7
+# Placement estimates time the clock nets on M7, where the trunk and H-tree run. On M5 the tree
+# stage put the bank pins about 95 ps later than the extracted routes did.
+set clock_estimate_layer M7
 
 # CLOCK TREE AND ROUTING
 # Repair aims past zero by these margins (ps), which cover the step from estimated to extracted

@@ -260,13 +260,14 @@ proc write_clock_report {file insertion_ps skew_ps} {
 
 # HOLD MENDING
 # repair_timing -hold leaves a few endpoints that it reports it cannot repair (RSZ-0064), such as
-# a port's capture flop. Each endpoint still short of hold at any corner gets one buffer ahead of
-# its pin in a round, and the rounds repeat until none is left. Returns the buffers added.
-proc mend_hold {buffer_master estimate {rounds 4}} {
+# a port's capture flop. Each endpoint still short of the margin (ps) at any corner gets one
+# buffer ahead of its pin in a round, and the rounds repeat until none is left. Returns the
+# buffers added.
+proc mend_hold {buffer_master estimate {margin 0} {rounds 4}} {
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     set endpoints {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
       set pin [get_property $path endpoint]
       set name [get_full_name $pin]
       if {[get_property $pin direction] eq "input" && $name ni $endpoints} {
@@ -296,7 +297,8 @@ proc mend_hold {buffer_master estimate {rounds 4}} {
 # side and raised the bank's IR drop from 0.62% to 0.84%. Rounds repeat until no leaf is early.
 # Held nets (a script's own trunk) are left alone. Needs propagated clocks. Returns the buffers
 # added.
-proc balance_leaves {buffer_master tolerance {percentile 0.9} {rounds 4}} {
+set clock_leaf_delays 0
+proc balance_leaves {buffer_master tolerance {percentile 0.9} {core_target ""} {rounds 4}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set added 0
@@ -319,7 +321,7 @@ proc balance_leaves {buffer_master tolerance {percentile 0.9} {rounds 4}} {
       }
       foreach pin $sinks {
         set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL"} {
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
           continue
         }
         set sink_master [[[$iterm getInst] getMaster] getName]
@@ -336,8 +338,12 @@ proc balance_leaves {buffer_master tolerance {percentile 0.9} {rounds 4}} {
       if {[llength $arrivals] < 2} {
         continue
       }
-      # The target is set in the first round, before any leaf has moved.
+      # The target is set in the first round, before any leaf has moved, unless clk_core has
+      # one given.
       set clock_name [get_property $clock name]
+      if {$clock_name eq "clk_core" && $core_target ne ""} {
+        dict set targets $clock_name $core_target
+      }
       if {![dict exists $targets $clock_name]} {
         set arrivals [lsort -real $arrivals]
         dict set targets $clock_name [lindex $arrivals [expr {int($percentile * ([llength $arrivals] - 1))}]]
@@ -367,8 +373,12 @@ proc balance_leaves {buffer_master tolerance {percentile 0.9} {rounds 4}} {
           continue
         }
         set parent [$input getNet]
-        set buffer [odb::dbInst_create $block $master clkbuf_leaf_delay_$added]
-        set net [odb::dbNet_create $block clknet_leaf_delay_$added]
+        # A second call numbers on after the first one's buffers.
+        while {[$block findInst clkbuf_leaf_delay_$::clock_leaf_delays] ne "NULL"} {
+          incr ::clock_leaf_delays
+        }
+        set buffer [odb::dbInst_create $block $master clkbuf_leaf_delay_$::clock_leaf_delays]
+        set net [odb::dbNet_create $block clknet_leaf_delay_$::clock_leaf_delays]
         $net setSigType CLOCK
         $input disconnect
         [$buffer findITerm A] connect $parent
@@ -390,4 +400,81 @@ proc balance_leaves {buffer_master tolerance {percentile 0.9} {rounds 4}} {
   global_connect
   puts "clock: $added buffers ahead of early leaves"
   return $added
+}
+
+# LEAF SIZES
+# Each leaf buffer of clk_core whose registers arrive on average more than the tolerance before
+# the target (given, or a percentile of the leaves' mean arrivals) is taken one drive down the list, and one that is late
+# by more than the tolerance one drive up, in rounds until none moves. A drive step moves a leaf by
+# a few ps, where a delay buffer ahead of it moves it by about 30. A leaf that would step back the
+# way it came stays where it is, since its step is wider than the tolerance band. Macro clock pins
+# count with the registers. Needs propagated clocks. Returns the number of swaps.
+proc balance_leaf_sizes {masters tolerance {percentile 0.5} {target ""} {rounds 8}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swaps 0
+  set direction [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set leaves [dict create]
+    set sinks [all_registers -clock clk_core -clock_pins]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend sinks {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"]
+      }
+    }
+    foreach pin $sinks {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "INF" || $arrival eq "-INF"} {
+        continue
+      }
+      dict lappend leaves $inst $arrival
+    }
+    set means [dict create]
+    dict for {inst values} $leaves {
+      dict set means $inst [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    if {$target eq ""} {
+      set sorted [lsort -real [dict values $means]]
+      set target [lindex $sorted [expr {int($percentile * ([llength $sorted] - 1))}]]
+    }
+    set moved 0
+    dict for {inst mean} $means {
+      set index [lsearch -exact $masters [[$inst getMaster] getName]]
+      if {$mean < $target - $tolerance && $index > 0} {
+        set step -1
+      } elseif {$mean > $target + $tolerance && $index < [llength $masters] - 1} {
+        set step 1
+      } else {
+        continue
+      }
+      if {[dict exists $direction $inst] && [dict get $direction $inst] != $step} {
+        continue
+      }
+      dict set direction $inst $step
+      $inst swapMaster [$db findMaster [lindex $masters [expr {$index + $step}]]]
+      incr moved
+    }
+    puts [format "clock: size round %d, target %.1f ps, %d of %d leaves resized" $round $target $moved [dict size $means]]
+    incr swaps $moved
+    if {$moved == 0} {
+      break
+    }
+  }
+  return $swaps
 }

@@ -1,9 +1,9 @@
 # LIBRARIES AND LAYOUT VIEWS
-proc liberty_files {corner vts} {
+proc liberty_files {corner vts {folder build/platform/lib}} {
   set files {}
   foreach vt $vts {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      lappend files {*}[glob build/platform/lib/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib]
+      lappend files {*}[glob $folder/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib]
     }
   }
   return $files
@@ -34,6 +34,29 @@ proc read_libs {corner} {
   # The macros' Liberty is a typical view only. It is read at every corner and derated in the SDC.
   foreach macro {fakeram_256x128 fakeram7_256x34} {
     read_liberty $kit/lib/NLDM/$macro.lib
+  }
+  foreach lib $extra_libs {
+    read_liberty [string map [list CORNER $corner] $lib]
+  }
+}
+
+# Copies of the same files with the derates of constraints/dedup_bank_common.sdc in their cell
+# delay tables (scripts/derate_liberty.py, make derated-libs). The early copies time min paths and
+# the late ones max paths. The timing views of both levels are written from them, because
+# write_timing_model leaves set_timing_derate out of every arc, and the top's constraints derate
+# its cells by the same factors.
+proc read_derated_libs {corner} {
+  global extra_libs
+  set kit $::env(PLATFORM_DIR)
+  source $kit/liberty_suppressions.tcl
+  foreach {side min_max} {early -min late -max} {
+    set folder [file dirname [build_dir]]/derated_libs/$side
+    foreach lib [liberty_files $corner {RVT LVT SLVT} $folder] {
+      read_liberty $min_max $lib
+    }
+    foreach macro {fakeram_256x128 fakeram7_256x34} {
+      read_liberty $min_max $folder/$macro.lib
+    }
   }
   foreach lib $extra_libs {
     read_liberty [string map [list CORNER $corner] $lib]
@@ -130,8 +153,10 @@ proc set_wire_parasitics {{low_scale 1.0} {high_scale 1.0}} {
   lassign $signal_rc res cap
   set_wire_rc -signal -resistance $res -capacitance [expr {$cap * $weighted / $total}]
 
-  # Clock wires run on M5 and above, not at the platform's mean of 51 ohm/um.
-  set_wire_rc -clock -layer M5
+  # Clock wires run on M5 and above, not at the platform's mean of 51 ohm/um. A block whose
+  # clock nets run higher names its estimate's layer (clock_estimate_layer).
+  set layer [expr {[info exists ::clock_estimate_layer] ? $::clock_estimate_layer : "M5"}]
+  set_wire_rc -clock -layer $layer
 }
 
 # Slow and fast corners in one session, for repair after the tree. Each corner gets the cells of

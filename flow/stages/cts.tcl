@@ -43,7 +43,7 @@ allow_vt {RVT}
 set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-mend_hold BUFx2_ASAP7_75t_R -placement
+mend_hold BUFx2_ASAP7_75t_R -placement [expr {[info exists hold_mend_margin] ? $hold_mend_margin : 0}]
 set_dont_use $delay_cells
 set_case_analysis 0 $test_ports
 

@@ -118,10 +118,11 @@ proc net_pins {} {
 # lose shapes of the router's (seven M2 shapes were missing from a GDS so written).
 #
 # FLAT PASS
-# The top's own timing reads the banks through their timing views, whose setup arcs carry no
-# derate, where flat timing derates the bank's input path late and its capture clock early. On the
-# ECO build of the release 1.0 run the crossbar lines into two banks read at least +11.7 ps at
-# SS here and -40.3 ps on flat timing. A block that sets eco_flat_rounds has make time the ECO
+# The top's own timing reads the banks through their timing views, which may still differ from
+# flat timing on the crossbar lines into the banks. On the ECO build of the release 1.0 run, with
+# views that carried no derate, those lines read at least +11.7 ps at SS here and -40.3 ps on flat
+# timing. The views carry the bank's derates since (scripts/derate_liberty.py), and the pass
+# stays as the ECO's check against flat timing. A block that sets eco_flat_rounds has make time the ECO
 # top over the ECO banks flat after the passes above (scripts/flat_timing.tcl, func at SS, on the
 # outputs' own extraction) and write the output pins of the top's cells on the paths within the
 # setup margin; this pass (KIT_ECO_PASS=flat, KIT_ECO_ROUND, FLAT_SETUP_PINS) takes those cells one

@@ -32,11 +32,24 @@ clock_gates_to_lvt
 set hooks [unhook_macro_clocks $clock_hung_macros]
 build_clock_tree
 
+# BALANCE
+# The macros are hung once the gated branches and leaves are balanced, so that their leaves aim
+# at the registers' arrival after balancing and not at that of the bare tree. A block that lists
+# leaf sizes then takes each leaf, the macros' too, one drive step at a time towards its target.
+# The top's tree sets that target (clock_leaf_target_ps) to the banks' window, and the bank's
+# leaves aim at a percentile of their own arrivals.
 set ::clock_tree_built 1
 read_constraints [sdc_files func]
-hang_macro_clocks $hooks
+set leaf_target [expr {[info exists clock_leaf_target_ps] ? $clock_leaf_target_ps : ""}]
 balance_gated_branches $clock_gate_buffer $clock_gate_tolerance_ps
-balance_leaves $clock_gate_buffer $clock_leaf_tolerance_ps
+balance_leaves $clock_gate_buffer $clock_leaf_tolerance_ps 0.9 $leaf_target
+hang_macro_clocks $hooks
+if {[info exists clock_leaf_sizes]} {
+  balance_leaf_sizes $clock_leaf_sizes $clock_size_tolerance_ps $clock_size_percentile $leaf_target
+  # Leaves still early at the smallest drive get a delay buffer, and the drives are set again.
+  balance_leaves $clock_gate_buffer $clock_second_tolerance_ps 0.9 $leaf_target
+  balance_leaf_sizes $clock_leaf_sizes $clock_size_tolerance_ps $clock_size_percentile $leaf_target
+}
 
 # SCAN ORDER
 foreach chain $scan_chains {

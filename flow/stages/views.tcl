@@ -13,7 +13,8 @@ set_thread_count $::env(NUM_THREADS)
 # add to every arc, and with the clock propagated through the built tree.
 set ::timing_views 1
 set ::clock_tree_built 1
-load_stage 6_final $corner
+read_db [build_dir]/6_final.odb
+read_derated_libs $corner
 read_constraints [sdc_files func]
 read_spef [build_dir]/6_final.spef
 # The scan enable is left free in the view, so that it keeps the arc from the clock to scan_out,
@@ -21,8 +22,12 @@ read_spef [build_dir]/6_final.spef
 unset_case_analysis [get_ports scan_en]
 
 # TIMING VIEW
-# The block's own 5% and 10% derates are removed here, because the parent's constraints derate
-# every instance of the block again and the arcs would carry both.
+# The block's 5% and 10% derates are in the Liberty copies, since write_timing_model drops
+# set_timing_derate, so the constraints' own are removed. The setup arcs then take the late data
+# and early clock inside the block and the hold arcs the reverse, as in flat timing. The
+# clock-to-output arcs come from late analysis alone, and the parent's constraints scale them back
+# to early in its early analysis. Wire delays inside the block are not derated, about 2 ps of the
+# bank's clock insertion at SS.
 unset_timing_derate
 write_timing_model -library_name ${block}_$corner -cell_name $block $views/${block}_$corner.lib
 

@@ -15,13 +15,13 @@ set_thread_count $::env(NUM_THREADS)
 set ::timing_views 1
 set ::clock_tree_built 1
 read_db $source_dir/6_final.odb
-read_libs $corner
+read_derated_libs $corner
 read_constraints [sdc_files func]
 read_spef $source_dir/6_final.spef
 unset_case_analysis [get_ports scan_en]
 
 # TIMING VIEW
-# The parent derates every instance of the block again, so the block's own derates are removed.
+# The derates are in the Liberty copies, as for the frozen build's views (flow/stages/views.tcl).
 unset_timing_derate
 write_timing_model -library_name ${block}_$corner -cell_name $block $views/${block}_$corner.lib
 

@@ -138,8 +138,10 @@ empty HOME and no flow variables set, on an otherwise idle machine, `.ci/run` ga
 | `make bank-kit-update`, `make top-kit-update` | banned-cell count and timing of the final database extracted with the kit's rules and with the kit update's wire capacitance (rules written by `scripts/kit_update_rules.py` under `build/`) |
 | `make bank-eco` | the bank's kit-update ECO on a copy of its final database (`flow/stages/kit_eco.tcl`), signed off with `signoff/dedup_bank_eco.toml` |
 | `make top-eco` | the top's kit-update ECO on a copy of its final database with the ECO bank's views (run `make bank-eco-views` first), with its Vt and hold passes on extracted timing; signed off with `signoff/dedup_top_eco.toml` |
-| `make check-reset`, `check-scan`, `check-flat-timing`, `check-levels`, `check-ir` | the project's own checks of what the sign-off command does not measure |
+| `make check-reset`, `check-scan`, `check-flat-timing`, `check-view-agreement`, `check-levels`, `check-ir` | the project's own checks of what the sign-off command does not measure; `check-view-agreement` compares the top's own timing through the banks' views with flat timing on the 20 worst crossbar lines into the banks and the 20 worst bank lines into the merge, within 5 ps (`scripts/view_agreement.tcl`) |
 | `make skew-decomposition`, `make eco-skew-decomposition` | a diagnosis, not a check: the flat skew at SS split into the spread of the arrivals, the derate and the Liberty's capacitance ranges, on the sign-off outputs (`scripts/skew_decomposition.sh`) |
+| `make tree-flat-timing` | the same diagnosis before routing: both levels' clocked databases (`TREE_STAGE`, default `4_1_tree`) with estimated wires (`flow/stages/estimate.tcl`), timed flat in func mode at SS and split into the three parts |
+| `make derated-libs` | run-time copies of the kit's Liberty with the bank's early and late derates in their delay tables (`scripts/derate_liberty.py`), from which the timing views are written, since `write_timing_model` leaves `set_timing_derate` out |
 | `make model` | the Murphi models (outside CI) |
 | `scripts/check_faults.sh` | shows each own check failing on a damaged input |
 
