@@ -73,6 +73,26 @@ bank tree's views. In the last row the late end is a top register (``u_output_fi
 pointer synchronizer, 512.7 ps), the banks' registers arrive at 486.1 to 511.2 ps and the top's own
 at 493.4 to 512.7 ps.
 
-The stock trees' tree-stage figure (104.4 ps) came out 20 ps under their routed figure (124.4
-ps), but on M5 estimates of the top's tree. How far the new trees' 87.0 ps moves once routed is
-the question that the routed run answers.
+The routed bank's registers arrive about 12 ps earlier than its tree-stage estimate says, so the
+rows above misjudge where the top's registers should sit. The last rounds time the placed and
+clocked top over the routed bank instead (its netlist and extracted SPEF), with the top's tree
+built against that bank's views:
+
+=======================================================  ======  ======  ======  ======
+Top's target for its registers                           skew    spread  banks   top
+=======================================================  ======  ======  ======  ======
+pins + middle of the view's shortest and longest path    103.7   36.7    496     482
+pins + longest path less 12 ps, own 90th percentile      103.8   45.7    496     514
+pins + longest path, leaves balanced to it               101.3   43.0    501     505
+=======================================================  ======  ======  ======  ======
+
+(banks and top: median nominal arrival of their registers, ps). The first target put the top's
+registers 14 ps before the banks' median. In the second, the leaf balance aimed at the 90th
+percentile of the top's own sinks and ratcheted upwards in each pass. In the third, the leaf
+balance and drive steps aim at the spine target, and the two medians agree within 4 ps. The
+remaining spread is the banks' earliest register (``u_bank7/u_region_counters/freeze_request[3]``,
+478 ps nominal against a 5th percentile of 490 ps) against the top's latest (``u_merge``, 521
+ps). The third is the tree of the fourth attempt (50df869). Its derate and capacitance ranges add
+34.2 and 24.1 ps. The capacitance ranges cost 9 ps less than in release 1.2, but the derate as
+much, since the top's registers are clocked as late as the banks' and their unshared path is
+still about 350 ps (the bank's register about 310 ps).

@@ -29,7 +29,22 @@ unset_case_analysis [get_ports scan_en]
 # to early in its early analysis. Wire delays inside the block are not derated, about 2 ps of the
 # bank's clock insertion at SS.
 unset_timing_derate
-write_timing_model -library_name ${block}_$corner -cell_name $block $views/${block}_$corner.lib
+
+# The model's setup and hold arcs are single values at the port slews of the session. The bank's
+# input buffers gain about 0.3 ps per ps of slew, and the top's crossbar lines reach its pins at
+# 14 to 240 ps, so the model is written at each data slew below and its check values are joined
+# into tables on the pin's slew. The clock pin takes 65 ps, the slew of the top's tree at the bank
+# pins at SS, which adds about 12 ps through the bank's root buffer.
+set_input_transition 65 [get_ports clk_core]
+set slews {10 40 80 160 320}
+set models {}
+foreach slew $slews {
+  set_input_transition $slew [all_inputs -no_clocks]
+  lappend models $views/${block}_${corner}_$slew.lib
+  write_timing_model -library_name ${block}_$corner -cell_name $block [lindex $models end]
+}
+join_slew_models $slews $models 80 $views/${block}_$corner.lib
+file delete {*}$models
 
 # LAYOUT VIEW, NETLIST, PARASITICS, PIN ORDER
 if {$corner eq "SS"} {

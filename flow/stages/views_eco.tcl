@@ -22,8 +22,18 @@ unset_case_analysis [get_ports scan_en]
 
 # TIMING VIEW
 # The derates are in the Liberty copies, as for the frozen build's views (flow/stages/views.tcl).
+# The check values are tables on the data pin's slew, as there.
 unset_timing_derate
-write_timing_model -library_name ${block}_$corner -cell_name $block $views/${block}_$corner.lib
+set_input_transition 65 [get_ports clk_core]
+set slews {10 40 80 160 320}
+set models {}
+foreach slew $slews {
+  set_input_transition $slew [all_inputs -no_clocks]
+  lappend models $views/${block}_${corner}_$slew.lib
+  write_timing_model -library_name ${block}_$corner -cell_name $block [lindex $models end]
+}
+join_slew_models $slews $models 80 $views/${block}_$corner.lib
+file delete {*}$models
 
 # LAYOUT VIEW, NETLIST, PIN ORDER
 if {$corner eq "SS"} {
