@@ -10,6 +10,11 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_hung_macros {}
 set clock_max_span 90.0       ;# um between trunk and H-tree repeaters
 set spine_tree_offset 8.0     ;# um from the bank H-tree's axis to the spine tree's
+# The banks' registers sit 14.7 ps (late, derated) below their latest on flat timing of the top
+# placed over the routed bank of 50df869. The bank's views written at the top's clock slew
+# (65 ps) give a longest path 12.8 ps longer than those written at an ideal slew, at which the
+# top aimed with no offset and met the banks' median within 4 ps.
+set spine_bank_offset_ps 14.0
 set clock_pin_load 20.0       ;# fF on a bank clock pin above which it gets its own buffer
 set clock_pin_skew_ps 25      ;# between the eight bank clock pins
 set clock_insertion_ps 595    ;# to every sink, the banks' own insertion included
@@ -146,7 +151,7 @@ proc add_delay {knobs target} {
 proc build_clock_tree {} {
   global clock_buffers clock_root_buffer clock_pin_buffer clock_tap_inverter clock_pin_load
   global clock_pin_skew_ps clock_delay_buffer extra_libs
-  global clock_held_nets clock_inversions spine_tree_offset clock_leaf_target_ps
+  global clock_held_nets clock_inversions spine_tree_offset clock_leaf_target_ps spine_bank_offset_ps
   set clock_held_nets {}
   set clock_inversions [dict create]
   set block_db [ord::get_db_block]
@@ -350,10 +355,11 @@ proc build_clock_tree {} {
   # SPINE BALANCE
   # The spine's flops are clocked with the banks' own sinks: at the mean arrival at the bank pins
   # plus the bank's longest clock tree path in its Liberty view, which carries the late derate as
-  # the arrivals here do. On flat timing of the placed top over the routed bank, the top's
-  # registers then sit at the banks' median. The view's shortest path is an early one, with the
-  # lower pin capacitances, and the middle of the two put the top's registers 14 ps before the
-  # banks' median. The target is also the one that the leaves are balanced to (clock_leaf_target_ps).
+  # the arrivals here do, less the distance from the banks' latest register to their median
+  # (spine_bank_offset_ps). The view's shortest path is an early one, with the lower pin
+  # capacitances, and the middle of the two put the top's registers 14 ps before the banks' median
+  # on flat timing of the placed top over the routed bank. The target is also the one that the
+  # leaves are balanced to (clock_leaf_target_ps).
   set view [string map [list CORNER SS] [lindex $extra_libs 0]]
   set handle [open $view]
   set text [read $handle]
@@ -364,7 +370,7 @@ proc build_clock_tree {} {
       error "clock: no ${side}_clock_tree_path in $view"
     }
   }
-  set bank_insertion $bank_max
+  set bank_insertion [expr {$bank_max - $spine_bank_offset_ps}]
 
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement

@@ -52,6 +52,10 @@ set cap_margin 10
 # trunk and H-tree at triple width and double spacing and few signals, and with a quarter kept
 # there too the H-tree's nodes overflowed until the router dropped their rule (GRT-0273).
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.0}
+# Setup repair after global routing keeps the buffers it finds. At 50df869 its buffer removal on
+# the crossbar lines left an edge at a usage of 65535 against 3300 in the incremental route
+# (GRT-0228, an underflow in the router), which stopped the stage.
+set grt_repair_args {-skip_buffer_removal}
 set antenna_diode {}
 # The top's rows are 93% empty. Filled with the two filler cells alone they took 2.29 million
 # instances (finishing 18 minutes); decap cells of up to 22 sites fill them with about a tenth.

@@ -40,9 +40,10 @@ global_route -start_incremental
 # repaired on the current capacitance.
 set_wire_parasitics {*}$kit_update_scale
 estimate_parasitics -global_routing
+set repair_args [expr {[info exists grt_repair_args] ? $grt_repair_args : {}}]
 foreach step {{RVT} {RVT LVT} {RVT LVT SLVT}} {
   allow_vt $step
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 8
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 8 {*}$repair_args
 }
 set_wire_parasitics
 estimate_parasitics -global_routing
