@@ -288,7 +288,7 @@ $(BUILD)/$(1)/$(1)_final.png: $(BUILD)/$(1)/6_final.odb flow/stages/image.tcl
 # GDS, LEF, one Liberty view a corner (each in a session of its own), netlist, SPEF, SDC and the
 # pin order, under $(BUILD)/views/BLOCK.
 $(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef flow/stages/views.tcl \
-		$(DERATED_LIBS) scripts/derate_liberty.py $$($(1)_COMMON) FORCE
+		flow/timing_model.tcl $(DERATED_LIBS) scripts/derate_liberty.py $$($(1)_COMMON) FORCE
 	$$(stamp)
 
 $(1)_VIEWS := $(BUILD)/views/$(1)/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/views/$(1)/$(1)_$(corner).lib)

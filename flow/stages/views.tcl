@@ -3,6 +3,7 @@ source flow/$block/setup.tcl
 foreach file [glob flow/lib/*.tcl] {
   source $file
 }
+source flow/timing_model.tcl
 set corner $::env(CORNER)
 set views $::env(BUILD)/views/$block
 file mkdir $views

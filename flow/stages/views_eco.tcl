@@ -3,6 +3,7 @@ source flow/$block/setup.tcl
 foreach file [glob flow/lib/*.tcl] {
   source $file
 }
+source flow/timing_model.tcl
 set corner $::env(CORNER)
 set source_dir $::env(SOURCE_DIR)
 set views $::env(VIEW_DIR)
