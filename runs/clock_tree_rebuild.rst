@@ -1,5 +1,5 @@
 Clock trees rebuilt for the flat skew (tree stage)
-===============================================
+==================================================
 
 The flat skew of ``clk_core`` at SS was 124.4 ps in the release 1.2 run (715abf1), of which 55.9 ps
 was the spread of the arrivals and about 68 ps the derate and the Liberty's capacitance ranges on

@@ -39,6 +39,14 @@ and 1.1, now from one run at one commit. "Release run" below is this run.
   signed-off database moved.
 - Open: the flat clock skew at SS, above. No other row of either level is in `signoff/pending`;
   the known weaknesses are listed below the targets.
+- A fourth attempt at the skew is built but not released (`runs/skew_fourth_attempt.rst`): the
+  bank's tree built by script and balanced by leaf drive steps, the top's leaves aimed at the
+  banks' window, and the bank's timing views written with its own derates and with slew tables
+  (`runs/clock_tree_rebuild.rst`, `runs/bank_view_agreement.rst`). Its bank comes from a
+  clean-folder `make signoff` of 50df869 (SIGNOFF PASS 28, bank ECO 29) and its top from e3bea46
+  in the same build folder, after the 50df869 top stopped at global route (GRT-0228). Flat skew at
+  SS 116.1 ps on the flow's extraction (97.5 ps at the tree stage), so the item stays open; HEAD
+  holds that flow, and release 1.3 needs a tree that meets 100 ps and one clean `make signoff`.
 
 Earlier releases: **release 1.1 is commit a7ffa59** (the top ECO's stage gained flat rounds that met its flat setup, `runs/release_1.1.rst`),
 and **release 1.0 is commit 45ffbe9** (`runs/release_1.0.rst`; its make moved between commits while
@@ -65,9 +73,9 @@ die is 144.342 x 96.930 um (13,991 um2, core 142.182 x 94.770 um), sized for 54%
 | Top routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | top sign-off runs, release 1.2 run (715abf1) |
 | Static IR, bank / top / sum | 0.8% / 2.2% / 3% | worst rail bank 0.50%, top 1.78% (both builds); sum VDD 2.20%, VSS 2.25% (ECO build 2.20%, 2.26%) | sign-off runs, `make check-ir` and `make check-eco-ir`, release 1.2 run (715abf1) |
 | Power on the sustained workload |  | bank 22.04 mW (19.31 mW in the macros); top 186.93 mW with the eight banks; after the kit-update ECO 22.10 mW and 187.83 mW | sign-off runs, release 1.2 run (715abf1) |
-| Bank insertion / skew (bank alone, SS, derate on both sides, no common path credited) | plan shares 220 ps / 45 ps | 238.0 ps / 54.6 ps (37.3 ps at FF) | flow report of the final bank, f115aea |
-| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | SS 547.0 ps / 124.4 ps (skew open); FF 408.8 ps / 95.7 ps; after the kit-update ECO SS 562.4 ps / 121.3 ps (skew open), FF 418.7 ps / 87.3 ps | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.2 run (715abf1) |
-| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | setup func SS +14.2 ps (was -4.6 ps at 4ef85da), func FF +239.5 ps, shift SS +1894.9 ps, shift FF +2285.8 ps; hold +33.0 ps SS, +4.5 ps FF in both modes; after the kit-update ECO setup func SS +9.4 ps (-40.3 ps in release 1.0), func FF +231.8 ps, shift SS +1820.2 ps, shift FF +2232.3 ps, hold +33.9 ps SS, +2.2 ps FF; both builds' checks fail on their skew item alone | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.2 run (715abf1) |
+| Bank insertion / skew (bank alone, SS, derate on both sides, no common path credited) | plan shares 220 ps / 45 ps (200 ps nominal and 25 ps of spread in the re-planned budget) | 238.0 ps / 54.6 ps (37.3 ps at FF); fourth attempt 229.4 ps / 62.6 ps (49.2 ps at FF) | flow report of the final bank, f115aea; fourth attempt, 50df869 |
+| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | SS 547.0 ps / 124.4 ps (skew open); FF 408.8 ps / 95.7 ps; after the kit-update ECO SS 562.4 ps / 121.3 ps (skew open), FF 418.7 ps / 87.3 ps; fourth attempt, frozen build, SS 532.3 ps / 116.1 ps on the flow's extraction | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.2 run (715abf1); fourth attempt: `scripts/skew_decomposition.sh` on the flow's extraction, bank 50df869, top e3bea46 |
+| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | setup func SS +14.2 ps (was -4.6 ps at 4ef85da), func FF +239.5 ps, shift SS +1894.9 ps, shift FF +2285.8 ps; hold +33.0 ps SS, +4.5 ps FF in both modes; after the kit-update ECO setup func SS +9.4 ps (-40.3 ps in release 1.0), func FF +231.8 ps, shift SS +1820.2 ps, shift FF +2232.3 ps, hold +33.9 ps SS, +2.2 ps FF; both builds' checks fail on their skew item alone; fourth attempt, frozen build: func SS setup +8.8 ps, hold +35.4 ps, func FF setup +222.0 ps, hold -2.7 ps on six bank-to-merge lines (open, `signoff/pending`) | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.2 run (715abf1); fourth attempt: `scripts/flat_timing.tcl` on the flow's extraction (bank 50df869, top e3bea46) |
 | Kit update, setup with the raised capacitance (extracted) | margin for the ECO | bank +13.3 ps before its ECO, +14.3 ps after it; top -17.3 ps before its ECO, +14.6 ps after it (one Vt round, one flat round, 7 hold buffers, 0 router markers) | ECO stage reports and sign-off runs of the ECO builds, release 1.2 run (715abf1) |
 | Hold cells on the top's row inputs |  | 812 (901 at 4ef85da, 2,840 before the timing ECO existed) | timing ECO report, release runs of 3516edf and 1.0 (same stage) |
 | Bank utilization at placement | 54% | 53.20% | `make check-levels`, release 1.2 run (715abf1) |
@@ -88,7 +96,9 @@ holds words repeats those words, which the specification rules out; the flat ske
 limit, with the top's registers spread over 506 to 545 ps against the banks' 483 to 529 ps, and of
 the 124.4 ps the arrivals themselves spread 55.9 ps, the 5% derate adds about 35 ps and the
 Liberty's input capacitance ranges, whose lower values load the early analysis, about 33 ps (`make
-skew-decomposition`, `runs/clock_skew_decomposition.rst`); on flat timing the row budget counts
+skew-decomposition`, `runs/clock_skew_decomposition.rst`); the fourth attempt's tree read 97.5 ps
+at the tree stage and 116.1 ps routed, since the bank's spread doubled from its placement estimate
+to its extraction; on flat timing the row budget counts
 from a different register than in the top's own run (31.8 ps later on the row-input paths), so the
 timing ECO holds the row inputs to that offset; the timing ECO routes the whole top again, since an
 incremental route on this top stops on the merge registers' scan pins (DRT-1231); the bank's own
@@ -100,7 +110,10 @@ access point (DRT-1231) on a net that the ECO did not touch, and the stage's sec
 it from the start (12 minutes lost each time); the top's own timing reads a bank through Liberty
 views whose setup arcs carry no derate, about 52 ps more optimistic than flat timing on the
 crossbar lines into the banks after the kit update, so the top ECO is repaired against flat timing
-in its flat rounds, while the frozen top's flow is not (its flat setup is met, +14.2 ps).
+in its flat rounds, while the frozen top's flow is not (its flat setup is met, +14.2 ps); from
+50df869 the views carry the bank's derates (`write_timing_model` itself drops
+`set_timing_derate`), and from 1762c33 slew tables, which took the gap on 40 interface paths from
+28.3 to 2.4 ps on tree-stage data (`make check-view-agreement`, `runs/bank_view_agreement.rst`).
 
 ## Tools
 
