@@ -25,16 +25,16 @@ if {[llength $typical_only]} {
   set_timing_derate -cell_delay -late 1.10 $typical_only
 }
 
-# The banks' timing views carry the bank's own derates, so the banks, where they are read as
-# timing views, are not derated again late. The views' clock-to-output arcs come from the bank's
-# late analysis alone, so early analysis scales them by 0.95 / 1.05 to bring their cells back to
-# the early derate. Where the banks are read as netlists (flat timing) they are hierarchical
-# instances, and their cells take the derates above. OpenSTA gives is_hierarchical as 0 or 1, and
-# a filter on false matches no instance.
+# The banks' timing views carry the bank's own derates. Their clock-to-output arcs come from the
+# bank's late analysis alone, so early analysis scales the banks' cell delays by 0.95 / 1.05 to
+# bring those arcs back to the early derate for hold. The late derate stays at 5% on the banks
+# too, as sign-off requires of every cell, so their clock-to-output arcs are derated twice late,
+# about 24 ps of pessimism on the banks' outputs at SS. Where the banks are read as netlists (flat
+# timing) they are hierarchical instances, and their cells take the derates above. OpenSTA gives
+# is_hierarchical as 0 or 1, and a filter on false matches no instance.
 set derated_views [get_cells -quiet -filter "ref_name == dedup_bank && is_hierarchical == 0" *]
 if {[llength $derated_views]} {
   set_timing_derate -cell_delay -early [expr {0.95 / 1.05}] $derated_views
-  set_timing_derate -cell_delay -late 1.0 $derated_views
 }
 
 # DRIVERS AND LOADS

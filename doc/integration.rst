@@ -271,8 +271,10 @@ the SDC of every set by ``flow/stages/views_modes.tcl``. The rules are in ``flow
   block and a hold arc the reverse. Wire delays inside the block are not derated, which leaves
   out about 2 ps of the bank's clock insertion at SS and 1 to 2 ps of each setup and hold arc.
 - The clock-to-output arcs come from the block's late analysis alone. The top's constraints
-  therefore set the cell delay derate of the bank instances to 1.0 late and to 0.95 / 1.05
-  early, which brings those arcs back to the early derate in the top's hold checks. The arcs
+  therefore set the early cell delay derate of the bank instances to 0.95 / 1.05, which brings
+  those arcs back to the early derate in the top's hold checks. Their late derate stays at 5%, as
+  sign-off requires of every cell (a late derate of 1.0 on the banks failed its ``sdc`` check at
+  e3bea46), so the clock-to-output arcs are derated twice late, about 24 ps of pessimism at SS. The arcs
   through the macros rest on the kit's typical-only SRAM model and are estimates.
 - The SDC views have every budget resolved to a number, measured from the clock pin of the
   register nearest the mean clock arrival on the extracted routes, so they need no script of the

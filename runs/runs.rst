@@ -392,6 +392,20 @@ below names the command and the commit its figures come from.
      - 0 router markers, 0 DRC errors, LVS clean
      - 22,514 / 22,529 / 29,670 / 29,710
 
+   * - `skew fourth attempt`_
+     - 50df869 (bank), e3bea46 (top)
+     - bank, bank ECO, top
+     - clean-folder ``make signoff`` of 50df869 (bank, bank ECO signed off; top stopped at global
+       route, GRT-0228), then e3bea46 in the same folder; SIGNOFF PASS 28 / 29, top FAIL on
+       ``sdc`` alone (late derate 1.0 on the banks); flat skew 116.1 ps at SS, flat hold -2.7 ps
+       at FF
+     - +16.0 / +17.7 / +8.8
+     - 0
+     - +3.3 FF, +12.1 SS / +6.7 FF, +13.7 SS / +6.5 FF, +40.5 SS
+     - 0
+     - 0 DRC errors, LVS clean
+     - 21,642 / 21,666 / 28,772
+.. _skew fourth attempt: skew_fourth_attempt.rst
 .. _release 1.2 run: release_1.2.rst
 .. _release 1.1 run: release_1.1.rst
 .. _release 1.0 run: release_1.0.rst

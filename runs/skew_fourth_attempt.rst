@@ -24,6 +24,14 @@ What was run
   made at 8 threads in the working folder), its views were written again with the slew tables, and
   the top was built from synthesis.
 
+The top's sign-off at e3bea46 failed one check: ``sdc`` rejected the late derate of 1.0 that
+the top's constraints put on the bank instances (the views carry the bank's own derate), since
+sign-off wants at least 5% on every cell. Everything else passed (28 checks): setup +8.8 ps at SS,
+hold +40.5 ps SS and +6.5 ps FF, 28,772 cells (29,670 in release 1.2), 182.56 mW (186.93 mW),
+worst rail 1.74% (1.78%), mutants 96.7% / 100%. The constraints after this record (HEAD) keep the
+banks' late derate at 5%, which derates the views' clock-to-output arcs twice late, and keep the
+early scaling for hold. That change has not been through a full run.
+
 So this is not a release run: the bank comes from 50df869 and the top from e3bea46, in one build
 folder. The flat figures below are from ``scripts/flat_timing.tcl`` and
 ``scripts/skew_decomposition.sh`` on the flow's own extraction (``6_final.v`` and ``6_final.spef``

@@ -44,9 +44,11 @@ and 1.1, now from one run at one commit. "Release run" below is this run.
   banks' window, and the bank's timing views written with its own derates and with slew tables
   (`runs/clock_tree_rebuild.rst`, `runs/bank_view_agreement.rst`). Its bank comes from a
   clean-folder `make signoff` of 50df869 (SIGNOFF PASS 28, bank ECO 29) and its top from e3bea46
-  in the same build folder, after the 50df869 top stopped at global route (GRT-0228). Flat skew at
-  SS 116.1 ps on the flow's extraction (97.5 ps at the tree stage), so the item stays open; HEAD
-  holds that flow, and release 1.3 needs a tree that meets 100 ps and one clean `make signoff`.
+  in the same build folder, after the 50df869 top stopped at global route (GRT-0228). The top's
+  sign-off failed `sdc` alone (a late derate of 1.0 on the bank instances; HEAD keeps 5%, not yet
+  run). Flat skew at SS 116.1 ps on the flow's extraction (97.5 ps at the tree stage), so the item
+  stays open, and flat hold at FF reads -2.7 ps on six bank-to-merge lines. Release 1.3 needs a
+  tree that meets 100 ps and one clean `make signoff` of HEAD's flow.
 
 Earlier releases: **release 1.1 is commit a7ffa59** (the top ECO's stage gained flat rounds that met its flat setup, `runs/release_1.1.rst`),
 and **release 1.0 is commit 45ffbe9** (`runs/release_1.0.rst`; its make moved between commits while
