@@ -19,7 +19,9 @@ clone of 715abf1 from an empty build folder, at that commit from start to end (3
 `signoff run --release` on each configuration at the same commit (`runs/release_1.2.rst`). Every
 database it built is byte-identical to the one of release 1.0 (bank, bank ECO, top) or release 1.1
 (top ECO), and the views equal theirs in content, so the figures below are those of releases 1.0
-and 1.1, now from one run at one commit. "Release run" below is this run.
+and 1.1, now from one run at one commit. "Release run" below is this run. The flow at HEAD is
+that of the fourth skew attempt below, changed since it ran, and has not yet made a signed-off top:
+build the released design from 715abf1.
 
 | Build | Verdict | Run |
 |---|---|---|
