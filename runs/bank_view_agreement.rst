@@ -58,6 +58,14 @@ which stops if the models differ in anything but values). On the same data the c
 28.3 ps worst (40 paths over 5 ps, FAIL) to 2.4 ps (PASS): 2.2 to 2.4 ps on the inputs, -0.1 to
 1.4 ps on the outputs.
 
+On the routed and signed-off top of e3bea46 (sign-off extraction of both levels, the views with
+slew tables, the top's constraints with a late derate of 1.0 on the bank instances) the check
+passed: at most 4.0 ps on the inputs and 1.2 ps on the outputs. Sign-off's ``sdc`` check then
+failed that top, since it wants a late derate of at least 5% on every cell. The constraints at
+b9434ca keep 5% on the banks, which derates the views' clock-to-output arcs twice late, about
+24 ps at SS, so the check will fail on the outputs by about that much until the clock-to-output
+arcs come from a session without the bank's derates, which the flow does not do yet.
+
 Not covered: the check compares setup only, at SS. The 65 ps clock slew was measured at SS and is
 used at every corner. The ECO views' stage has the same change and was not run on its own. The fix
 came after the fourth attempt's run was started at 50df869, so that run's views have no slew

@@ -117,7 +117,11 @@ crossbar lines into the banks after the kit update, so the top ECO is repaired a
 in its flat rounds, while the frozen top's flow is not (its flat setup is met, +14.2 ps); from
 50df869 the views carry the bank's derates (`write_timing_model` itself drops
 `set_timing_derate`), and from 1762c33 slew tables, which took the gap on 40 interface paths from
-28.3 to 2.4 ps on tree-stage data (`make check-view-agreement`, `runs/bank_view_agreement.rst`).
+28.3 to 2.4 ps on tree-stage data and to 4.0 ps on the routed top of e3bea46 (`make
+check-view-agreement`, `runs/bank_view_agreement.rst`); that top had a late derate of 1.0 on the
+banks, which sign-off refuses, and with the 5% that HEAD keeps the views' clock-to-output arcs are
+derated twice late (about 24 ps), so the check will fail on the bank outputs until those arcs
+come from a session without the bank's derates.
 
 ## Tools
 
