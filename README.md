@@ -139,10 +139,10 @@ It runs, two groups side by side: `signoff run --only lock,design,bench,coverage
 levels, the macro model test, the bank flow through global placement (`make ci-flow`) with
 `signoff run --early` on its database and the floorplan check (and that check failing on a
 damaged copy), and the top's synthesis with `signoff run --early` on its netlist. It ends with a
-line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of 883a1f2 with an
-empty HOME and no flow variables set, on an otherwise idle machine, `.ci/run` gave `ci: 9 passed,
-0 failed` in 8 minutes 26 seconds (27 minutes at 09d514a with `CI_THREADS=2`,
-`CI_SIGNOFF_THREADS=2` on a machine busy with a release build).
+line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of fec94c9 with an
+empty HOME, with `CI_THREADS=3` and `CI_SIGNOFF_THREADS=4` on a machine busy with a build,
+`.ci/run` gave `ci: 9 passed, 0 failed` in 12 minutes 16 seconds (8 minutes 26 seconds at 883a1f2
+on an otherwise idle machine with the default threads).
 
 ## Building
 
