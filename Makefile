@@ -254,9 +254,10 @@ $(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/5_1_grt.odb flow/stages/route.tcl $$($
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
 	$$(call run_stage,$(1),$(OPENROAD),route)
 
-# A level that names a timing ECO script ($(1)_ECO) runs it after finishing, on the final database
-# and its parasitics, and the ECO writes the final files again.
-$(BUILD)/$(1)/stamps/finish: $(BUILD)/$(1)/5_route.odb flow/stages/finish.tcl flow/$(1)/clock.tcl \
+# After finishing, the clock leaves are trimmed by Vt on the extraction (flow/stages/leaf_trim.tcl),
+# and a level that names a timing ECO script ($(1)_ECO) then runs it on the final database and its
+# parasitics, and the ECO writes the final files again.
+$(BUILD)/$(1)/stamps/finish: $(BUILD)/$(1)/5_route.odb flow/stages/finish.tcl flow/stages/leaf_trim.tcl flow/$(1)/clock.tcl \
 		$$($(1)_COMMON) $$($(1)_ECO) FORCE
 	$$(stamp)
 
@@ -264,6 +265,7 @@ $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BU
 		$(BUILD)/$(1)/6_final.sdc &: \
 		$(BUILD)/$(1)/stamps/finish
 	$$(call run_stage,$(1),$(OPENROAD),finish)
+	$$(call run_stage,$(1),$(OPENROAD),leaf_trim)
 	$$(if $$($(1)_ECO),$$(call run_stage,$(1),$(OPENROAD),$$(basename $$(notdir $$($(1)_ECO)))))
 
 # The GDS is streamed from the final DEF with the kit's cell layouts and those of the hardened
@@ -288,7 +290,7 @@ $(BUILD)/$(1)/$(1)_final.png: $(BUILD)/$(1)/6_final.odb flow/stages/image.tcl
 # GDS, LEF, one Liberty view a corner (each in a session of its own), netlist, SPEF, SDC and the
 # pin order, under $(BUILD)/views/BLOCK.
 $(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef flow/stages/views.tcl \
-		flow/timing_model.tcl $(DERATED_LIBS) scripts/derate_liberty.py $$($(1)_COMMON) FORCE
+		flow/stages/plain_model.tcl flow/timing_model.tcl $(DERATED_LIBS) scripts/derate_liberty.py $$($(1)_COMMON) FORCE
 	$$(stamp)
 
 $(1)_VIEWS := $(BUILD)/views/$(1)/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/views/$(1)/$(1)_$(corner).lib)

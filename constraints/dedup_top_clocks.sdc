@@ -25,16 +25,20 @@ if {[llength $typical_only]} {
   set_timing_derate -cell_delay -late 1.10 $typical_only
 }
 
-# The banks' timing views carry the bank's own derates. Their clock-to-output arcs come from the
-# bank's late analysis alone, so early analysis scales the banks' cell delays by 0.95 / 1.05 to
-# bring those arcs back to the early derate for hold. The late derate stays at 5% on the banks
-# too, as sign-off requires of every cell, so their clock-to-output arcs are derated twice late,
-# about 24 ps of pessimism on the banks' outputs at SS. Where the banks are read as netlists (flat
-# timing) they are hierarchical instances, and their cells take the derates above. OpenSTA gives
-# is_hierarchical as 0 or 1, and a filter on false matches no instance.
+# The banks' timing views carry the bank's own derates on their check arcs, and their
+# clock-to-output arcs come from the bank's late analysis without derates, so the banks take the
+# 5% late derate here once, as sign-off requires of every cell. Early analysis scales those arcs
+# by 0.90: the 5% early derate times the bank's own ratio of early to late arrival at its
+# outputs, which the lower pin capacitances of early analysis and the shorter paths set. On the
+# routed bank of 50df869 that ratio was 0.952 to 0.965 at FF and 0.910 to 0.953 at SS (no
+# derate, all 187 outputs), so 0.90 is at or below flat timing's early arrival at FF, where hold
+# binds, and up to about 16 ps later than it at SS, where the bank-to-merge lines have over 30 ps
+# of hold in flat timing. Where the banks are read as netlists (flat timing) they are
+# hierarchical instances, and their cells take the derates above. OpenSTA gives is_hierarchical
+# as 0 or 1, and a filter on false matches no instance.
 set derated_views [get_cells -quiet -filter "ref_name == dedup_bank && is_hierarchical == 0" *]
 if {[llength $derated_views]} {
-  set_timing_derate -cell_delay -early [expr {0.95 / 1.05}] $derated_views
+  set_timing_derate -cell_delay -early 0.90 $derated_views
 }
 
 # DRIVERS AND LOADS

@@ -43,7 +43,7 @@ endef
 # corner (each in a session of its own), netlist, pin order and GDS of an ECO build, written as
 # the frozen build's are.
 define eco_views
-$(3)/stamps/views: $(3)/6_final.odb $(3)/6_final.spef flow/stages/views_eco.tcl flow/timing_model.tcl flow/$(2)/setup.tcl \
+$(3)/stamps/views: $(3)/6_final.odb $(3)/6_final.spef flow/stages/views_eco.tcl flow/stages/plain_model.tcl flow/timing_model.tcl flow/$(2)/setup.tcl \
 		$(FLOW_LIB) $(wildcard $(SDC_DIR)/$(2)_*.sdc) $(DERATED_LIBS) scripts/derate_liberty.py $(4) FORCE
 	$$(stamp)
 

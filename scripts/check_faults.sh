@@ -204,6 +204,29 @@ else
   failures=$((failures + 1))
 fi
 
+# EARLY SCALING OF THE BANK VIEWS' OUTPUTS
+# A copy of the top's constraints scales the bank instances' early cell delays by 0.93, above
+# what a bank whose lowest early-to-late output ratio is 0.952 allows at the early derate of 0.95
+# (0.904); and a ratio file without figures.
+mkdir -p "$work/scaling/constraints"
+cp constraints/dedup_top_clocks.sdc "$work/scaling/constraints/"
+echo "188 0.9518 out_key\[124\] 0.9669 scan_out" > "$work/scaling/ratio.txt"
+: > "$work/scaling/empty.txt"
+cat > "$work/scaling/check.tcl" <<'TCL'
+source flow/timing_model.tcl
+check_early_scaling $env(RATIO) $env(REPORT) 0.95
+TCL
+if plant "$work/scaling/constraints/dedup_top_clocks.sdc" 's/set_timing_derate -cell_delay -early 0\.90 \$derated_views/set_timing_derate -cell_delay -early 0.93 $derated_views/'; then
+  expect "check_early_scaling with the top's scaling raised to 0.93" "is above the bank's" "$work/scaling/raised.log" \
+    env SDC_DIR="$work/scaling/constraints" RATIO="$work/scaling/ratio.txt" REPORT="$work/scaling/raised.rpt" \
+    sta -no_init -exit "$work/scaling/check.tcl"
+else
+  failures=$((failures + 1))
+fi
+expect "check_early_scaling on an empty ratio file" "no early-to-late ratio" "$work/scaling/empty.log" \
+  env SDC_DIR=constraints RATIO="$work/scaling/empty.txt" REPORT="$work/scaling/empty.rpt" \
+  sta -no_init -exit "$work/scaling/check.tcl"
+
 if [ $failures -ne 0 ]; then
   echo "$name: $failures faults not caught"
   echo "$name: FAIL"

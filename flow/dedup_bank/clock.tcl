@@ -25,6 +25,11 @@ set clock_leaf_sizes {
 }
 set clock_size_tolerance_ps 3   ;# leaves this far from the target take a drive step
 set clock_size_percentile 0.97  ;# of the leaves' mean arrivals, the target of the drive steps
+# After the route, leaves this far before the median of the leaves' mean arrivals take a slower
+# Vt, where the hold and setup slack at their registers stay at the margin (flow/stages/leaf_trim.tcl).
+set clock_trim_tolerance_ps 5
+set clock_trim_percentile 0.5
+set clock_trim_margin_ps 8
 set clock_skew_ps 55          ;# tree stage, derate and capacitance ranges in, no common path
 
 # Groups of at most size points {x y payload} and at most span database units on a side, split at

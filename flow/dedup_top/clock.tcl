@@ -28,6 +28,13 @@ set clock_leaf_sizes {
 }
 set clock_size_tolerance_ps 3   ;# leaves this far from the target take a drive step
 set clock_size_percentile 0.9   ;# of the leaves' mean arrivals, the target of the drive steps
+# After the route, leaves this far before the median of the leaves' mean arrivals take a slower
+# Vt, and clock gates whose registers are this far after it a faster one, where the slack at their
+# registers stays at the margin (flow/stages/leaf_trim.tcl).
+set clock_trim_tolerance_ps 10
+set clock_trim_late_tolerance_ps 10
+set clock_trim_percentile 0.5
+set clock_trim_margin_ps 8
 set clock_skew_ps 100
 
 # One clock buffer or inverter at (x, y) um, driven by net input. Returns the net it drives, and

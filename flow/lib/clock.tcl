@@ -478,3 +478,261 @@ proc balance_leaf_sizes {masters tolerance {percentile 0.5} {target ""} {rounds 
   }
   return $swaps
 }
+
+# LEAF VT TRIM
+# On the routed and extracted block, each clk_core leaf buffer whose registers arrive on average
+# more than the tolerance before the target (a percentile of the leaves' means) takes the next
+# slower Vt of the same drive: SLVT to LVT, LVT to RVT. The twins share their layout and pins, so
+# the routing and the parasitics stand. A step is kept only if the hold slack at every data pin
+# of the leaf's registers and the setup slack at their outputs stay at or above the margin (ps)
+# at every corner loaded, and undone otherwise. Leaves that drive a macro or a clock gate are
+# left alone. Rounds repeat until no leaf moves. Needs propagated clocks and the extraction read.
+# Returns a list of {instance old_master new_master mean_before}.
+proc trim_leaf_vt {tolerance percentile margin {late_tolerance ""} {rounds 3}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set steps {}
+  set refused [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set leaves [dict create]
+    set registers [dict create]
+    set held [dict create]
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set sink [$iterm getInst]
+      if {[string match ICG* [[$sink getMaster] getName]]} {
+        dict set held $inst 1
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "INF" || $arrival eq "-INF"} {
+        continue
+      }
+      dict lappend leaves $inst $arrival
+      dict lappend registers $inst [get_cells -of_objects $pin]
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL"} {
+              dict set held [$driver getInst] 1
+            }
+          }
+        }
+      }
+    }
+    set means [dict create]
+    dict for {inst values} $leaves {
+      if {![dict exists $held $inst] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        dict set means $inst [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      }
+    }
+    if {![dict size $means]} {
+      error "clock: no clk_core leaf buffers to trim"
+    }
+    if {$round == 0} {
+      set sorted [lsort -real [dict values $means]]
+      set target [lindex $sorted [expr {int($percentile * ([llength $sorted] - 1))}]]
+    }
+    set moved 0
+    dict for {inst mean} $means {
+      set old [[$inst getMaster] getName]
+      if {$mean >= $target - $tolerance || [dict exists $refused $inst]} {
+        continue
+      }
+      if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $old -> cell vt]} {
+        continue
+      }
+      set new ${cell}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]
+      $inst swapMaster [$db findMaster $new]
+      set worst INF
+      foreach cell [dict get $registers $inst] {
+        foreach pin [get_pins -of_objects $cell] {
+          if {[get_property $pin is_clock]} {
+            continue
+          }
+          set property [expr {[get_property $pin direction] eq "input" ? "slack_min" : "slack_max"}]
+          set slack [get_property $pin $property]
+          if {[string is double -strict $slack] && ($worst eq "INF" || $slack < $worst)} {
+            set worst $slack
+          }
+        }
+      }
+      if {$worst ne "INF" && $worst < $margin} {
+        $inst swapMaster [$db findMaster $old]
+        dict set refused $inst 1
+        puts [format "clock: %s stays %s, %s would leave %.1f ps" [$inst getName] $old $new $worst]
+        continue
+      }
+      lappend steps [list [$inst getName] $old $new $mean]
+      incr moved
+    }
+    puts [format "clock: trim round %d, target %.1f ps, %d of %d leaves one Vt slower" \
+      $round $target $moved [dict size $means]]
+    # Late clock gates: a gate whose registers arrive on average more than the late tolerance
+    # after the target takes the next faster Vt, with the buffers above it that drive it alone,
+    # except where the kit update bans the faster twin.
+    if {$late_tolerance ne ""} {
+      incr moved [trim_late_gates $target $late_tolerance $margin refused steps]
+    }
+    if {$moved == 0} {
+      break
+    }
+  }
+  return $steps
+}
+
+# The registers behind a clock gate, through buffers and inverters, as STA cells.
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend nets [$out getNet]
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock] && ![string match ICG* $master]} {
+        set cell [get_cells -quiet [$inst getName]]
+        if {![llength $cell]} {
+          error "clock: no timing cell for [$inst getName]"
+        }
+        lappend registers $cell
+      }
+    }
+  }
+  return $registers
+}
+
+proc trim_late_gates {target tolerance margin refused_name steps_name} {
+  upvar $refused_name refused $steps_name steps
+  set db [ord::get_db]
+  set moved 0
+  # No cell takes a master that the kit update bans (the smallest SLVT drive of each family).
+  set banned [kit_update_banned]
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [dict exists $refused $gate]} {
+      continue
+    }
+    set registers [gated_registers $gate]
+    set arrivals {}
+    foreach cell $registers {
+      foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+          lappend arrivals $arrival
+        }
+      }
+    }
+    if {![llength $arrivals]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$mean <= $target + $tolerance} {
+      continue
+    }
+    # The gate and each buffer above it whose output drives the chain alone.
+    set chain [list $gate]
+    set below $gate
+    while {1} {
+      set input [expr {[string match ICG* [[$below getMaster] getName]] ? [$below findITerm CLK] : [$below findITerm A]}]
+      set net [$input getNet]
+      if {$net eq "NULL" || [$net getITermCount] != 2} {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set below [$driver getInst]
+      lappend chain $below
+    }
+    set swapped {}
+    foreach inst $chain {
+      set old [[$inst getMaster] getName]
+      if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $old -> cell vt]} {
+        set new ${cell}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]
+        if {$new in $banned} {
+          continue
+        }
+        $inst swapMaster [$db findMaster $new]
+        lappend swapped [list $inst $old $new]
+      }
+    }
+    if {![llength $swapped]} {
+      dict set refused $gate 1
+      continue
+    }
+    set worst INF
+    foreach cell $registers {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_clock]} {
+          continue
+        }
+        set property [expr {[get_property $pin direction] eq "input" ? "slack_max" : "slack_min"}]
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack] && ($worst eq "INF" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
+    }
+    if {$worst ne "INF" && $worst < $margin} {
+      foreach step $swapped {
+        [lindex $step 0] swapMaster [$db findMaster [lindex $step 1]]
+      }
+      dict set refused $gate 1
+      puts [format "clock: gate %s stays, a faster Vt would leave %.1f ps" [$gate getName] $worst]
+      continue
+    }
+    foreach step $swapped {
+      lappend steps [list [[lindex $step 0] getName] [lindex $step 1] [lindex $step 2] $mean]
+    }
+    puts [format "clock: gate %s, registers at %.1f ps, %d cells one Vt faster" [$gate getName] $mean [llength $swapped]]
+    incr moved
+  }
+  return $moved
+}
+
+# The late arrivals of clk_core at the register clock pins: min, 5th, 50th and 95th percentile
+# and max, in ps, as one line.
+proc clock_arrival_summary {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "clock: no clk_core arrivals at the register clock pins"
+  }
+  set arrivals [lsort -real $arrivals]
+  set last [expr {[llength $arrivals] - 1}]
+  set figures {}
+  foreach {label fraction} {min 0 p5 0.05 p50 0.5 p95 0.95 max 1} {
+    lappend figures [format "%s %.1f" $label [lindex $arrivals [expr {int(round($fraction * $last))}]]]
+  }
+  return "[join $figures {, }] ps over [llength $arrivals] register clock pins"
+}

@@ -26,8 +26,10 @@ unset_case_analysis [get_ports scan_en]
 # The block's 5% and 10% derates are in the Liberty copies, since write_timing_model drops
 # set_timing_derate, so the constraints' own are removed. The setup arcs then take the late data
 # and early clock inside the block and the hold arcs the reverse, as in flat timing. The
-# clock-to-output arcs come from late analysis alone, and the parent's constraints scale them back
-# to early in its early analysis. Wire delays inside the block are not derated, about 2 ps of the
+# clock-to-output arcs come from late analysis alone and are taken from a model written without
+# derates (below), so that the parent derates them once, late by its 5% and early by the factor
+# that its constraints give the bank instances (the early derate times the bank's own ratio of
+# early to late output arrival). Wire delays inside the block are not derated, about 2 ps of the
 # bank's clock insertion at SS.
 unset_timing_derate
 
@@ -44,8 +46,17 @@ foreach slew $slews {
   lappend models $views/${block}_${corner}_$slew.lib
   write_timing_model -library_name ${block}_$corner -cell_name $block [lindex $models end]
 }
+# The delay arcs come from the kit's Liberty without derates (take_plain_delay_arcs), in a session
+# of its own, so that the parent's 5% derates them once.
+set plain $views/${block}_${corner}_plain.lib
+set ratio [expr {$block eq "dedup_bank" && $corner eq "FF" ? "$plain.ratio" : ""}]
+write_plain_model $block $corner [build_dir]/6_final.odb [build_dir]/6_final.spef $plain $ratio
+if {$ratio ne ""} {
+  check_early_scaling $ratio [file dirname [build_dir]/6_final.odb]/reports/views_FF_early_scaling.rpt 0.95
+}
+take_plain_delay_arcs $plain [lindex $models [lsearch -exact $slews 80]]
 join_slew_models $slews $models 80 $views/${block}_$corner.lib
-file delete {*}$models
+file delete -force {*}$models $plain $plain.log $plain.ratio
 
 # LAYOUT VIEW, NETLIST, PARASITICS, PIN ORDER
 if {$corner eq "SS"} {

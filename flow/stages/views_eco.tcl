@@ -33,8 +33,17 @@ foreach slew $slews {
   lappend models $views/${block}_${corner}_$slew.lib
   write_timing_model -library_name ${block}_$corner -cell_name $block [lindex $models end]
 }
+# The delay arcs come from the kit's Liberty without derates (take_plain_delay_arcs), in a session
+# of its own, so that the parent's 5% derates them once.
+set plain $views/${block}_${corner}_plain.lib
+set ratio [expr {$block eq "dedup_bank" && $corner eq "FF" ? "$plain.ratio" : ""}]
+write_plain_model $block $corner $source_dir/6_final.odb $source_dir/6_final.spef $plain $ratio
+if {$ratio ne ""} {
+  check_early_scaling $ratio [file dirname $source_dir/6_final.odb]/reports/views_FF_early_scaling.rpt 0.95
+}
+take_plain_delay_arcs $plain [lindex $models [lsearch -exact $slews 80]]
 join_slew_models $slews $models 80 $views/${block}_$corner.lib
-file delete {*}$models
+file delete -force {*}$models $plain $plain.log $plain.ratio
 
 # LAYOUT VIEW, NETLIST, PIN ORDER
 if {$corner eq "SS"} {
