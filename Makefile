@@ -53,9 +53,11 @@ check-levels:
 	openroad -no_init -no_splash -exit scripts/level_figures.tcl
 
 # The top's own timing through the banks' views against flat timing, on the crossbar lines into
-# the banks and the banks' lines into the merge (scripts/view_agreement.tcl)
+# the banks and the banks' lines into the merge (scripts/view_agreement.tcl): setup at SS, then
+# hold at FF.
 check-view-agreement:
 	sta -no_init -exit scripts/view_agreement.tcl
+	AGREE_DELAY=min AGREE_CORNER=FF AGREE_WORK=build/checks/view_agreement_hold sta -no_init -exit scripts/view_agreement.tcl
 
 check-ir:
 	scripts/ir_sum.py
@@ -93,6 +95,11 @@ check-eco-view-agreement:
 		FLAT_SPEF=$(ECO_SIGNOFF)/dedup_top_eco/parasitics/CORNER.spef \
 		FLAT_BANK_SPEF=$(ECO_SIGNOFF)/dedup_bank_eco/parasitics/CORNER.spef \
 		AGREE_BANK_LIB=$(BUILD)/views/dedup_bank_eco/dedup_bank_CORNER.lib AGREE_WORK=build/checks/view_agreement_eco \
+		sta -no_init -exit scripts/view_agreement.tcl
+	FLAT_NETLIST=$(ECO_SIGNOFF)/dedup_top_eco/layout/final.v FLAT_BANK_NETLIST=$(ECO_SIGNOFF)/dedup_bank_eco/layout/final.v \
+		FLAT_SPEF=$(ECO_SIGNOFF)/dedup_top_eco/parasitics/CORNER.spef \
+		FLAT_BANK_SPEF=$(ECO_SIGNOFF)/dedup_bank_eco/parasitics/CORNER.spef AGREE_DELAY=min AGREE_CORNER=FF \
+		AGREE_BANK_LIB=$(BUILD)/views/dedup_bank_eco/dedup_bank_CORNER.lib AGREE_WORK=build/checks/view_agreement_eco_hold \
 		sta -no_init -exit scripts/view_agreement.tcl
 
 # Diagnosis of the flat skew at SS (not a check): the judged figure split into the spread of the

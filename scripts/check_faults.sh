@@ -113,6 +113,9 @@ mkdir -p "$work/agreement"
 expect "view_agreement without the bank's timing view" "no bank timing view" "$work/agreement/missing.log" \
   env AGREE_BANK_LIB="$work/agreement/missing/dedup_bank_CORNER.lib" AGREE_WORK="$work/agreement/missing" \
   sta -no_init -exit scripts/view_agreement.tcl
+# A comparison of neither setup nor hold must stop too.
+expect "view_agreement with AGREE_DELAY=typ" "not max or min" "$work/agreement/delay.log" \
+  env AGREE_DELAY=typ AGREE_WORK="$work/agreement/delay" sta -no_init -exit scripts/view_agreement.tcl
 
 # LEVEL FIGURES
 # Every RVT cell of a copy of the bank database becomes its SLVT twin.

@@ -13,10 +13,18 @@ set design [setting FLAT_DESIGN dedup_top]
 set work [setting AGREE_WORK build/checks/view_agreement]
 set corner [setting AGREE_CORNER SS]
 set bank_lib [setting AGREE_BANK_LIB build/views/dedup_bank/dedup_bank_CORNER.lib]
+# max compares setup slack, min hold slack (AGREE_DELAY=min, with AGREE_CORNER=FF for the corner
+# where hold binds).
+set delay [setting AGREE_DELAY max]
+if {$delay ni {max min}} {
+  puts "$name: AGREE_DELAY is '$delay', not max or min"
+  puts "$name: FAIL"
+  exit 1
+}
 
 # SESSIONS
 # The top's own timing (the banks as their timing views) and flat timing (the banks as netlists)
-# each run in a session of their own and write the setup slack of the two groups of interface
+# each run in a session of their own and write the setup (or hold) slack of the two groups of interface
 # paths, which this session then compares line by line.
 if {![info exists ::env(AGREE_SESSION)]} {
   file mkdir $work
@@ -97,7 +105,7 @@ if {![info exists ::env(AGREE_SESSION)]} {
       incr missed
     }
   }
-  puts [format "FIGURE view_agreement_worst_ps_%s %.1f" $corner $worst]
+  puts [format "FIGURE view_agreement_worst_ps_%s%s %.1f" $corner [expr {$delay eq "min" ? "_hold" : ""}] $worst]
   if {$missed} {
     puts "$name: $missed paths differ by more than $tolerance_ps ps or could not be compared"
     puts "$name: FAIL"
@@ -178,11 +186,11 @@ if {[catch {
   }
   set slacks {}
   if {$session eq "own"} {
-    foreach path_end [find_timing_paths -path_delay max -to $in_pins -group_path_count $count \
+    foreach path_end [find_timing_paths -path_delay $delay -to $in_pins -group_path_count $count \
         -endpoint_path_count 1 -unique_paths_to_endpoint] {
       lappend slacks [list inputs [get_full_name [$path_end pin]] [ps [$path_end slack]]]
     }
-    foreach path_end [find_timing_paths -path_delay max -through $out_pins -group_path_count $count \
+    foreach path_end [find_timing_paths -path_delay $delay -through $out_pins -group_path_count $count \
         -endpoint_path_count 1 -unique_paths_to_endpoint] {
       lappend slacks [list outputs [get_full_name [$path_end pin]] [ps [$path_end slack]]]
     }
@@ -193,9 +201,9 @@ if {[catch {
     foreach key $keys {
       lassign $key group pin
       if {$group eq "inputs"} {
-        set ends [find_timing_paths -path_delay max -through [get_pins $pin] -group_path_count 1]
+        set ends [find_timing_paths -path_delay $delay -through [get_pins $pin] -group_path_count 1]
       } else {
-        set ends [find_timing_paths -path_delay max -through $out_pins -to [get_pins $pin] -group_path_count 1]
+        set ends [find_timing_paths -path_delay $delay -through $out_pins -to [get_pins $pin] -group_path_count 1]
       }
       if {[llength $ends] != 1} {
         finish FAIL "no flat path for $group $pin"
