@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements by reviewers who had no part in it, in three
 passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). Each finding
 below was shown with a failing case, and the plan was fixed as listed. L6 and L7 were raised
-against the plan after that review, and B5 against its skew budget after the release 1.2 run, and
-they are kept in the same form.
+against the plan after that review, B5 against its skew budget after the release 1.2 run, and B6 after
+the fourth attempt at that budget; they are kept in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +176,20 @@ they are kept in the same form.
        clock nets on M7. Bank tree 200 ps, spread 32 ps, skew 95 ps after the kit update.
      - ``make tree-flat-timing`` at the tree stage, and ``make check-flat-timing`` and ``make
        check-eco-flat-timing`` on the routed builds
+   * - B6
+     - The fourth attempt (bank 50df869, top e3bea46) read 97.5 ps of flat skew at the tree stage
+       and 116.1 ps routed: the bank's spread doubled from its placement estimate to its
+       extraction, with its early leaves at the smallest drive, and the merge's gated output
+       registers ended late. Its flat hold at FF was -2.7 ps on bank-to-merge lines that the top's
+       own timing read as met, since the views' clock-to-output arcs left out the lower pin
+       capacitances of early analysis, and were derated twice late.
+     - major
+     - Leaves trimmed by Vt after the route on the extraction at both levels (plan, Clock
+       insertion and skew). The views' clock-to-output arcs are written without derates and the
+       top scales them by 0.90 in early analysis, checked against the bank's own early-to-late
+       output ratio at the view stage.
+     - ``make check-flat-timing`` and ``make check-eco-flat-timing``; ``make
+       check-view-agreement`` and ``make check-eco-view-agreement``, setup at SS and hold at FF
    * - Note
      - The kit's fakeram simulation models OR each write into the stored word, so the clearing
        sweep clears nothing in a plain simulation.

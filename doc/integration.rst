@@ -270,12 +270,25 @@ the SDC of every set by ``flow/stages/views_modes.tcl``. The rules are in ``flow
   the late copies max analysis, so a setup arc takes the late data and early clock inside the
   block and a hold arc the reverse. Wire delays inside the block are not derated, which leaves
   out about 2 ps of the bank's clock insertion at SS and 1 to 2 ps of each setup and hold arc.
-- The clock-to-output arcs come from the block's late analysis alone. The top's constraints
-  therefore set the early cell delay derate of the bank instances to 0.95 / 1.05, which brings
-  those arcs back to the early derate in the top's hold checks. Their late derate stays at 5%, as
-  sign-off requires of every cell (a late derate of 1.0 on the banks failed its ``sdc`` check at
-  e3bea46), so the clock-to-output arcs are derated twice late, about 24 ps of pessimism at SS. The arcs
-  through the macros rest on the kit's typical-only SRAM model and are estimates.
+- The clock-to-output arcs (and scan_en to scan_out) come from the block's late analysis. From
+  60d7fb6 they are written in a session of their own from the kit's Liberty without derates
+  (``flow/stages/plain_model.tcl``, taken into the view by ``take_plain_delay_arcs`` in
+  ``flow/timing_model.tcl``), so the top's 5% late derate, which sign-off requires of every cell,
+  derates them once, as flat timing derates the bank's cells. For early analysis the top's
+  constraints scale the bank instances' cell delays by 0.90: the 5% early derate times the bank's
+  own ratio of early to late arrival at its outputs (lower pin capacitances and shorter paths in
+  early analysis), which was 0.952 to 0.965 at FF and 0.910 to 0.953 at SS on the routed bank of
+  the fourth attempt. The view stage stops at FF if the bank's lowest ratio times 0.95 is under
+  the top's scaling (``reports/views_FF_early_scaling.rpt``), since the top would then read the
+  bank's outputs later than flat timing does and miss hold. At SS the scaling is up to about 16 ps
+  kinder than flat timing on hold, where the bank-to-merge lines have over 30 ps of flat hold. A
+  chip that instantiates the top's views takes them as they are: the top's views carry the same
+  split (check arcs derated, delay arcs plain), so the chip's constraints should derate them as
+  the top derates the banks. Up to e3bea46 the arcs were written from the derated copies and the
+  top's early scaling was 0.95 / 1.05, which derated them twice late (about 24 ps at SS) and left
+  the lower pin capacitances out of early analysis (flat hold at FF -2.7 ps in the fourth attempt,
+  read as met by the top's own timing). The arcs through the macros rest on the kit's
+  typical-only SRAM model and are estimates.
 - The SDC views have every budget resolved to a number, measured from the clock pin of the
   register nearest the mean clock arrival on the extracted routes, so they need no script of the
   project. Two runs can write the macros' derate lines in a different order.

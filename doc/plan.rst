@@ -759,6 +759,22 @@ lengthens the unshared path by about 3% (535.6 against 520.9 ps of nominal inser
 release 1.2 run), which the 5 ps left below the 100 ps limit covers. Insertion stays well inside
 595 ps.
 
+The tree stage balances the leaves on wires estimated from placement, and routing spreads them
+again: in the fourth attempt the bank's registers spread over 25 ps at the tree stage and 47.7 ps
+routed, with the earliest leaves already at the smallest drive, and the merge's gated output
+registers ended 14 ps past the top's 95th percentile. So both levels trim their leaves once more
+after the route, on the extraction (``flow/stages/leaf_trim.tcl``, between finish and the
+level's ECO or routing check): a leaf buffer whose registers arrive more than a tolerance before
+the median of the leaves' means takes the next slower Vt of its drive (SLVT to LVT to RVT), and a
+clock gate whose registers arrive more than a tolerance after it takes the next faster Vt, with
+the buffers above it that drive it alone. Vt twins share their layout and pins, so the routing
+and the parasitics stand. A step is undone where the hold slack at the registers' data pins or
+the setup slack at their outputs would fall under 8 ps at SS or FF, and no cell takes a master
+that the kit update bans. Tolerances: 5 ps in the bank, 10 ps at the top. On the fourth attempt's
+databases (``runs/leaf_trim_trial.rst``) it took the flat skew at SS from 116.1 to 98.1 ps; the
+bank's early leaves whose registers have under 8 ps of hold left stay where they are and are now
+the early end of the worst pair.
+
 We measure both figures on flat timing, because the sign-off command counts only one level's
 registers: at the tree stage on the placed and clocked databases with estimated wires (``make
 tree-flat-timing``, which also splits the skew into its parts), and after sign-off on the
