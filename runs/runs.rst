@@ -405,6 +405,19 @@ below names the command and the commit its figures come from.
      - 0
      - 0 DRC errors, LVS clean
      - 21,642 / 21,666 / 28,772
+   * - `leaf trim trial`_
+     - 60d7fb6 (stages), eb10fd5 (view agreement)
+     - bank, top
+     - leaf Vt trim and plain clock-to-output views on the fourth attempt's routed databases, in a
+       scratch folder; flat skew 98.1 ps at SS (116.1 before), flat hold -0.5 ps at FF without a
+       new hold repair; view agreement 4.0 ps setup SS, 1.5 ps hold FF
+     - +8.8 flat SS
+     - 0
+     - -0.5 FF flat
+     -
+     -
+     - unchanged counts (Vt swaps only)
+.. _leaf trim trial: leaf_trim_trial.rst
 .. _skew fourth attempt: skew_fourth_attempt.rst
 .. _release 1.2 run: release_1.2.rst
 .. _release 1.1 run: release_1.1.rst
