@@ -485,10 +485,26 @@ proc balance_leaf_sizes {masters tolerance {percentile 0.5} {target ""} {rounds 
 # slower Vt of the same drive: SLVT to LVT, LVT to RVT. The twins share their layout and pins, so
 # the routing and the parasitics stand. A step is kept only if the hold slack at every data pin
 # of the leaf's registers and the setup slack at their outputs stay at or above the margin (ps)
-# at every corner loaded, and undone otherwise. Leaves that drive a macro or a clock gate are
+# at every corner loaded, and, given a slew limit, the clock slew at the registers at TT (where
+# sign-off judges it) stays within it; it is undone otherwise. Leaves that drive a macro or a clock gate are
 # left alone. Rounds repeat until no leaf moves. Needs propagated clocks and the extraction read.
 # Returns a list of {instance old_master new_master mean_before}.
-proc trim_leaf_vt {tolerance percentile margin {late_tolerance ""} {rounds 3}} {
+# The worst clock slew (rise or fall, late) at the given pins at one corner, in ps.
+proc clock_pin_slew {pins corner} {
+  set worst 0.0
+  foreach pin $pins {
+    sta::redirect_string_begin
+    report_slews -corner $corner $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+      error "clock: no slew at [get_full_name $pin] at $corner: $text"
+    }
+    set worst [expr {max($worst, $rise, $fall)}]
+  }
+  return $worst
+}
+
+proc trim_leaf_vt {tolerance percentile margin {late_tolerance ""} {slew_limit ""} {rounds 3}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set steps {}
@@ -496,6 +512,7 @@ proc trim_leaf_vt {tolerance percentile margin {late_tolerance ""} {rounds 3}} {
   for {set round 0} {$round < $rounds} {incr round} {
     set leaves [dict create]
     set registers [dict create]
+    set clock_pins [dict create]
     set held [dict create]
     foreach pin [all_registers -clock clk_core -clock_pins] {
       set iterm [sta::sta_to_db_pin $pin]
@@ -518,6 +535,7 @@ proc trim_leaf_vt {tolerance percentile margin {late_tolerance ""} {rounds 3}} {
       }
       dict lappend leaves $inst $arrival
       dict lappend registers $inst [get_cells -of_objects $pin]
+      dict lappend clock_pins $inst $pin
     }
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} {
@@ -573,6 +591,15 @@ proc trim_leaf_vt {tolerance percentile margin {late_tolerance ""} {rounds 3}} {
         dict set refused $inst 1
         puts [format "clock: %s stays %s, %s would leave %.1f ps" [$inst getName] $old $new $worst]
         continue
+      }
+      if {$slew_limit ne ""} {
+        set slew [clock_pin_slew [dict get $clock_pins $inst] TT]
+        if {$slew > $slew_limit} {
+          $inst swapMaster [$db findMaster $old]
+          dict set refused $inst 1
+          puts [format "clock: %s stays %s, %s would slew %.1f ps at TT" [$inst getName] $old $new $slew]
+          continue
+        }
       }
       lappend steps [list [$inst getName] $old $new $mean]
       incr moved

@@ -14,8 +14,8 @@ set_thread_count $::env(NUM_THREADS)
 # that is early on the extraction takes a slower Vt of its own drive (trim_leaf_vt), which keeps
 # its layout, so the routing and the parasitics of finish stand. The database, DEF and netlist are
 # written again only where a leaf moved. The leaf tolerance, percentile and margin are the level's
-# (clock.tcl).
-load_stage 6_final {SS FF}
+# (clock.tcl). TT is loaded besides SS and FF for the clock slew, which sign-off judges there.
+load_stage 6_final {SS TT FF}
 set ::clock_tree_built 1
 read_constraints [sdc_files func]
 foreach corner [sta::scenes] {
@@ -24,7 +24,11 @@ foreach corner [sta::scenes] {
 set report [open $out/reports/6_leaf_trim.rpt w]
 puts $report "before: [clock_arrival_summary]"
 set late_tolerance [expr {[info exists clock_trim_late_tolerance_ps] ? $clock_trim_late_tolerance_ps : ""}]
-set steps [trim_leaf_vt $clock_trim_tolerance_ps $clock_trim_percentile $clock_trim_margin_ps $late_tolerance]
+# Sign-off holds the clock slew at the register clock pins to 60 ps at TT. The kit update's wire
+# capacitance raised it by 7.7% on a trimmed leaf of the bank (56.1 to 60.4 ps, clean run of
+# 60d7fb6), so a slower leaf may reach at most 60 / 1.08 ps at TT on the frozen build.
+set slew_limit [expr {60.0 / 1.08}]
+set steps [trim_leaf_vt $clock_trim_tolerance_ps $clock_trim_percentile $clock_trim_margin_ps $late_tolerance $slew_limit]
 puts $report "after:  [clock_arrival_summary]"
 puts $report "cells moved one or two Vt: [llength [lsort -unique [lmap step $steps {lindex $step 0}]]]"
 foreach step $steps {
