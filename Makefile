@@ -261,9 +261,11 @@ $(BUILD)/$(1)/stamps/route: $(BUILD)/$(1)/5_1_grt.odb flow/stages/route.tcl $$($
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
 	$$(call run_stage,$(1),$(OPENROAD),route)
 
-# After finishing, the clock leaves are trimmed by Vt on the extraction (flow/stages/leaf_trim.tcl),
-# and a level that names a timing ECO script ($(1)_ECO) then runs it on the final database and its
-# parasitics, and the ECO writes the final files again.
+# A level that names a timing ECO script ($(1)_ECO) runs it after finishing, on the final database
+# and its parasitics, and the ECO writes the final files again. Last, the clock leaves are trimmed
+# by Vt on the final extraction (flow/stages/leaf_trim.tcl): the top's ECO routes the whole design
+# again, clock nets included, and in the clean run of 96c4823, with the trim ahead of it, the
+# merge's registers ended 15 ps later than the trim had left them.
 $(BUILD)/$(1)/stamps/finish: $(BUILD)/$(1)/5_route.odb flow/stages/finish.tcl flow/stages/leaf_trim.tcl flow/$(1)/clock.tcl \
 		$$($(1)_COMMON) $$($(1)_ECO) FORCE
 	$$(stamp)
@@ -272,8 +274,8 @@ $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BU
 		$(BUILD)/$(1)/6_final.sdc &: \
 		$(BUILD)/$(1)/stamps/finish
 	$$(call run_stage,$(1),$(OPENROAD),finish)
-	$$(call run_stage,$(1),$(OPENROAD),leaf_trim)
 	$$(if $$($(1)_ECO),$$(call run_stage,$(1),$(OPENROAD),$$(basename $$(notdir $$($(1)_ECO)))))
+	$$(call run_stage,$(1),$(OPENROAD),leaf_trim)
 
 # The GDS is streamed from the final DEF with the kit's cell layouts and those of the hardened
 # blocks (the block's GDS_FILES). LEF_FILES are the layout views that the DEF was placed with.

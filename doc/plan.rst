@@ -763,8 +763,9 @@ The tree stage balances the leaves on wires estimated from placement, and routin
 again: in the fourth attempt the bank's registers spread over 25 ps at the tree stage and 47.7 ps
 routed, with the earliest leaves already at the smallest drive, and the merge's gated output
 registers ended 14 ps past the top's 95th percentile. So both levels trim their leaves once more
-after the route, on the extraction (``flow/stages/leaf_trim.tcl``, between finish and the
-level's ECO or routing check): a leaf buffer whose registers arrive more than a tolerance before
+after the route, on the final extraction (``flow/stages/leaf_trim.tcl``, the last stage of the
+final database, after the level's timing ECO or routing check, since the top's ECO routes the
+whole design again, clock nets included): a leaf buffer whose registers arrive more than a tolerance before
 the median of the leaves' means takes the next slower Vt of its drive (SLVT to LVT to RVT), and a
 clock gate whose registers arrive more than a tolerance after it takes the next faster Vt, with
 the buffers above it that drive it alone. Vt twins share their layout and pins, so the routing

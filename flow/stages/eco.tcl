@@ -490,6 +490,13 @@ proc move_target {load links rooms} {
     if {[lsearch -regexp $bypassed_links {^(eco_)?hold}] < 0} {
       return {}
     }
+    # The input of a port buffer that a port drives directly is the port's own net: a load there
+    # meets the port with no buffer between, which sign-off's port_buffers check refuses (row0_cfg
+    # in the clean run of 96c4823).
+    set target_net [[[[ord::get_db_block] findInst $target] findITerm A] getNet]
+    if {$target_net ne "NULL" && [$target_net getBTermCount] > 0} {
+      continue
+    }
     set least 1e9
     foreach room $rooms {
       lassign $room hold arrival
@@ -960,6 +967,26 @@ note "nets routed again: [llength [lsort -unique $touched]]"
 check_placement -verbose
 
 route_and_write [lsort -unique $touched]
+
+# HOLD AFTER THE ROUTE
+# The whole design is routed again above, clock nets included, and in the clean run of 96c4823
+# that moved two endpoints that had kept the 8 ps margin on the earlier extraction to -5.8 and
+# -2.4 ps at FF (a scan link inside the merge and a bank output into the merge), which sign-off
+# then failed. The stage now stops on any endpoint under 0 at any corner on the new extraction.
+# Hold buffers and a further full route did not settle it: on that run's top, two endpoints under
+# 0 after the first route (-5.1 and -1.3 ps, bank scan inputs) were mended and the second route
+# left three others (-2.0 to -0.4 ps, row-input registers). The mend has to come without a full
+# route, which is open.
+set short_after_route {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max 0.0 -sort_by_slack] {
+  lappend short_after_route [format "%s %.1f ps" [get_full_name [get_property $path_end endpoint]] \
+    [get_property $path_end slack]]
+}
+if {[llength $short_after_route]} {
+  note "hold after the route: [llength $short_after_route] endpoints under 0 ps: [join $short_after_route {, }]"
+  error "eco: endpoints under 0 ps of hold after the route: [join $short_after_route {, }]"
+}
 
 note "after: [eco_slack_line]"
 note "hold buffers on the row inputs after the ECO: [row_hold_buffers]"

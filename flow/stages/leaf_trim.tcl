@@ -8,6 +8,7 @@ set out [build_dir]
 set_thread_count $::env(NUM_THREADS)
 
 # LEAF VT TRIM ON THE EXTRACTED TREE
+# The last stage of a level's final database, after the timing ECO or routing check.
 # The tree stage balances the leaves on wires estimated from placement, and routing spread them
 # again: the bank's registers read 25 ps of spread at the tree stage and 47.7 ps on the routed
 # bank (fourth attempt), with its earliest leaves already at the smallest drive. Here each leaf

@@ -20,8 +20,8 @@ clone of 715abf1 from an empty build folder, at that commit from start to end (3
 database it built is byte-identical to the one of release 1.0 (bank, bank ECO, top) or release 1.1
 (top ECO), and the views equal theirs in content, so the figures below are those of releases 1.0
 and 1.1, now from one run at one commit. "Release run" below is this run. The flow at HEAD is
-that of the fourth skew attempt below, changed since it ran, and has not yet made a signed-off top:
-build the released design from 715abf1.
+that of the fifth skew attempt below, changed since its clean run, and has not yet made a
+signed-off top: build the released design from 715abf1.
 
 | Build | Verdict | Run |
 |---|---|---|
@@ -49,8 +49,23 @@ build the released design from 715abf1.
   in the same build folder, after the 50df869 top stopped at global route (GRT-0228). The top's
   sign-off failed `sdc` alone (a late derate of 1.0 on the bank instances; HEAD keeps 5%, not yet
   run). Flat skew at SS 116.1 ps on the flow's extraction (97.5 ps at the tree stage), so the item
-  stays open, and flat hold at FF reads -2.7 ps on six bank-to-merge lines. Release 1.3 needs a
-  tree that meets 100 ps and one clean `make signoff` of HEAD's flow.
+  stays open, and flat hold at FF reads -2.7 ps on six bank-to-merge lines.
+- A fifth attempt ran as a clean `make -j2 signoff NUM_THREADS=8` of 96c4823
+  (`runs/skew_fifth_attempt.rst`): the clock leaves of both levels trimmed by Vt on the routed
+  extraction (`flow/stages/leaf_trim.tcl`), and bank views whose clock-to-output arcs come from
+  the kit's Liberty without derates, so that the top's 5% derates them once, with the top's early
+  scaling of the bank instances at 0.90 checked against the bank's own early-to-late output ratio
+  (`runs/leaf_trim_trial.rst`). Bank and bank ECO: SIGNOFF PASS 28 and 29 (bank `--release` PASS
+  29), setup +17.0 / +23.1 ps, hold +6.6 / +7.6 ps. The views agree with flat timing on the
+  frozen build within 4.3 ps (setup at SS) and 1.4 ps (hold at FF). The top failed sign-off on
+  hold at FF (-5.8 ps on two endpoints, moved under 0 by the timing ECO's full route) and on one
+  row input without a port buffer (a load that the ECO moved onto the port's net); its kit-update
+  ECO stopped on DRT-1231 in its hold pass; flat skew at SS read 117.3 ps, since the trim ran
+  before the timing ECO's route. HEAD trims after the ECO, keeps the ECO's moved loads off port
+  nets, and stops the ECO on hold under 0 after its route; mending such endpoints by buffers and
+  another full route did not settle (a scratch trial in the record), so a mend without a full
+  route, and a DRT-1231 retry in the kit-update ECO's hold pass, are open. Release 1.3 needs one
+  clean `make signoff` of HEAD's flow that passes.
 
 Earlier releases: **release 1.1 is commit a7ffa59** (the top ECO's stage gained flat rounds that met its flat setup, `runs/release_1.1.rst`),
 and **release 1.0 is commit 45ffbe9** (`runs/release_1.0.rst`; its make moved between commits while
@@ -119,9 +134,10 @@ in its flat rounds, while the frozen top's flow is not (its flat setup is met, +
 `set_timing_derate`), and from 1762c33 slew tables, which took the gap on 40 interface paths from
 28.3 to 2.4 ps on tree-stage data and to 4.0 ps on the routed top of e3bea46 (`make
 check-view-agreement`, `runs/bank_view_agreement.rst`); that top had a late derate of 1.0 on the
-banks, which sign-off refuses, and with the 5% that HEAD keeps the views' clock-to-output arcs are
-derated twice late (about 24 ps), so the check will fail on the bank outputs until those arcs
-come from a session without the bank's derates.
+banks, which sign-off refuses; from 60d7fb6 the clock-to-output arcs come from a session without
+derates, the top derates them by its 5% once and scales them by 0.90 early, and on the frozen
+build of the fifth attempt (96c4823) the check reads 4.3 ps for setup at SS and 1.4 ps for hold at
+FF (`runs/skew_fifth_attempt.rst`).
 
 ## Tools
 
