@@ -1,10 +1,11 @@
 Flat skew, fifth attempt: leaf Vt trim and plain clock-to-output views in a clean run
-===================================================================================
+=====================================================================================
 
 The fifth attempt takes the leaf Vt trim and the bank views with plain clock-to-output arcs of
 the trial on the fourth attempt's databases (``runs/leaf_trim_trial.rst``) into the flow, and was
 run as a release candidate: ``make -j2 signoff NUM_THREADS=8`` on a clean clone of 96c4823 from an
-empty build folder, at that commit from start to end (started 21:20, make ended about 00:00),
+empty build folder, at that commit from start to end (started 21:20, make ended 00:26 with
+exit status 2),
 with ``signoff run --release`` on the bank (``-j 3``) and the bank ECO (``-j 3``) beside it, once
 their ``--record`` runs had ended. It is not a release: the
 top's sign-off failed and the top's kit-update ECO build stopped. Release 1.2 (715abf1) stays
@@ -43,6 +44,25 @@ fourth attempt's are on the flow's extraction.
 What failed, and why
 --------------------
 
+Excerpts of the make's log (96c4823):
+
+.. code-block:: text
+
+   SIGNOFF PASS dedup_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dedup_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   FAIL  electrical   12 of 13 items passed, 108 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: row0_cfg
+   FAIL  slack        34 of 36 items passed, 110 s
+           fail hold/func/FF: -0.00576 ns (at least 0), u_merge/fifo_data[50]_reg/QN to u_merge/g_bank[0].g_entry[1].stored[66]_reg/SI; 2 of 14534 endpoints miss, by 0.008146 ns in all
+   SIGNOFF FAIL dedup_top (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL func SS clk_core skew 117.3 ps (limit 100.0)
+   FAIL func FF hold WNS -5.8 ps, TNS -10.3 ps
+   FIGURE view_agreement_worst_ps_SS 4.3
+   FIGURE view_agreement_worst_ps_FF_hold 1.4
+   [ERROR DRT-1231] Pin u_merge/g_bank\[5\].g_entry\[1\].stored\[64\]_reg/SI does not have access point
+   dedup_top_eco: kit_eco failed, see build/dedup_top_eco/logs/kit_eco_hold.log
+
+
 - Top ``slack``: hold at FF -5.8 ps from ``u_merge/fifo_data[50]_reg`` to the scan input of
   ``u_merge/g_bank[0].g_entry[1].stored[66]_reg`` and -2.4 ps from ``u_bank5`` into
   ``u_merge/g_bank[5].g_entry[0].stored[59]_reg``. The finished top was under 0 at FF on bank-to-merge
@@ -57,7 +77,9 @@ What failed, and why
 - Top kit-update ECO: its hold pass (an incremental route of the nets that got hold buffers)
   stopped on a pin without an access point (DRT-1231), the scan input of
   ``u_merge/g_bank[5].g_entry[1].stored[64]_reg``. The stage's main route writes such nets down
-  and runs again; its hold pass does not.
+  and runs again; its hold pass does not. The make's second phase (views and checks) built the
+  top's ECO again and it stopped at the same pin, so the checks of the ECO build had nothing to
+  read and failed.
 - Flat skew 117.3 ps at SS: the trim ran after finish and before the top's timing ECO, whose
   full route moved the clock again. The merge's registers ended latest, at 537.6 ps, and the earliest
   sinks were bank registers at 387.6 ps early (481.1 ps late). The worst pair is
@@ -81,3 +103,13 @@ Changes after this run
 
 None of these has been through a clean run. The trim after the ECO was measured only on the fourth
 attempt's final databases (98.1 ps there).
+
+Pictures
+--------
+
+``fifth_attempt_bank_final.png`` and ``fifth_attempt_top_final.png`` are generated files, drawn by
+``flow/stages/image.tcl`` (``STAGE=6_final IMAGE_WIDTH=1200``) from the final databases of this
+run (96c4823), the top's being the one that failed sign-off.
+
+.. image:: fifth_attempt_bank_final.png
+.. image:: fifth_attempt_top_final.png
