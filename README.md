@@ -155,10 +155,11 @@ It runs, two groups side by side: `signoff run --only lock,design,bench,coverage
 levels, the macro model test, the bank flow through global placement (`make ci-flow`) with
 `signoff run --early` on its database and the floorplan check (and that check failing on a
 damaged copy), and the top's synthesis with `signoff run --early` on its netlist. It ends with a
-line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of fec94c9 with an
-empty HOME, with `CI_THREADS=3` and `CI_SIGNOFF_THREADS=4` on a machine busy with a build,
-`.ci/run` gave `ci: 9 passed, 0 failed` in 12 minutes 16 seconds (8 minutes 26 seconds at 883a1f2
-on an otherwise idle machine with the default threads).
+line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of 6d39866 (the
+flow of this head; the commits after it change records and docs) with an empty HOME, with
+`CI_THREADS=3` and `CI_SIGNOFF_THREADS=4` on a machine busy with other runs, `.ci/run` gave `ci: 9
+passed, 0 failed` in 14 minutes 5 seconds (8 minutes 26 seconds at 883a1f2 on an otherwise idle
+machine with the default threads).
 
 ## Building
 
