@@ -75,7 +75,10 @@ $(BUILD)/dedup_top_eco/stamps/kit_eco: $(BUILD)/dedup_top/6_final.odb $(BUILD)/d
 # A run that stops with status 3 met a pin without an access point in detailed routing and wrote
 # that net down, and the next run routes the net again from the start. The first run starts with
 # no such list. Status 4 asks for the stage's Vt pass on extracted timing, each round a session
-# of its own, and status 5 for its hold pass on extracted timing, once. Between the two, the flat
+# of its own, and status 5 for its hold pass on extracted timing, which asks for itself again with
+# status 5 while hold at FF is under 0 ps after its own route (three passes at most, and the stage
+# fails on a fourth request); the hold pass stops with status 3 in the same way as the main run,
+# with a list of its own, and is run again. Between the two, the flat
 # rounds: scripts/flat_timing.tcl times the ECO top over the ECO banks' netlist and parasitics
 # (func at SS), writes the output pins of the top's cells on the paths under the margin, and the
 # stage's flat pass (KIT_ECO_PASS=flat) takes those cells one Vt faster; a session that writes no
@@ -127,14 +130,21 @@ $(BUILD)/dedup_top_eco/6_final.odb $(BUILD)/dedup_top_eco/6_final.def $(BUILD)/d
 		status=$$?; \
 		round=$$((round + 1)); \
 	done; \
-	if [ $$status -eq 5 ]; then \
-		echo "dedup_top_eco: kit_eco, hold pass"; \
-		log=$(BUILD)/dedup_top_eco/logs/kit_eco_hold.log; \
-		BLOCK=dedup_top BANK_VIEW_DIR=$(TOP_ECO_BANK_VIEW_DIR) KIT_ECO_PASS=hold \
-			$(TIMED) -o $(BUILD)/dedup_top_eco/logs/kit_eco_hold.time $(OPENROAD) flow/stages/kit_eco.tcl \
-			> $$log 2>&1; \
-		status=$$?; \
-	fi; \
+	for pass in 1 2 3; do \
+		[ $$status -eq 5 ] || break; \
+		rm -f $(BUILD)/dedup_top_eco/reports/6_kit_eco_hold_access_nets.txt; \
+		for attempt in 1 2 3; do \
+			echo "dedup_top_eco: kit_eco, hold pass $$pass, run $$attempt"; \
+			log=$(BUILD)/dedup_top_eco/logs/kit_eco_hold$$pass.log; \
+			BLOCK=dedup_top BANK_VIEW_DIR=$(TOP_ECO_BANK_VIEW_DIR) KIT_ECO_PASS=hold \
+				$(TIMED) -o $(BUILD)/dedup_top_eco/logs/kit_eco_hold$$pass.time $(OPENROAD) flow/stages/kit_eco.tcl \
+				> $$log 2>&1; \
+			status=$$?; \
+			[ $$status -eq 3 ] || break; \
+			mv $$log $(BUILD)/dedup_top_eco/logs/kit_eco_hold$${pass}_run$$attempt.log; \
+		done; \
+	done; \
+	[ $$status -ne 5 ] || echo "dedup_top_eco: hold at FF still under 0 ps after the third hold pass"; \
 	[ $$status -eq 0 ] \
 		|| { tail -40 $$log; echo "dedup_top_eco: kit_eco failed, see $$log"; exit 1; }
 	@echo "dedup_top_eco: kit_eco done in $$(cat $(BUILD)/dedup_top_eco/logs/kit_eco.time)"

@@ -44,11 +44,12 @@ if {[info exists ::env(ECO_SLEW_SCAN)]} {
   exit 0
 }
 set slew_scan $out/reports/6_eco_slew_scan.txt
-if {![info exists ::env(ECO_SLEW_FIX)]} {
+set main_session [expr {![info exists ::env(ECO_SLEW_FIX)] && ![info exists ::env(ECO_HOLD_PASS)]}]
+if {$main_session} {
   file delete $slew_scan
 }
-if {![info exists ::env(ECO_SLEW_FIX)] && [catch {exec env ECO_SLEW_SCAN=$slew_scan openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
-    [info script] > $out/logs/eco_slew_scan.log 2>@1} message] || ![file exists $slew_scan]} {
+if {$main_session && ([catch {exec env ECO_SLEW_SCAN=$slew_scan openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+    [info script] > $out/logs/eco_slew_scan.log 2>@1} message] || ![file exists $slew_scan])} {
   error "eco: the slew scan on the lowest signal layer failed, see $out/logs/eco_slew_scan.log"
 }
 
@@ -70,7 +71,8 @@ if {![info exists ::env(ECO_SLEW_FIX)] && [catch {exec env ECO_SLEW_SCAN=$slew_s
 #   first top's sign-off run found 15 pins over the 320 ps slew limit at SS, all in the crossbar).
 # Then the whole design is routed again, the rows refilled and the design extracted again, and a
 # driver of a pin still near the slew limit on that extraction goes to a faster Vt, as do the
-# logic cells of a row-input path still short of the offset there.
+# logic cells of a row-input path still short of the offset there. Last, endpoints under the hold
+# margin on the new extraction get delay buffers, routed incrementally (HOLD AFTER THE ROUTE).
 # Ahead of these, the banks' clock pins are balanced by the Vt of the H-tree's inverters.
 load_stage 6_final {SS FF}
 set ::clock_tree_built 1
@@ -81,7 +83,7 @@ set_placement_padding -global -left 1 -right 1
 foreach corner [sta::scenes] {
   read_spef -corner $corner $out/6_final.spef
 }
-set report [open $out/reports/6_eco.rpt [expr {[info exists ::env(ECO_SLEW_FIX)] ? "a" : "w"}]]
+set report [open $out/reports/6_eco.rpt [expr {[info exists ::env(ECO_SLEW_FIX)] || [info exists ::env(ECO_HOLD_PASS)] ? "a" : "w"}]]
 proc note {text} {
   puts "eco: $text"
   puts $::report $text
@@ -253,9 +255,7 @@ if {[info exists ::env(ECO_SLEW_FIX)]} {
   close $report
   exit 0
 }
-note "before: [eco_slack_line]"
-
-# EDITS, ROUTING AND OUTPUTS
+# NETS AND THEIR PINS
 # The nets whose pins change are found by comparing each net's pins before and after the edits.
 proc net_pins {} {
   set pins [dict create]
@@ -282,6 +282,149 @@ proc changed_nets {pins_before} {
   return $changed
 }
 
+if {[info exists ::env(ECO_HOLD_PASS)]} {
+  # HOLD AFTER THE ROUTE (a session of its own, one a round)
+  # The whole design is routed again below, clock nets included, and in the clean run of 96c4823
+  # that moved two endpoints that had kept the 8 ps margin on the earlier extraction to -5.8 and
+  # -2.4 ps at FF (a scan link inside the merge and a bank output into the merge), which sign-off
+  # then failed. Hold buffers and a further full route did not settle it: on that run's top, the
+  # two were mended and the second route left three others (-2.0 to -0.4 ps, row-input registers).
+  # So each round here starts from the written and extracted outputs, gives every endpoint under
+  # the hold margin at either corner delay buffers ahead of its pin, as many as its shortfall needs
+  # at about 12 ps each where its setup slack at SS leaves about 45 ps each, legalizes them with
+  # every other cell locked, and routes only the new and split nets (an incremental route, with
+  # the retry of flow/lib/eco_route.tcl: status 3 asks the main session to run the round again).
+  # A round whose route leaves an endpoint under 0 ps ends with status 6, and the main session
+  # runs the next; one that leaves none, or finds nothing to mend, ends with 0. The last session
+  # (ECO_HOLD_MEND=0) only checks, and stops the stage on any endpoint under 0 ps. On the top of
+  # the clean run of 96c4823 the first round put 132 buffers on 131 endpoints (two under 0 ps, at
+  # -5.8 and -2.4 ps) and left hold at FF at +5.4 ps, setup at SS unchanged at +32.1 ps; its
+  # route stopped once on DRT-1231 (the scan input of a merge register that the round had not
+  # touched) and its second run routed clean.
+  set round $::env(ECO_HOLD_PASS)
+  set mend $::env(ECO_HOLD_MEND)
+  note "hold round $round, before: [eco_slack_line]"
+  set block_db [ord::get_db_block]
+  set short {}
+  set under {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $hold_margin -sort_by_slack] {
+    set name [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    lappend short [list $name $slack]
+    if {$slack < 0.0} {
+      lappend under [format "%s %.1f ps" $name $slack]
+    }
+  }
+  note "hold round $round: [llength $short] endpoints under the margin of $hold_margin ps, [llength $under] under 0 ps"
+  set fixes {}
+  if {$mend} {
+    foreach entry $short {
+      lassign $entry pin_name slack
+      set pin [get_pins $pin_name]
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set count [expr {max(1, int(ceil(($hold_margin - $slack) / 12.0)))}]
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INF" && $setup - 45.0 * $count < $setup_margin} {
+        note [format "  %-48s hold %6.1f ps left: setup %.1f ps leaves no room" $pin_name $slack $setup]
+        continue
+      }
+      lappend fixes [list $pin_name $count $slack]
+    }
+  }
+  if {![llength $fixes]} {
+    close $report
+    if {[llength $under]} {
+      error "eco: endpoints under 0 ps of hold after the route: [join $under {, }]"
+    }
+    exit 0
+  }
+  remove_fillers
+  global_route -start_incremental
+  set places_before {}
+  foreach inst [$block_db getInsts] {
+    dict set places_before [$inst getName] 1
+  }
+  set pins_before [net_pins]
+  set added 0
+  foreach fix $fixes {
+    lassign $fix pin_name count slack
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+        -buffer_name eco_hold_r${round}_$added -net_name eco_hold_r${round}_net_$added
+      incr added
+    }
+    note [format "  %-48s %6.1f ps, %d buffers" $pin_name $slack $count]
+  }
+  note "hold round $round: $added buffers on [llength $fixes] endpoints"
+  set locked {}
+  foreach inst [$block_db getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set touched [changed_nets $pins_before]
+  set access_file $out/reports/6_eco_hold_access_nets.txt
+  foreach name [access_nets $access_file] {
+    if {$name ni $touched} {
+      lappend touched $name
+      note "  net $name routed again, as it stopped an earlier route"
+    }
+  }
+  foreach name $touched {
+    set net [$block_db findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  note "hold round $round: nets routed again: [llength $touched]"
+  global_route -end_incremental -congestion_report_file $out/reports/6_eco_hold_congestion.rpt
+  if {![eco_detailed_route $out/reports/6_eco_hold_route_drc.rpt $access_file $touched]} {
+    close $report
+    puts "eco: nets written to $access_file, run the hold round again"
+    exit 3
+  }
+  note "hold round $round: router markers: [route_markers $out/reports/6_eco_hold_route_drc.rpt]"
+  if {![design_is_routed]} {
+    error "eco: nets are left unrouted after hold round $round"
+  }
+  set fillers {}
+  foreach master $fill_cells {
+    foreach vt {R L SL} {
+      lappend fillers [regsub {_(R|L|SL)$} $master _$vt]
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  check_supply_pins
+  write_db $out/6_final.odb
+  write_def $out/6_final.def
+  write_verilog $out/6_final.v
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out/6_final.spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $out/6_final.spef
+  }
+  note "after hold round $round: [eco_slack_line]"
+  close $report
+  set worst_hold 1e9
+  foreach scene [sta::scenes] {
+    set worst_hold [expr {min($worst_hold, [lindex [corner_slack $scene min] 0])}]
+  }
+  exit [expr {$worst_hold < 0.0 ? 6 : 0}]
+}
+note "before: [eco_slack_line]"
+
+# EDITS, ROUTING AND OUTPUTS
 proc route_and_write {touched} {
   global out fill_cells route_adjustments
   set block_db [ord::get_db_block]
@@ -969,24 +1112,14 @@ check_placement -verbose
 route_and_write [lsort -unique $touched]
 
 # HOLD AFTER THE ROUTE
-# The whole design is routed again above, clock nets included, and in the clean run of 96c4823
-# that moved two endpoints that had kept the 8 ps margin on the earlier extraction to -5.8 and
-# -2.4 ps at FF (a scan link inside the merge and a bank output into the merge), which sign-off
-# then failed. The stage now stops on any endpoint under 0 at any corner on the new extraction.
-# Hold buffers and a further full route did not settle it: on that run's top, two endpoints under
-# 0 after the first route (-5.1 and -1.3 ps, bank scan inputs) were mended and the second route
-# left three others (-2.0 to -0.4 ps, row-input registers). The mend has to come without a full
-# route, which is open.
+# Endpoints under 0 ps on the new extraction are noted here, and mended in the hold rounds below.
 set short_after_route {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -slack_max 0.0 -sort_by_slack] {
   lappend short_after_route [format "%s %.1f ps" [get_full_name [get_property $path_end endpoint]] \
     [get_property $path_end slack]]
 }
-if {[llength $short_after_route]} {
-  note "hold after the route: [llength $short_after_route] endpoints under 0 ps: [join $short_after_route {, }]"
-  error "eco: endpoints under 0 ps of hold after the route: [join $short_after_route {, }]"
-}
+note "hold after the route: [llength $short_after_route] endpoints under 0 ps[expr {[llength $short_after_route] ? ": [join $short_after_route {, }]" : ""}]"
 
 note "after: [eco_slack_line]"
 note "hold buffers on the row inputs after the ECO: [row_hold_buffers]"
@@ -1004,4 +1137,40 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
 if {[catch {exec env ECO_SLEW_FIX=1 openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
     [info script] > $out/logs/eco_slew_fix.log 2>@1} message]} {
   error "eco: the slew pass after the route failed, see $out/logs/eco_slew_fix.log"
+}
+
+# The hold rounds (HOLD AFTER THE ROUTE, above), each a session of its own on the written outputs,
+# at most three that mend and a last one that checks. A round that stops on a pin without an
+# access point (status 3) is run again with the nets that it wrote down, at most three times.
+set eco_script [info script]
+proc eco_session {variables log} {
+  if {[catch {exec env {*}$variables openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+      $::eco_script > $log 2>@1} message options]} {
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] eq "CHILDSTATUS"} {
+      return [lindex $code 2]
+    }
+    error "eco: the session of $log failed: $message"
+  }
+  return 0
+}
+set hold_rounds 3
+for {set round 1} {$round <= $hold_rounds + 1} {incr round} {
+  set mend [expr {$round <= $hold_rounds}]
+  file delete $out/reports/6_eco_hold_access_nets.txt
+  for {set attempt 1} {1} {incr attempt} {
+    set log $out/logs/eco_hold_$round.log
+    puts "eco: hold round $round, run $attempt"
+    set status [eco_session [list ECO_HOLD_PASS=$round ECO_HOLD_MEND=$mend] $log]
+    if {$status != 3 || $attempt == 3} {
+      break
+    }
+    file rename -force $log $out/logs/eco_hold_${round}_run$attempt.log
+  }
+  if {$status == 0} {
+    break
+  }
+  if {$status != 6} {
+    error "eco: hold round $round failed (status $status), see $log"
+  }
 }

@@ -223,9 +223,11 @@ if {$pass in {vt flat}} {
 if {$pass eq "hold"} {
   note "hold pass on extracted timing, before: [slack_line]"
   set block_db [ord::get_db_block]
-  # Path objects do not outlive the next timing query, so the endpoints are named first.
+  # Path objects do not outlive the next timing query, so the endpoints are named first. All of
+  # them: with the first 200 only, the top of the clean run of 96c4823 went from -16.6 ps (tns
+  # -1135.2 ps) at FF to -17.9 ps (tns -132.0 ps) on endpoints that the pass had not reached.
   set short {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
       -slack_max $hold_margin -sort_by_slack] {
     lappend short [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
   }
@@ -277,6 +279,17 @@ if {$pass eq "hold"} {
       lappend touched $name
     }
   }
+  # Nets on which an earlier run of this pass met a pin without an access point (DRT-1231) are
+  # routed again from the start as well (flow/lib/eco_route.tcl); the pass stops with status 3 on
+  # such a pin, and make runs it again. In the clean run of 96c4823 the top's hold pass stopped
+  # so, on u_merge/g_bank[5].g_entry[1].stored[64]_reg/SI, a net that the pass had not touched.
+  set access_file $out/reports/6_kit_eco_hold_access_nets.txt
+  foreach name [access_nets $access_file] {
+    if {$name ni $touched} {
+      lappend touched $name
+      note "  net $name routed again, as it stopped an earlier route"
+    }
+  }
   foreach name $touched {
     set net [$block_db findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -285,7 +298,11 @@ if {$pass eq "hold"} {
   }
   note "hold pass: nets routed again: [llength $touched]"
   global_route -end_incremental -congestion_report_file $out/reports/6_kit_eco_hold_congestion.rpt
-  detailed_route -output_drc $out/reports/6_kit_eco_hold_route_drc.rpt -verbose 1
+  if {![eco_detailed_route $out/reports/6_kit_eco_hold_route_drc.rpt $access_file $touched]} {
+    close $report
+    puts "kit_eco: nets written to $access_file, run the hold pass again"
+    exit 3
+  }
   note "hold pass: router markers: [route_markers $out/reports/6_kit_eco_hold_route_drc.rpt]"
   if {![design_is_routed]} {
     error "kit_eco: nets are left unrouted after the hold pass"
@@ -311,7 +328,9 @@ if {$pass eq "hold"} {
   note "after the hold pass: [slack_line]"
   close $report
   write_reports
-  exit 0
+  # The pass's own route can move other endpoints (the router also moves neighbouring wires,
+  # clock wires among them), so status 5 asks make for another pass while hold at FF is under 0.
+  exit [expr {[lindex [corner_slack FF min] 0] < 0.0 ? 5 : 0}]
 }
 note "kit-update ECO of $start/6_final.odb, functional mode, extraction rules $updated_rules"
 set banned [kit_update_banned]
