@@ -7,7 +7,7 @@ proc join_slew_models {slews models reference output} {
   set columns {}
   foreach model $models {
     set file [open $model]
-    lappend columns [split [read $file] \n]
+    lappend columns [timing_group_order [split [read $file] \n]]
     close $file
   }
   set base [lindex $columns [lsearch -exact $slews $reference]]
@@ -62,11 +62,49 @@ proc join_slew_models {slews models reference output} {
 # of a model of the same block, corner and slews written from the kit's Liberty without derates
 # (flow/stages/plain_model.tcl). The check arcs and the clock tree path arcs stay derated. The
 # two models must agree line for line outside their values. The model is rewritten in place.
+# The timing groups of a pin, in an order of their own (related pin, type and the other lines
+# outside the values), since write_timing_model does not keep one: in the release 1.3 run the
+# top's rst_core_n came with its setup arc to clk_fabric first in the derated model and with the
+# one to clk_core first in the plain model. Liberty gives the order of a pin's timing groups no
+# meaning.
+proc timing_group_order {lines} {
+  set out {}
+  set groups {}
+  set group {}
+  set indent ""
+  foreach line $lines {
+    if {[llength $group]} {
+      lappend group $line
+      if {$line eq "$indent\}"} {
+        lappend groups $group
+        set group {}
+      }
+      continue
+    }
+    if {[regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+      set group [list $line]
+      continue
+    }
+    if {[llength $groups]} {
+      set keyed [lmap entry $groups {list [join [lsearch -all -inline -not -regexp $entry {^\s*values\(}] \n] $entry}]
+      foreach entry [lsort -index 0 $keyed] {
+        lappend out {*}[lindex $entry 1]
+      }
+      set groups {}
+    }
+    lappend out $line
+  }
+  if {[llength $group] || [llength $groups]} {
+    error "a timing group is not closed at the end of the model"
+  }
+  return $out
+}
+
 proc take_plain_delay_arcs {plain model} {
   set lines {}
   foreach file [list $plain $model] {
     set handle [open $file]
-    lappend lines [split [read $handle] \n]
+    lappend lines [timing_group_order [split [read $handle] \n]]
     close $handle
   }
   lassign $lines plain_lines model_lines

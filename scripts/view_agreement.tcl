@@ -179,8 +179,12 @@ if {[catch {
   # the top's own timing and a through point in flat timing. Outputs: the banks' lines into the
   # merge, keyed by the merge's endpoint, through any bank output pin. The own session picks the
   # worst of each group and the flat session times the same keys.
-  set in_pins [get_pins -quiet [lmap bank $banks {string cat $bank /in_*}]]
-  set out_pins [get_pins -quiet [lmap bank $banks {string cat $bank /out_*}]]
+  # The pins are taken by direction as well as name: out_credit is a bank input (the merge's
+  # credit for the output FIFO), and with it among the outputs the own session of the kit-update
+  # ECO build in the clean run of ae1a23f listed a path ending at u_bank3/out_credit, which flat
+  # timing, where that pin is hierarchical, cannot end at.
+  set in_pins [get_pins -quiet -filter "direction == input" [lmap bank $banks {string cat $bank /in_*}]]
+  set out_pins [get_pins -quiet -filter "direction == output" [lmap bank $banks {string cat $bank /out_*}]]
   if {![llength $in_pins] || ![llength $out_pins]} {
     finish FAIL "no bank input or output pins found"
   }
