@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements by reviewers who had no part in it, in three
 passes: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). Each finding
 below was shown with a failing case, and the plan was fixed as listed. L6 and L7 were raised
-against the plan after that review, B5 against its skew budget after the release 1.2 run, and B6 after
-the fourth attempt at that budget; they are kept in the same form.
+against the plan after that review, B5 against its skew budget after the release 1.2 run, B6 after
+the fourth attempt at that budget and B7 after the fifth; they are kept in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +190,18 @@ the fourth attempt at that budget; they are kept in the same form.
        output ratio at the view stage.
      - ``make check-flat-timing`` and ``make check-eco-flat-timing``; ``make
        check-view-agreement`` and ``make check-eco-view-agreement``, setup at SS and hold at FF
+   * - B7
+     - The fifth attempt (96c4823) trimmed the top's leaves before the timing ECO, whose full
+       route moved the clock again (flat skew 117.3 ps at SS), and that route left two endpoints
+       at -5.8 and -2.4 ps of hold at FF, which failed the top's sign-off; mending them with
+       buffers and another full route left others, and the kit-update ECO's hold pass stopped on
+       DRT-1231.
+     - major
+     - The leaf trim is the last stage. Hold after the ECOs' routes is mended in passes with
+       incremental routes of the new and split nets only, run again with a stopping net's wire
+       destroyed on DRT-1231 (plan, Kit update).
+     - Sign-off of the top and the top ECO and ``make check-flat-timing`` in the release 1.3 run
+       (ae1a23f): SIGNOFF PASS, hold +8.1 and +8.4 ps at FF, flat skew 107.8 ps
    * - Note
      - The kit's fakeram simulation models OR each write into the stored word, so the clearing
        sweep clears nothing in a plain simulation.

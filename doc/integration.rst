@@ -39,6 +39,12 @@ Measured insertion and skew of ``clk_core``:
 =================================================  ===============  ==============  ==========================
 Build and figure                                   SS               FF              Run
 =================================================  ===============  ==============  ==========================
+top over its eight banks, release 1.3, flat        529.0 / 107.8    403.5 / 90.5    release 1.3 run,
+timing, insertion to every sink / skew, late       (skew over the                   ``make check-flat-timing``
+derate                                             limit)
+kit-update ECO top over the ECO banks, release     544.6 / 112.2    418.7 / 97.0    release 1.3 run,
+1.3, flat timing, as above                         (skew over the                   ``make
+                                                   limit)                           check-eco-flat-timing``
 top over its eight banks, release 1.2, flat        547.0 / 124.4    408.8 / 95.7    release 1.2 run,
 timing, insertion to every sink / skew, late       (skew over the                   ``make check-flat-timing``
 derate                                             limit)
@@ -55,7 +61,7 @@ bank after the kit-update ECO, sign-off run,       214.6 / 25.6                 
 mean insertion / skew (210.1 / 24.4 before)
 =================================================  ===============  ==============  ==========================
 
-The records are ``runs/release_1.2.rst``, ``runs/release_1.0.rst``, ``runs/release_1.1.rst``, ``runs/release_run_3516edf.rst``,
+The records are ``runs/release_1.3.rst``, ``runs/release_1.2.rst``, ``runs/release_1.0.rst``, ``runs/release_1.1.rst``, ``runs/release_run_3516edf.rst``,
 ``runs/closure_pass.rst`` and ``runs/kit_eco_bank.rst``. The top's sign-off run in the closure
 pass also gave a port skew of 17.7 ps and a clock slew of 48.1 ps. The ECO builds' flat figures
 come from ``make check-eco-flat-timing`` on their sign-off outputs in the release 1.2 run (and
@@ -188,19 +194,18 @@ so that the top's flow can read either bank set through ``BANK_VIEW_DIR``.
 View set                     Build
 ===========================  ===================================================================
 ``dedup_bank``               the frozen bank, ``build/dedup_bank``, SIGNOFF PASS with and
-                             without ``--release`` in the release 1.2 run (final DEF
-                             byte-identical to the closure pass on f115aea)
+                             without ``--release`` in the release 1.3 run (ae1a23f)
 ``dedup_top``                the frozen top, ``build/dedup_top``, built on the ``dedup_bank``
-                             set, SIGNOFF PASS with and without ``--release`` in the release 1.2
+                             set, SIGNOFF PASS with and without ``--release`` in the release 1.3
                              run
 ``dedup_bank_eco``           the bank after the kit-update ECO, ``build/dedup_bank_eco``
                              (``make bank-eco`` on the frozen bank), SIGNOFF PASS with the
                              updated extraction rules, with and without ``--release``, in the
-                             release 1.2 run
+                             release 1.3 run
 ``dedup_top_eco``            the top after the kit-update ECO, ``build/dedup_top_eco``, read
-                             with the ``dedup_bank_eco`` set, with the flat rounds of release
-                             1.1; SIGNOFF PASS in the release 1.2 run (and with ``--release``); flat
-                             setup and hold met, skew open as on the frozen top
+                             with the ``dedup_bank_eco`` set; SIGNOFF PASS with and without
+                             ``--release`` in the release 1.3 run; flat setup and hold met,
+                             skew open as on the frozen top
 ===========================  ===================================================================
 
 .. list-table::
@@ -295,7 +300,18 @@ the SDC of every set by ``flow/stages/views_modes.tcl``. The rules are in ``flow
 - The bank's views serve the top's own flow, and the top's views serve the chip. Both are handed
   over with the sign-off results of each level and build.
 
-What has been run: the release 1.2 run (``runs/release_1.2.rst``) wrote all four sets with ``make
+What has been run: the release 1.3 run (``runs/release_1.3.rst``) wrote the two bank sets and
+the ``dedup_top_eco`` set with ``make views`` as part of one ``make signoff`` at ae1a23f from an
+empty build folder. The frozen top's Liberty views stopped there, since ``write_timing_model``
+gave the two setup arcs of ``rst_core_n`` in one order in the derated model and in the other in
+the plain one; the view writer now puts a pin's timing groups in an order of its own
+(``flow/timing_model.tcl``, after ae1a23f), and the three frozen top views were written again by
+hand on that build with it. The bank's views carry clock-to-output arcs from a session without
+derates, which the top derates by its 5% once and scales by 0.90 early; on this run they agree
+with flat timing within 4.2 ps (setup at SS) and 1.4 ps (hold at FF) on the frozen build and
+3.8 ps and 1.2 ps on the kit-update ECO build, on the 20 worst crossbar lines into the banks and
+bank lines into the merge (``make check-view-agreement``, ``make check-eco-view-agreement``). Before
+it, the release 1.2 run (``runs/release_1.2.rst``) wrote all four sets with ``make
 views`` as part of one ``make signoff`` at 715abf1 from an empty build folder. They equal the sets
 of releases 1.0 and 1.1 in content: SPEF files differ in their date line, GDS files in the date
 fields of their library and structure records, the bank's mode SDCs in the order of two derate
@@ -332,18 +348,19 @@ that concern integration are:
   52 ps more optimistic than flat timing on the crossbar's lines into ``u_bank3`` and ``u_bank7``
   after the kit update. The release 1.0 ``dedup_top_eco`` set missed flat setup at SS by 40.3 ps
   there; release 1.1's and 1.2's (the same build) meet it (+9.4 ps) by the ECO stage's flat
-  rounds. Use the release 1.2 ``dedup_top_eco`` set, and judge any change to the top on flat timing, not on the top's own
+  rounds. Use the release 1.3 ``dedup_top_eco`` set (flat setup +11.0 ps), and judge any change to the top on flat timing, not on the top's own
   timing alone.
-- The flat skew of ``clk_core`` at SS is 124.4 ps against 100 ps on the frozen build (121.3 ps on
-  the ECO build; 95.7 and 87.3 ps at FF), between a bank's probe registers (latest) and the top's
-  row-input registers (earliest). Of the 124.4 ps, the arrivals themselves spread 55.9 ps, the
-  5% derate adds about 35 ps, and the Liberty's input capacitance ranges, whose lower values load
-  the early analysis, about 33 ps (``runs/clock_skew_decomposition.rst``).
+- The flat skew of ``clk_core`` at SS is 107.8 ps against 100 ps on the frozen build of release
+  1.3 (112.2 ps on the ECO build; 90.5 and 97.0 ps at FF), between the merge's credit registers
+  (latest) and a bank's input registers (earliest). Of the 107.8 ps, the arrivals themselves
+  spread 48.1 ps, the 5% derate adds about 33 ps, and the Liberty's input capacitance ranges,
+  whose lower values load the early analysis, about 26 ps (``runs/release_1.3.rst``; release 1.2:
+  124.4 ps, ``runs/clock_skew_decomposition.rst``).
 - Flat timing counts the row budget from the register nearest the mean clock arrival, which on
   these paths is 31.8 ps later than the top's own reference. The timing ECO holds the row inputs
-  to that offset: flat setup at SS is +14.2 ps, hold +33.0 ps at SS and +4.5 ps at FF (release 1.2
+  to that offset: flat setup at SS is +26.2 ps, hold +35.3 ps at SS and +7.0 ps at FF (release 1.3
   run). A chip that counts the budget from the top's own reference sees 32 ps more.
-- The bank's own hold at SS is +2.0 ps against its derived input budget. Flat timing with the
-  top's real launch reads +32.9 ps.
+- The bank's own hold at SS is +12.7 ps against its derived input budget in release 1.3 (+2.0 ps
+  in release 1.2). Flat timing with the top's real launch read +32.9 ps in release 1.2.
 - A ``rst_fabric_n`` pulse in test mode that holds no rising edge of ``clk_core`` while the output
   FIFO holds words repeats those words (see Resets).

@@ -774,7 +774,11 @@ the setup slack at their outputs would fall under 8 ps at SS or FF, and no cell 
 that the kit update bans. Tolerances: 5 ps in the bank, 10 ps at the top. On the fourth attempt's
 databases (``runs/leaf_trim_trial.rst``) it took the flat skew at SS from 116.1 to 98.1 ps; the
 bank's early leaves whose registers have under 8 ps of hold left stay where they are and are now
-the early end of the worst pair.
+the early end of the worst pair. In the release 1.3 run (ae1a23f, ``runs/release_1.3.rst``) it
+moved 70 bank cells and 175 top cells, and the flat skew at SS came to 107.8 ps on the frozen
+build (112.2 ps after the kit-update ECO, which is not trimmed again), with insertion 529.0 ps:
+spread 48.1 ps, derate about 33 ps, capacitance ranges about 26 ps. The budget's 100 ps is still
+missed; the merge's registers behind the gated taps at the end of the spine stay the late end.
 
 We measure both figures on flat timing, because the sign-off command counts only one level's
 registers: at the tree stage on the placed and clocked databases with estimated wires (``make
@@ -808,6 +812,14 @@ for it from the first placement.
 - Spare cells go in at placement.
 - The ECO scripts derive the updated views at run time from the installed kit and work on the
   signed-off routed databases. They move no macro, partition or pin.
+- Hold after an ECO's route. The router also moves wires that the ECO did not touch, clock wires
+  among them, so both ECOs of the top time hold again on the new extraction and give every
+  endpoint under the 8 ps margin delay buffers ahead of its pin, with every other cell locked and
+  only the new and split nets routed, in passes of their own: the timing ECO (after its full
+  route) while an endpoint stays under 0 ps, three passes at most and then a check that stops the
+  stage; the kit-update ECO likewise, three passes at most. A pass whose route stops on a pin
+  without an access point (DRT-1231) on a net that it did not touch is run again with that net's
+  wire destroyed too.
 
 Model checking
 --------------

@@ -417,6 +417,32 @@ below names the command and the commit its figures come from.
      -
      -
      - unchanged counts (Vt swaps only)
+   * - `skew fifth attempt`_
+     - 96c4823
+     - bank, bank ECO, top, top ECO
+     - clean ``make -j2 signoff``; bank and bank ECO SIGNOFF PASS 28 / 29 (``--release`` 29 / 30),
+       top FAIL (hold -5.8 ps at FF after the timing ECO's full route, ``port_buffers`` on
+       row0_cfg), top ECO stopped (DRT-1231 in its hold pass); flat skew 117.3 ps at SS
+     - +17.0 / +23.1 / +28.6
+     - 0
+     - +6.6 FF / +7.6 FF / -5.8 FF
+     - 0
+     - 0 DRC errors, LVS clean (bank, bank ECO)
+     - 21,642 / 21,664 / 28,833
+   * - `release 1.3 run`_
+     - ae1a23f
+     - bank, bank ECO, top, top ECO
+     - clean ``make -j2 signoff NUM_THREADS=8``; SIGNOFF PASS 28 / 29 / 29 / 30, ``--release`` PASS
+       29 / 30 / 30 / 31; flat skew 107.8 ps (frozen) and 112.2 ps (ECO) at SS, open;
+       timing ECO hold round 1: 12 buffers, hold FF -5.1 to +7.9 ps
+     - +17.0 / +23.1 / +26.3 / +11.5
+     - 0
+     - +6.6 FF / +7.6 FF / +8.1 FF / +8.4 FF
+     - 0
+     - 0 DRC errors, LVS clean, all four
+     - 21,642 / 21,664 / 28,866 / 28,894
+.. _release 1.3 run: release_1.3.rst
+.. _skew fifth attempt: skew_fifth_attempt.rst
 .. _leaf trim trial: leaf_trim_trial.rst
 .. _skew fourth attempt: skew_fourth_attempt.rst
 .. _release 1.2 run: release_1.2.rst

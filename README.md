@@ -7,67 +7,46 @@ the pass drains or as a spill row for the next recursion level. It is built on A
 900 MHz core clock and a 1.0 GHz fabric clock, as one top (`dedup_top`) over eight copies of a
 hardened bank partition (`dedup_bank`), each bank holding 512 slots in four SRAM macros.
 
-![Routed bank: four macros, the north pin edge and the clock tree](runs/dedup_bank_final.png)
+![Routed bank: four macros, the north pin edge and the clock tree](runs/release_1.3_bank_final.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review of the plan in
 `doc/design_review.rst`, and integration notes in `doc/integration.rst`.
 
 ## Status
 
-**Release 1.2 is commit 715abf1.** Its run is one `make -j2 signoff NUM_THREADS=10` on a clean
-clone of 715abf1 from an empty build folder, at that commit from start to end (3 h 16 min), then
-`signoff run --release` on each configuration at the same commit (`runs/release_1.2.rst`). Every
-database it built is byte-identical to the one of release 1.0 (bank, bank ECO, top) or release 1.1
-(top ECO), and the views equal theirs in content, so the figures below are those of releases 1.0
-and 1.1, now from one run at one commit. "Release run" below is this run. The flow at HEAD is
-that of the fifth skew attempt below, changed since its clean run, and has not yet made a
-signed-off top: build the released design from 715abf1.
+**Release 1.3 is commit ae1a23f.** Its run is one `make -j2 signoff NUM_THREADS=8` on a clean
+clone of ae1a23f from an empty build folder, at that commit from start to end (01:50 to 05:30),
+then `signoff run --release` on each configuration at the same commit (`runs/release_1.3.rst`).
+"Release run" below is this run. It differs from release 1.2 in the flow after routing: the
+clock leaves of both levels are trimmed by Vt on the final extraction as the last stage, the
+bank's views take their clock-to-output arcs from a session without derates, and the top's two
+ECOs mend hold after their routes with incremental routes. Commits after ae1a23f change records,
+two own checks' scripts and the view writer's ordering of timing groups, not the design.
 
 | Build | Verdict | Run |
 |---|---|---|
-| bank (`dedup_bank`) | **signed off**: SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | release 1.2 run, 715abf1 |
-| bank after the kit-update ECO (`dedup_bank_eco`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | release 1.2 run, 715abf1 |
-| top (`dedup_top`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | release 1.2 run, 715abf1 |
-| top after the kit-update ECO (`dedup_top_eco`) | **signed off**: SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed; flat timing meets setup and hold, and fails on the skew item alone as on the frozen build | release 1.2 run, 715abf1 |
+| bank (`dedup_bank`) | **signed off**: SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | release 1.3 run, ae1a23f |
+| bank after the kit-update ECO (`dedup_bank_eco`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | release 1.3 run, ae1a23f |
+| top (`dedup_top`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | release 1.3 run, ae1a23f |
+| top after the kit-update ECO (`dedup_top_eco`) | **signed off**: SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed | release 1.3 run, ae1a23f |
 
-- The own checks in the make passed, except the two flat-timing checks (`make check-flat-timing`
-  and `make check-eco-flat-timing`), which meet setup and hold in both modes and corners and fail
-  on their skew item alone: the flat skew of `clk_core` at SS is 124.4 ps on the frozen build and
-  121.3 ps after the kit-update ECO, against 100 ps (95.7 ps and 87.3 ps at FF). So the make ends
-  with its failure line, and this item stays open in `signoff/pending` (rows `clock_skew` and
-  `flat_timing`) with its three attempts and its cause.
-- The kit update took the bank from 1 banned instance to 0 (17 cells changed, 0.075%) and the top
-  from 4 to 0 (44 added, 4 removed, 342 resized, 0 moved: 1.31%), with no cell of either
-  signed-off database moved.
-- Open: the flat clock skew at SS, above. No other row of either level is in `signoff/pending`;
-  the known weaknesses are listed below the targets.
-- A fourth attempt at the skew is built but not released (`runs/skew_fourth_attempt.rst`): the
-  bank's tree built by script and balanced by leaf drive steps, the top's leaves aimed at the
-  banks' window, and the bank's timing views written with its own derates and with slew tables
-  (`runs/clock_tree_rebuild.rst`, `runs/bank_view_agreement.rst`). Its bank comes from a
-  clean-folder `make signoff` of 50df869 (SIGNOFF PASS 28, bank ECO 29) and its top from e3bea46
-  in the same build folder, after the 50df869 top stopped at global route (GRT-0228). The top's
-  sign-off failed `sdc` alone (a late derate of 1.0 on the bank instances; HEAD keeps 5%, not yet
-  run). Flat skew at SS 116.1 ps on the flow's extraction (97.5 ps at the tree stage), so the item
-  stays open, and flat hold at FF reads -2.7 ps on six bank-to-merge lines.
-- A fifth attempt ran as a clean `make -j2 signoff NUM_THREADS=8` of 96c4823
-  (`runs/skew_fifth_attempt.rst`): the clock leaves of both levels trimmed by Vt on the routed
-  extraction (`flow/stages/leaf_trim.tcl`), and bank views whose clock-to-output arcs come from
-  the kit's Liberty without derates, so that the top's 5% derates them once, with the top's early
-  scaling of the bank instances at 0.90 checked against the bank's own early-to-late output ratio
-  (`runs/leaf_trim_trial.rst`). Bank and bank ECO: SIGNOFF PASS 28 and 29 (bank `--release` PASS
-  29), setup +17.0 / +23.1 ps, hold +6.6 / +7.6 ps. The views agree with flat timing on the
-  frozen build within 4.3 ps (setup at SS) and 1.4 ps (hold at FF). The top failed sign-off on
-  hold at FF (-5.8 ps on two endpoints, moved under 0 by the timing ECO's full route) and on one
-  row input without a port buffer (a load that the ECO moved onto the port's net); its kit-update
-  ECO stopped on DRT-1231 in its hold pass; flat skew at SS read 117.3 ps, since the trim ran
-  before the timing ECO's route. HEAD trims after the ECO, keeps the ECO's moved loads off port
-  nets, and stops the ECO on hold under 0 after its route; mending such endpoints by buffers and
-  another full route did not settle (a scratch trial in the record), so a mend without a full
-  route, and a DRT-1231 retry in the kit-update ECO's hold pass, are open. Release 1.3 needs one
-  clean `make signoff` of HEAD's flow that passes.
+- Open: the flat skew of `clk_core` at SS is 107.8 ps on the frozen build and 112.2 ps after the
+  kit-update ECO, against 100 ps (90.5 and 97.0 ps at FF; release 1.2: 124.4 and 121.3 ps), so
+  `make check-flat-timing` and `make check-eco-flat-timing` fail on their skew item alone and the
+  rows `clock_skew` and `flat_timing` stay in `signoff/pending` with all six attempts. Their
+  setup and hold pass in both modes and corners.
+- The make's own checks otherwise passed, except two that failed for faults of the project's
+  scripts, not of the design: `make check-eco-view-agreement` counted the bank input
+  `out_credit` among the bank outputs (fixed in `scripts/view_agreement.tcl` after ae1a23f; by
+  hand on this build it reads 3.8 ps for setup at SS and 1.2 ps for hold at FF, PASS), and the
+  frozen top's hand-off Liberty views stopped on two models whose timing groups of `rst_core_n`
+  came in different orders (fixed in `flow/timing_model.tcl` after ae1a23f, and the three views
+  written again by hand on this build with it). So the make ended with its failure line.
+- Worse than release 1.2, with reasons in the record: top setup +26.3 ps (+27.2), top ECO setup
+  +11.5 ps (+14.6), the bank ECO's changed fraction 0.134% (0.075%), flat skew at FF on the ECO
+  build 97.0 ps (87.3). Everything else is equal or better.
 
-Earlier releases: **release 1.1 is commit a7ffa59** (the top ECO's stage gained flat rounds that met its flat setup, `runs/release_1.1.rst`),
+Earlier releases: **release 1.2 is commit 715abf1** (the same design as releases 1.0 and 1.1 from one clean run, `runs/release_1.2.rst`; fifth skew attempt, not released: `runs/skew_fifth_attempt.rst`), **release 1.1 is commit a7ffa59** (the top ECO's stage gained flat rounds that met its flat setup, `runs/release_1.1.rst`),
 and **release 1.0 is commit 45ffbe9** (`runs/release_1.0.rst`; its make moved between commits while
 it ran, and its first runs of the tops failed `levels` until 45ffbe9 ordered each top's run after
 its bank's). The release 1.2 run made their bank, bank ECO and top builds and release 1.1's top
@@ -81,30 +60,30 @@ die is 144.342 x 96.930 um (13,991 um2, core 142.182 x 94.770 um), sized for 54%
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload` in the sign-off runs, release 1.2 run (715abf1) |
-| Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 22,514 (synthesis 20,058) | bank sign-off run, release 1.2 run (715abf1) |
-| Top cells | plan 21,000, locked ceiling 42,000 | 29,670 after the timing ECO (synthesis 20,904; 29,815 at 8027b69); 29,710 after the kit-update ECO | top sign-off runs, release 1.2 run (715abf1) |
-| Die area, bank / top | at most 13,992 / 200,611 um2 (outline at freeze) | 13,991 / 200,610 um2 | sign-off runs, release 1.2 run (715abf1) |
-| Bank setup / hold, extracted, every mode and corner | no negative slack | +17.0 ps (SS) / +2.0 ps (SS), +5.8 ps (FF); after the kit-update ECO +14.3 ps / +2.7 ps (SS), +6.4 ps (FF) | bank sign-off runs, release 1.2 run (715abf1) |
-| Top setup / hold, extracted, every mode and corner | no negative slack | +27.2 ps (SS) / +6.9 ps (FF), +34.7 ps (SS); after the kit-update ECO +14.6 ps (SS) / +8.1 ps (FF), +35.2 ps (SS) | top sign-off runs, release 1.2 run (715abf1) |
-| Slew, capacitance, fanout | Liberty and SDC limits (320 ps on every pin of the top, bank pins included) | pass at both levels and in both builds | sign-off runs, release 1.2 run (715abf1) |
-| Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | bank sign-off runs, release 1.2 run (715abf1) |
-| Top routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | top sign-off runs, release 1.2 run (715abf1) |
-| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | worst rail bank 0.50%, top 1.78% (both builds); sum VDD 2.20%, VSS 2.25% (ECO build 2.20%, 2.26%) | sign-off runs, `make check-ir` and `make check-eco-ir`, release 1.2 run (715abf1) |
-| Power on the sustained workload |  | bank 22.04 mW (19.31 mW in the macros); top 186.93 mW with the eight banks; after the kit-update ECO 22.10 mW and 187.83 mW | sign-off runs, release 1.2 run (715abf1) |
-| Bank insertion / skew (bank alone, SS, derate on both sides, no common path credited) | plan shares 220 ps / 45 ps (200 ps nominal and 25 ps of spread in the re-planned budget) | 238.0 ps / 54.6 ps (37.3 ps at FF); fourth attempt 229.4 ps / 62.6 ps (49.2 ps at FF) | flow report of the final bank, f115aea; fourth attempt, 50df869 |
-| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | SS 547.0 ps / 124.4 ps (skew open); FF 408.8 ps / 95.7 ps; after the kit-update ECO SS 562.4 ps / 121.3 ps (skew open), FF 418.7 ps / 87.3 ps; fourth attempt, frozen build, SS 532.3 ps / 116.1 ps on the flow's extraction | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.2 run (715abf1); fourth attempt: `scripts/skew_decomposition.sh` on the flow's extraction, bank 50df869, top e3bea46 |
-| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | setup func SS +14.2 ps (was -4.6 ps at 4ef85da), func FF +239.5 ps, shift SS +1894.9 ps, shift FF +2285.8 ps; hold +33.0 ps SS, +4.5 ps FF in both modes; after the kit-update ECO setup func SS +9.4 ps (-40.3 ps in release 1.0), func FF +231.8 ps, shift SS +1820.2 ps, shift FF +2232.3 ps, hold +33.9 ps SS, +2.2 ps FF; both builds' checks fail on their skew item alone; fourth attempt, frozen build: func SS setup +8.8 ps, hold +35.4 ps, func FF setup +222.0 ps, hold -2.7 ps on six bank-to-merge lines (open, `signoff/pending`) | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.2 run (715abf1); fourth attempt: `scripts/flat_timing.tcl` on the flow's extraction (bank 50df869, top e3bea46) |
-| Kit update, setup with the raised capacitance (extracted) | margin for the ECO | bank +13.3 ps before its ECO, +14.3 ps after it; top -17.3 ps before its ECO, +14.6 ps after it (one Vt round, one flat round, 7 hold buffers, 0 router markers) | ECO stage reports and sign-off runs of the ECO builds, release 1.2 run (715abf1) |
-| Hold cells on the top's row inputs |  | 812 (901 at 4ef85da, 2,840 before the timing ECO existed) | timing ECO report, release runs of 3516edf and 1.0 (same stage) |
-| Bank utilization at placement | 54% | 53.20% | `make check-levels`, release 1.2 run (715abf1) |
-| SLVT share | at most 25% per level | bank 4.38%, top 4.04% (clock trees); after the kit-update ECO 4.38% and 4.04% | `make check-levels` and `make check-eco-levels`, release 1.2 run (715abf1) |
-| Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, release 1.2 run (715abf1) |
-| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops), both builds | `make check-scan` and `make check-eco-scan`, release 1.2 run (715abf1) |
-| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views, both builds | `make check-reset` and `make check-eco-reset`, release 1.2 run (715abf1) |
-| Coverage, lines and branches | 90% | 100% at both levels; without the two extra bench runs (`--release`) bank 100%, top 99.7% lines and 99.6% branches | sign-off runs, release 1.2 run (715abf1) |
-| Mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0%; top 96.7% / 100%, with and without `--release` | sign-off runs, release 1.2 run (715abf1) |
-| Banned cells of the kit update | 0 after the ECO | bank 1 before its ECO, 0 after; top 4 (AOI221x1) before, 0 after | ECO stage reports and `make check-eco-levels`, release 1.2 run (715abf1) |
+| Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload` in the sign-off runs, release 1.3 run (ae1a23f) |
+| Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 21,642 (synthesis 20,058); 21,664 after the kit-update ECO (release 1.2: 22,514) | bank sign-off runs, release 1.3 run (ae1a23f) |
+| Top cells | plan 21,000, locked ceiling 42,000 | 28,866 after the timing ECO, its hold round and the leaf trim (synthesis 20,904); 28,894 after the kit-update ECO (release 1.2: 29,670 and 29,710) | top sign-off runs, release 1.3 run (ae1a23f) |
+| Die area, bank / top | at most 13,992 / 200,611 um2 (outline at freeze) | 13,991 / 200,610 um2 | sign-off runs, release 1.3 run (ae1a23f) |
+| Bank setup / hold, extracted, every mode and corner | no negative slack | +17.0 ps (SS) / +12.7 ps (SS), +6.6 ps (FF); after the kit-update ECO +23.1 ps / +14.7 ps (SS), +7.6 ps (FF) | bank sign-off runs, release 1.3 run (ae1a23f) |
+| Top setup / hold, extracted, every mode and corner | no negative slack | +26.3 ps (SS) / +8.1 ps (FF), +35.3 ps (SS); after the kit-update ECO +11.5 ps (SS) / +8.4 ps (FF), +34.9 ps (SS) | top sign-off runs, release 1.3 run (ae1a23f) |
+| Slew, capacitance, fanout | Liberty and SDC limits (320 ps on every pin of the top, bank pins included) | pass at both levels and in both builds | sign-off runs, release 1.3 run (ae1a23f) |
+| Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | bank sign-off runs, release 1.3 run (ae1a23f) |
+| Top routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | top sign-off runs, release 1.3 run (ae1a23f) |
+| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | worst rail bank 0.37%, top 1.74% (ECO build 0.37%, 1.74%); sum VDD 2.11%, VSS 2.07% (ECO build 2.12%, 2.08%) | sign-off runs, `make check-ir` and `make check-eco-ir`, release 1.3 run (ae1a23f) |
+| Power on the sustained workload |  | bank 21.53 mW (19.31 mW in the macros); top 182.87 mW with the eight banks; after the kit-update ECO 21.59 mW and 183.74 mW | sign-off runs, release 1.3 run (ae1a23f) |
+| Bank insertion / skew (bank alone, SS, derate on both sides, no common path credited) | plan shares 220 ps / 45 ps (200 ps nominal and 25 ps of spread in the re-planned budget) | 229.4 ps / 54.2 ps before the leaf trim; after it the registers arrive at 201.4 to 229.4 ps (5th to 95th percentile 209.6 to 222.1 ps) | flow reports of the final bank (`6_final_clock.rpt`, `6_leaf_trim.rpt`), release 1.3 run (ae1a23f) |
+| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | SS 529.0 ps / 107.8 ps (skew open); FF 403.5 ps / 90.5 ps; after the kit-update ECO SS 544.6 ps / 112.2 ps (skew open), FF 418.7 ps / 97.0 ps (release 1.2: SS 124.4 and 121.3 ps) | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
+| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | setup func SS +26.2 ps, func FF +235.8 ps, shift SS +1891.3 ps; hold +35.3 ps SS, +7.0 ps FF; after the kit-update ECO setup func SS +11.0 ps, func FF +227.0 ps, shift SS +1813.2 ps, hold +34.9 ps SS, +8.2 ps FF; both builds' checks fail on their skew item alone | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
+| Kit update, setup with the raised capacitance (extracted) | margin for the ECO | bank +4.5 ps before its ECO, +23.1 ps after it; top -23.6 ps before its ECO, +11.5 ps after it (one Vt round, one flat round, no hold pass needed, 0 router markers) | ECO stage reports and sign-off runs of the ECO builds, release 1.3 run (ae1a23f) |
+| Hold cells on the top's row inputs |  | 689 after the timing ECO (812 in release 1.2, 2,840 before the timing ECO existed) | timing ECO report, release 1.3 run (ae1a23f) |
+| Bank utilization at placement | 54% | 53.20% | `make check-levels`, release 1.3 run (ae1a23f) |
+| SLVT share | at most 25% per level | bank 1.63%, top 3.59% (clock trees); after the kit-update ECO 1.63% and 3.58% | `make check-levels` and `make check-eco-levels`, release 1.3 run (ae1a23f) |
+| Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, release 1.3 run (ae1a23f) |
+| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops), both builds | `make check-scan` and `make check-eco-scan`, release 1.3 run (ae1a23f) |
+| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views, both builds | `make check-reset` and `make check-eco-reset`, release 1.3 run (ae1a23f) |
+| Coverage, lines and branches | 90% | 100% at both levels; without the two extra bench runs (`--release`) bank 100%, top 99.7% lines and 99.6% branches | sign-off runs, release 1.3 run (ae1a23f) |
+| Mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0%; top 96.7% / 100%, with and without `--release` | sign-off runs, release 1.3 run (ae1a23f) |
+| Banned cells of the kit update | 0 after the ECO | bank 1 before its ECO, 0 after; top 4 (AOI221x1) before, 0 after | ECO stage reports and `make check-eco-levels`, release 1.3 run (ae1a23f) |
 
 Known weaknesses, also in `signoff/pending` where a check covers them: the surviving mutants that
 no test reaches through the ports (bank numbers 1, 8 and 106: a drain re-read of emptied slots, an
@@ -112,17 +91,24 @@ inverted payload gate clock that nothing reads in the loading cycle, an idle sca
 reaches only disabled macro address pins; their reasons are in the closing notes of the function
 checks); a `rst_fabric_n` pulse in test mode that holds no core clock edge while the output FIFO
 holds words repeats those words, which the specification rules out; the flat skew at SS is over its
-limit, with the top's registers spread over 506 to 545 ps against the banks' 483 to 529 ps, and of
-the 124.4 ps the arrivals themselves spread 55.9 ps, the 5% derate adds about 35 ps and the
-Liberty's input capacitance ranges, whose lower values load the early analysis, about 33 ps (`make
-skew-decomposition`, `runs/clock_skew_decomposition.rst`); the fourth attempt's tree read 97.5 ps
+limit (107.8 ps on the frozen build and 112.2 ps after the kit-update ECO in the release run), and of
+the 107.8 ps the arrivals themselves spread 48.1 ps, the 5% derate adds about 33 ps and the
+Liberty's input capacitance ranges, whose lower values load the early analysis, about 26 ps (`make
+skew-decomposition`, `runs/release_1.3.rst`, `runs/clock_skew_decomposition.rst` for release 1.2);
+the merge's registers, clocked through gated taps at the end of the top's spine, are its late end,
+and the spine-to-tap wires are long single runs (about 140 um, mostly M6, about 126 ps of slew at
+FF at the taps), on which a router patch in a scratch kit-update ECO moved the merge's registers
+19 ps later (the ECO's hold pass then mended the hold misses that this caused); the kit-update ECO
+build is not trimmed after the kit update; the fourth attempt's tree read 97.5 ps
 at the tree stage and 116.1 ps routed, since the bank's spread doubled from its placement estimate
 to its extraction; on flat timing the row budget counts
 from a different register than in the top's own run (31.8 ps later on the row-input paths), so the
 timing ECO holds the row inputs to that offset; the timing ECO routes the whole top again, since an
-incremental route on this top stops on the merge registers' scan pins (DRT-1231); the bank's own
-hold at SS is +2.0 ps against its derived input budget (flat timing, with the top's real launch,
-reads +33.0 ps at SS); in the top's kit-update ECO a resized cell whose new size does not fit in
+incremental route of all its edits on this top stops on the merge registers' scan pins (DRT-1231),
+and then mends hold in rounds whose incremental routes are run again with the stopping nets
+destroyed too (one round with 12 buffers in the release run); the bank's own
+hold at SS is +12.7 ps in the release run (+2.0 ps in release 1.2) against its derived input budget (flat timing, with the top's real launch,
+reads +35.3 ps at SS); in the top's kit-update ECO a resized cell whose new size does not fit in
 place takes its old size one Vt faster instead (two cells in the release 1.0 run), so repair's
 sizing is not always kept; the top ECO's first detailed route stops on a scan-enable pin without
 access point (DRT-1231) on a net that the ECO did not touch, and the stage's second session routes
@@ -155,10 +141,10 @@ It runs, two groups side by side: `signoff run --only lock,design,bench,coverage
 levels, the macro model test, the bank flow through global placement (`make ci-flow`) with
 `signoff run --early` on its database and the floorplan check (and that check failing on a
 damaged copy), and the top's synthesis with `signoff run --early` on its netlist. It ends with a
-line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of 6d39866 (the
-flow of this head; the commits after it change records and docs) with an empty HOME, with
-`CI_THREADS=3` and `CI_SIGNOFF_THREADS=4` on a machine busy with other runs, `.ci/run` gave `ci: 9
-passed, 0 failed` in 14 minutes 5 seconds (8 minutes 26 seconds at 883a1f2 on an otherwise idle
+line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of ca88350 (the
+flow and scripts of this head; the commit after it changes records and docs) with an empty HOME,
+with `CI_THREADS=3` and `CI_SIGNOFF_THREADS=4` on a machine busy with other runs, `.ci/run` gave
+`ci: 9 passed, 0 failed` in 13 minutes 51 seconds (8 minutes 26 seconds at 883a1f2 on an otherwise idle
 machine with the default threads).
 
 ## Building
