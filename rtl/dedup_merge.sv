@@ -20,6 +20,7 @@ module dedup_merge (
   input  logic                clear_ends,
 
   input  logic [3:0]          fifo_read_count,    // words read, as seen in the core domain
+  input  logic                fifo_hold,
   output logic                fifo_write,
   output logic [169:0]        fifo_data
 );
@@ -187,8 +188,8 @@ module dedup_merge (
   // count nor the room flag waits for the arbitration. The flag then misses the grant of the
   // cycle before it is used as well as the grant it allows, so room means at least two entries
   // not reserved. A reset of either domain empties the FIFO, so it also clears the count and
-  // drops the words still on their way there. While the fabric is in reset the FIFO shows no
-  // room.
+  // drops the words still on their way there. While the fabric is in reset, and while the FIFO
+  // holds its write side after a reset, it shows no room.
   assign fifo_reset_n = reset_n & fabric_reset_n;
   assign reserved_words = reserve_count - fifo_read_count;
 
@@ -200,7 +201,7 @@ module dedup_merge (
       fifo_write <= 1'b0;
     end else begin
       reserve_count <= reserve_count + {3'd0, word_valid};
-      fifo_room <= (reserved_words < 4'd6) | ((reserved_words == 4'd6) & ~word_valid);
+      fifo_room <= ~fifo_hold & ((reserved_words < 4'd6) | ((reserved_words == 4'd6) & ~word_valid));
       word_valid <= word_granted;
       fifo_write <= word_valid;
     end

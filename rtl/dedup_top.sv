@@ -89,6 +89,7 @@ module dedup_top (
   logic         control_taken;
   logic [3:0]   fifo_read_count;
   logic         marker_taken;
+  logic         fifo_hold;
   logic         fifo_write;
   logic [169:0] fifo_data;
 
@@ -289,6 +290,7 @@ module dedup_top (
     .ends_passed    (ends_passed),
     .clear_ends     (clear_ends),
     .fifo_read_count (fifo_read_count),
+    .fifo_hold      (fifo_hold),
     .fifo_write     (fifo_write),
     .fifo_data      (fifo_data)
   );
@@ -302,6 +304,7 @@ module dedup_top (
     .write_data          (fifo_data),
     .read_count_core     (fifo_read_count),
     .marker_taken_core   (marker_taken),
+    .write_hold          (fifo_hold),
     .clk_fabric          (clk_fabric),
     .fabric_reset_n      (fabric_reset_n),
     .core_reset_fabric_n (core_reset_fabric_n),
