@@ -87,9 +87,12 @@ enters a reset synchronizer in its own domain and one in the other, and is relea
   fabric port, so the chip must keep taking words from the port during that time.
 - A fabric reset alone flags the next end-of-pass marker as aborted, and writes again a marker
   that it may have deleted. The interface specification gives the rules.
-- In test mode the synchronizers are bypassed, so the reset pins act directly. In that mode a
-  ``rst_fabric_n`` pulse that holds no rising edge of ``clk_core`` must not come while the output
-  FIFO holds words, since the words would leave again.
+- After a reset of either domain the output FIFO reads and writes again only after a handshake
+  between its two sides: 4 ``clk_core`` cycles, then two round trips through five ``clk_fabric``
+  flops and two ``clk_core`` flops. Both clocks must run for the port to deliver again.
+- In test mode the synchronizers are bypassed, so the reset pins act directly. A pulse that holds
+  no rising edge of ``clk_core`` is then allowed only as the interface specification's Resets
+  section states.
 
 Power
 -----
@@ -362,5 +365,3 @@ that concern integration are:
   run). A chip that counts the budget from the top's own reference sees 32 ps more.
 - The bank's own hold at SS is +12.7 ps against its derived input budget in release 1.3 (+2.0 ps
   in release 1.2). Flat timing with the top's real launch read +32.9 ps in release 1.2.
-- A ``rst_fabric_n`` pulse in test mode that holds no rising edge of ``clk_core`` while the output
-  FIFO holds words repeats those words (see Resets).

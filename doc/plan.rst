@@ -66,7 +66,8 @@ The top is laid out west to east along a central spine, and a row meets its unit
 #. ``dedup_output_fifo``. Asynchronous FIFO of 8 entries of 170 bits in flops written on
    ``clk_core``. Gray pointers cross through ``dedup_synchronizer`` (two flops), and the output
    register is on ``clk_fabric``. A one-bit count of the markers taken at the port crosses back
-   the same way and tells the controller that the outstanding marker has left.
+   the same way and tells the controller that the outstanding marker has left. After a reset of
+   either domain the two sides meet again in a handshake (below).
 
 Each lane carries 128 + 32 + 3 + 6 + 2 = 171 bits along the spine (key, pointer, partition,
 offset, level), so 342 bits fan out across the die, besides a valid and a lane select per bank.
@@ -327,10 +328,12 @@ func      1.111 ns      1.000 ns        0            0
 shift     10 ns         10 ns           1            1
 ========  ============  ==============  ===========  =============
 
-The clocks are asynchronous, and only ``dedup_output_fifo`` crosses between them. No flop outside
-``dedup_reset_synchronizer`` has an asynchronous reset, because ASAP7 has no scan flop with one.
+The clocks are asynchronous, and only ``dedup_output_fifo`` crosses between them. ASAP7 has no
+scan flop with an asynchronous reset, so only the flops of ``dedup_reset_synchronizer`` and the
+FIFO's ``read_reset_seen`` have one, and none of them is scanned.
 
-- Every valid and state flop has a synchronous reset.
+- Every valid and state flop has a synchronous reset, except in the FIFO's reset handshake
+  below.
 - Payload flops carry no reset: keys, pointers, hash fields, FIFO and merge storage, the
   controller's packet register and the fabric output register. Every use of a payload is
   qualified by a valid bit, which the four-state reset simulation checks.
@@ -354,7 +357,7 @@ on the second edge of their clock, and are bypassed in ``test_mode``.
    * - ``u_fabric_reset``
      - ``clk_fabric``
      - ``rst_fabric_n``
-     - FIFO read side, output register, marker parity
+     - FIFO read side (stops reading until the handshake) and output register
    * - ``u_fabric_reset_core``
      - ``clk_core``
      - ``rst_fabric_n``
@@ -363,7 +366,7 @@ on the second edge of their clock, and are bypassed in ``test_mode``.
    * - ``u_core_reset_fabric``
      - ``clk_fabric``
      - ``rst_core_n``
-     - FIFO read side, marker parity and ``out_marker``
+     - FIFO read side (stops reading until the handshake) and ``out_marker``
 
 Each bank registers its reset beside the pin like every other input, so a bank enters and leaves
 reset one cycle after the top. In test mode the pin acts directly.
@@ -378,6 +381,18 @@ reset one cycle after the top. In test mode the pin acts directly.
   at 0, so the merge stalls and only end words pass. A fabric reset alone loses the FIFO's
   contents and the output register. A word that the merge has granted but not yet written into
   the FIFO as the reset enters counts as FIFO contents and is lost.
+- The two sides of the FIFO leave reset at unrelated times, and in test mode one side can miss a
+  pulse that the other sees, so the read side never clears its pointer. A reset of either
+  domain sets ``read_reset_seen`` in the fabric domain asynchronously, which stops reading. The
+  core domain, after its own reset or on seeing that flag, holds the merge's room flag at 0,
+  waits 4 cycles for the words on their way, and raises ``follow_request``. The read side copies
+  the synchronized write pointer and clears the marker parity for as long as it sees the
+  request, and the rise of the request clears the flag. The core domain ignores marker takes and
+  writes nothing until it has seen the answer fall. The request crosses through five flops
+  against the pointer's two, so that the copy is taken after the pointer has settled even where
+  a reset clears the pointer in the cycle that ends the request. The pointer synchronizers and
+  the copied read pointer have no reset, and the four-state reset simulation checks that the
+  handshake at power-up defines them.
 - A word held in the fabric output register stays valid until taken unless the fabric domain
   itself is reset.
 
@@ -407,13 +422,14 @@ The aborted flag and the marker rules of the interface specification are kept in
 - A marker of the closed pass in the output register outlives a core reset, so the fabric side
   loads ``out_marker`` only from the FIFO and clears it with either reset. Taking that marker
   after the core reset leaves the parity alone.
-- A fabric reset less than about 4 core cycles after a take can clear the synchronizer before
-  the core has seen the toggle. The controller is then still in ``PORT`` and writes the marker a
-  second time, flagged. The interface specification bounds this at 5 core cycles.
-- In test mode the pins bypass the synchronizers, so the core domain samples ``rst_fabric_n``
-  only at its own edges. A fabric pulse that holds no core edge is not seen there, and a core
-  reset around it counts as a core reset alone. We did not add a synchronizer that stays in
-  place in test mode for this, because the FIFO's write side misses such a pulse as well.
+- A fabric reset less than about 4 core cycles after a take can reach the core domain before
+  the toggle, which the handshake then ignores. The controller is still in ``PORT`` and writes
+  the marker a second time, flagged. The interface specification bounds this at 5 core cycles.
+- In test mode the pins bypass the synchronizers, so the core domain samples the pins only at its
+  own edges. A pulse that holds no core edge is not seen there, and a core reset around a fabric
+  pulse counts as a core reset alone. Such a pulse still empties the FIFO through the handshake,
+  and the interface specification allows it only while the FIFO and the output register are
+  empty.
 
 Clock gates are instances of ``dedup_clock_gate`` with ``scan_en`` as the test enable, and only
 payload flops sit behind them. Valid and state bits are on ungated, free-running flops, so that

@@ -96,9 +96,20 @@ from = ["u_output_fifo*marker_parity*"]
 reason = "one-bit count of the end-of-pass markers taken at the fabric port, through a two-flop synchronizer; only one marker is outstanding at a time, so no toggle is missed"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_output_fifo*follow_request*"]
+stages = 5
+reason = "reset handshake request of the output FIFO, a level held until answered; five flops, so that the read side copies the write pointer only after the pointer's two-flop synchronizer has settled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output_fifo*follow_done*", "u_output_fifo*read_reset_seen*"]
+reason = "answer of the reset handshake and the read side's reset flag, levels through a two-flop synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_output_fifo*g_word*"]
-reason = "FIFO words, read only once the synchronized write pointer shows them written"
+reason = "FIFO words, read only while the read pointer trails the synchronized write pointer, which the read side copies after every reset before it reads again"
 
 [[crossing]]
 scheme = "reset"

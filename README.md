@@ -89,8 +89,7 @@ Known weaknesses, also in `signoff/pending` where a check covers them: the survi
 no test reaches through the ports (bank numbers 1, 8 and 106: a drain re-read of emptied slots, an
 inverted payload gate clock that nothing reads in the loading cycle, an idle scan-slot bit that
 reaches only disabled macro address pins; their reasons are in the closing notes of the function
-checks); a `rst_fabric_n` pulse in test mode that holds no core clock edge while the output FIFO
-holds words repeats those words, which the specification rules out; the flat skew at SS is over its
+checks); the flat skew at SS is over its
 limit (107.8 ps on the frozen build and 112.2 ps after the kit-update ECO in the release run), and of
 the 107.8 ps the arrivals themselves spread 48.1 ps, the 5% derate adds about 33 ps and the
 Liberty's input capacitance ranges, whose lower values load the early analysis, about 26 ps (`make
