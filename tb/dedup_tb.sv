@@ -194,6 +194,11 @@ module dedup_tb;
   real          last_word_time;
   real          survivor_times [$];
   logic [127:0] spilled_keys [$];
+  int           taken_words [logic [169:0]];  // fabric cycle at which the host took each word
+  logic [169:0] last_marker;
+  int           last_marker_cycle;
+  real          core_edge_time;
+  real          core_edge_step;
 
   // LANES
   typedef struct packed {
@@ -803,9 +808,11 @@ module dedup_tb;
   task automatic take_marker(logic [169:0] word);
     logic [169:0] expected;
     string origin;
+    string again;
     origin = last_reset_both ? ", after a reset of both domains together, which writes none" : "";
+    again = markers_seen > 0 && word == last_marker ? $sformatf(", a repeat of the marker taken at fabric cycle %0d", last_marker_cycle) : "";
     if (out_segment >= segment_closed.size() || !segment_closed[out_segment]) begin
-      fail($sformatf("end-of-pass marker %h without a drain%s", word, origin));
+      fail($sformatf("end-of-pass marker %h without a drain%s%s", word, origin, again));
       return;
     end
     expected = {END_OF_PASS, 2'(segment_marker_level[out_segment]), 6'd0, 31'd0, segment_aborted[out_segment], 128'd0};
@@ -819,6 +826,8 @@ module dedup_tb;
     end
     judge_segment(out_segment);
     markers_seen++;
+    last_marker = word;
+    last_marker_cycle = fabric_cycle;
     segment_taken[out_segment] = 1;
     taken_core_cycle = core_cycle;
     taken_time = $realtime;
@@ -850,6 +859,15 @@ module dedup_tb;
     // it closed a pass that the reset has lost.
     held_marker = held_at_core_reset && word == held_word_at_core_reset;
     held_at_core_reset = 0;
+
+    // A word other than a marker carries the pointer of one row or packet, so it leaves once
+    if (kind != END_OF_PASS) begin
+      if (taken_words.exists(word)) begin
+        fail($sformatf("word %h left the fabric port again, the host took it at fabric cycle %0d", word, taken_words[word]));
+        return;
+      end
+      taken_words[word] = fabric_cycle;
+    end
     if (kind == END_OF_PASS) begin
       if ((lost_high >= lost_low && fabric_cycle <= lost_window_end) || held_marker) begin
         return;
@@ -963,6 +981,8 @@ module dedup_tb;
     ready[0] = row0_ready;
     ready[1] = row1_ready;
     core_cycle++;
+    core_edge_step = $realtime - core_edge_time;
+    core_edge_time = $realtime;
 
     // Short fabric pulses
     if (!rst_fabric_n) begin
@@ -1261,6 +1281,13 @@ module dedup_tb;
   task automatic core_reset(int cycles);
     @(posedge clk_core);
     #(core_period_ns * reset_phase());
+    core_pin_low();
+    repeat (cycles) @(posedge clk_core);
+    #(core_period_ns * reset_phase());
+    core_pin_high();
+  endtask
+
+  task automatic core_pin_low();
     rst_core_n = 1'b0;
     core_in_reset = 1;
     core_reset_moved = 1;
@@ -1275,8 +1302,9 @@ module dedup_tb;
     if (!fabric_in_reset) begin
       close_for_core_reset();
     end
-    repeat (cycles) @(posedge clk_core);
-    #(core_period_ns * reset_phase());
+  endtask
+
+  task automatic core_pin_high();
     rst_core_n = 1'b1;
     core_in_reset = 0;
     core_reset_moved = 1;
@@ -1287,6 +1315,14 @@ module dedup_tb;
   task automatic fabric_reset(int cycles);
     @(posedge clk_fabric);
     #(fabric_period_ns * reset_phase());
+    fabric_pin_low(1);
+    repeat (cycles) @(posedge clk_fabric);
+    #(fabric_period_ns * reset_phase());
+    fabric_pin_high();
+  endtask
+
+  // A pulse that the core domain does not see flags no marker and loses no word of a pass
+  task automatic fabric_pin_low(bit core_sees);
     rst_fabric_n = 1'b0;
     fabric_in_reset = 1;
     fabric_reset_moved = 1;
@@ -1294,14 +1330,17 @@ module dedup_tb;
     if (fab_valid) begin
       fail("fab_valid just after rst_fabric_n was asserted");
     end
+    held_at_core_reset = 0;
+    last_reset_both = 0;
+    if (!core_sees) begin
+      return;
+    end
 
     // The oldest marker not yet taken is flagged: that of a drained pass, which is written again
     // if the reset emptied it from the FIFO, else that of the pass now open.
     if (!core_in_reset) begin
       segment_aborted[out_segment] = 1;
     end
-    held_at_core_reset = 0;
-    last_reset_both = 0;
     /* verilator unroll_disable */
     for (int segment = out_segment; segment <= in_segment; segment++) begin
       if (segment_closed[segment]) begin
@@ -1310,8 +1349,9 @@ module dedup_tb;
         segment_spills_relaxed[segment] = 1;
       end
     end
-    repeat (cycles) @(posedge clk_fabric);
-    #(fabric_period_ns * reset_phase());
+  endtask
+
+  task automatic fabric_pin_high();
     rst_fabric_n = 1'b1;
     fabric_in_reset = 0;
     fabric_reset_moved = 1;
@@ -2892,6 +2932,190 @@ module dedup_tb;
     end
   endtask
 
+  // OUTPUT FIFO RESETS
+  // True when a pin moving at the given time would come within margin of an edge of either clock
+  function automatic bit near_edge(real when, real margin);
+    real core_phase;
+    real fabric_phase;
+    core_phase = when - core_edge_time - $floor((when - core_edge_time) / core_edge_step) * core_edge_step;
+    fabric_phase = fabric_edge_after(when) - when;
+    return core_phase < margin || core_edge_step - core_phase < margin
+           || fabric_phase < margin || fabric_period_ns - fabric_phase < margin;
+  endfunction
+
+  // A closed pass whose words have all been taken, then idle core cycles, so that the output FIFO
+  // and the output register are empty when a reset comes
+  task automatic pass_taken(int rows, int idle_low, int idle_high);
+    fabric_mode = FABRIC_ALWAYS;
+    stim.random_rows(rows, 10, 0);
+    drain_and_wait();
+    wait_cycles($urandom_range(idle_high, idle_low));
+    if (fab_valid) begin
+      fail("fab_valid after every word of the pass was taken, so the output FIFO was not empty and the case was not reached");
+    end
+  endtask
+
+  // In test mode rst_fabric_n falls 50 ps after a core edge and rises 50 ps before the next, over
+  // one fabric edge. The core domain does not see it, so it flags nothing.
+  task automatic fabric_pulse_between_core_edges();
+    real start;
+    real first_edge;
+    do begin
+      @(posedge clk_core);
+      start = $realtime;
+      first_edge = fabric_edge_after(start + 0.05);
+    end while (first_edge < start + 0.15 || first_edge > start + core_edge_step - 0.15);
+    #0.05;
+    fabric_pin_low(0);
+    fabric_low_core_edges = 0;
+    fabric_low_fabric_edges = 0;
+    #(start + core_edge_step - 0.05 - $realtime);
+    fabric_pin_high();
+    $display("test mode: rst_fabric_n low from %0.3f to %0.3f ns, over %0d core edges and %0d fabric edges",
+             start + 0.05, $realtime, fabric_low_core_edges, fabric_low_fabric_edges);
+    if (fabric_low_core_edges != 0 || fabric_low_fabric_edges != 1) begin
+      fail($sformatf("the fabric reset pulse held %0d core edges and %0d fabric edges, so the case was not reached",
+                     fabric_low_core_edges, fabric_low_fabric_edges));
+    end
+  endtask
+
+  // Waits until shortly after a core edge, so that the core domain meets the reset as late as it
+  // can, at a time from which pins moving at the given delays all keep 30 ps from every clock edge.
+  task automatic wait_clear_of_edges(real delays [$]);
+    real when;
+    bit near;
+    @(posedge clk_core);
+    when = $realtime + 0.05 + $urandom_range(200) / 1000.0;
+    do begin
+      near = 0;
+      /* verilator unroll_disable */
+      foreach (delays[index]) begin
+        near |= near_edge(when + delays[index], 0.03);
+      end
+      if (near) begin
+        when += 0.037;
+      end
+    end while (near);
+    #(when - $realtime);
+  endtask
+
+  task automatic fabric_pulse(real width);
+    wait_clear_of_edges('{0.0, width});
+    fabric_pin_low(1);
+    #(width - 0.001);
+    fabric_pin_high();
+  endtask
+
+  task automatic core_pulse(real width);
+    wait_clear_of_edges('{0.0, width});
+    core_pin_low();
+    #(width - 0.001);
+    core_pin_high();
+  endtask
+
+  // rst_fabric_n low inside a core reset pulse, a reset of both domains in functional mode
+  task automatic both_pulse(real core_width, real fabric_start, real fabric_width);
+    wait_clear_of_edges('{0.0, fabric_start, fabric_start + fabric_width, core_width});
+    rst_core_n = 1'b0;
+    core_in_reset = 1;
+    core_reset_moved = 1;
+    held_at_core_reset = 0;
+    last_reset_both = 1;
+    #0.001;
+    if (row0_ready || row1_ready) begin
+      fail("row ready just after rst_core_n was asserted");
+    end
+    lose_core_state();
+    #(fabric_start - 0.001);
+    rst_fabric_n = 1'b0;
+    fabric_in_reset = 1;
+    fabric_reset_moved = 1;
+    lost_window_end = fabric_cycle;
+    lost_late_words = 1;
+    #0.001;
+    if (fab_valid) begin
+      fail("fab_valid just after rst_fabric_n was asserted");
+    end
+    #(fabric_width - 0.001);
+    fabric_pin_high();
+    #(core_width - fabric_start - fabric_width);
+    core_pin_high();
+  endtask
+
+  // Test mode from power-up. A fabric reset pulse that no core edge sees comes while the output
+  // FIFO is empty, so nothing may leave the port until new rows are given.
+  task automatic test_fifo_reset_test_mode();
+    fabric_mode = FABRIC_ALWAYS;
+    if (!test_mode) begin
+      fail("test_mode is 0, so the case was not reached");
+    end
+    wait_ready();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      pass_taken(100, 50, 100);
+      fabric_pulse_between_core_edges();
+      wait_cycles(100);
+    end
+    stim.random_rows(40, 10, 0);
+    drain_and_wait();
+  endtask
+
+  // Resets that come while the output FIFO is empty, or during a drain, with a core clock much
+  // slower than the fabric clock. Nothing the host took may leave again.
+  task automatic test_fifo_reset_slow_core();
+    string part;
+    int segment;
+    if (!$value$plusargs("part=%s", part)) begin
+      part = "all";
+    end
+    if (core_period_ns < 4.0) begin
+      fail($sformatf("+test=fifo_reset_slow_core runs with +period_ns=4.321, not %0.3f, so the case was not reached", core_period_ns));
+    end
+    fabric_mode = FABRIC_ALWAYS;
+    wait_ready();
+
+    // Fabric reset alone after a pass that was taken, 293 ps and then of any width to 2 ns
+    if (part == "all" || part == "a") begin
+      /* verilator unroll_disable */
+      for (int round = 0; round < 2; round++) begin
+        pass_taken(60, 20, 40);
+        fabric_pulse(round == 0 ? 0.293 : $urandom_range(2000, 20) / 1000.0);
+        wait_cycles(60);
+      end
+      stim.random_rows(40, 10, 0);
+      drain_and_wait();
+    end
+
+    // Reset of both domains after a pass that was taken
+    if (part == "all" || part == "b") begin
+      pass_taken(60, 20, 40);
+      both_pulse(0.718, 0.2 + $urandom_range(400) / 1000.0, 0.094);
+      wait_ready();
+      wait_cycles(20);
+      stim.random_rows(40, 10, 0);
+      drain_and_wait();
+    end
+
+    // Core reset alone during a drain that the fabric takes slowly
+    if (part == "all" || part == "c") begin
+      fabric_mode = FABRIC_RANDOM;
+      fabric_percent = 30;
+      stim.push_packet(0, SET_THRESHOLD, 8'd127);
+      stim.push_sync();
+      stim.random_rows(300, 10, 0);
+      drain(0);
+      wait_lanes();
+      while (segment_delivered[in_segment - 1] < 20) begin
+        @(negedge clk_fabric);
+      end
+      core_pulse($urandom_range(1900, 300) / 1000.0);
+      segment = in_segment - 1;
+      wait_marker(segment, 4000, "core reset alone during a drain");
+      stim.random_rows(40, 10, 0);
+      drain_and_wait();
+    end
+  endtask
+
   // HASH SELF CHECK
   task automatic check_hash();
     logic [47:0] value;
@@ -2988,6 +3212,10 @@ module dedup_tb;
     lost_window_end = 0;
     lost_late_words = 0;
     last_word_time = 0.0;
+    last_marker = '0;
+    last_marker_cycle = 0;
+    core_edge_time = 0.0;
+    core_edge_step = 1.111;
     rows_accepted = 0;
     settles = 0;
     exact_keys = 0;
@@ -3045,6 +3273,7 @@ module dedup_tb;
     stim = new($urandom);
     open_segment();
     check_hash();
+    test_mode = test_name == "fifo_reset_test_mode";
 
     // Both domains in reset together. The pins fall after time 0, so that a simulation that
     // starts with them low still sees the asynchronous assertion.
@@ -3060,7 +3289,11 @@ module dedup_tb;
     rst_fabric_n = 1'b1;
     fabric_in_reset = 0;
     fabric_reset_moved = 1;
-    #(core_period_ns * 0.4);
+
+    // In test mode the pins act directly, so both rise at one instant
+    if (!test_mode) begin
+      #(core_period_ns * 0.4);
+    end
     rst_core_n = 1'b1;
     core_in_reset = 0;
     core_reset_moved = 1;
@@ -3080,6 +3313,8 @@ module dedup_tb;
       "random": test_random();
       "drain_beside": test_drain_beside();
       "marker_reset": test_marker_reset();
+      "fifo_reset_test_mode": test_fifo_reset_test_mode();
+      "fifo_reset_slow_core": test_fifo_reset_slow_core();
       default: fail($sformatf("unknown +test=%s", test_name));
     endcase
 
