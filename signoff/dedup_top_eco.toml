@@ -219,12 +219,19 @@ stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chains after synthesis"
 
 # BENCH
-# design.json holds the bench's limit of twelve runs, so these two runs of the same bench stand
-# here, where coverage and mutants run them.
+# design.json holds the bench's limit of twelve runs, so these runs of the same bench stand here,
+# where coverage and mutants run them.
 [[extra_bench]]
 top = "dedup_tb"
 files = ["tb/dedup_tb.sv"]
-plusargs = ["+test=drain_beside +seed=13", "+test=marker_reset +seed=14"]
+plusargs = [
+  "+test=drain_beside +seed=13",
+  "+test=marker_reset +seed=14",
+  "+test=fifo_reset_test_mode +seed=15",
+  "+test=fifo_reset_slow_core +seed=16 +period_ns=4.321",
+  "+test=fifo_reset_slow_core +seed=17 +part=b +period_ns=4.321",
+  "+test=fifo_reset_slow_core +seed=18 +part=c +period_ns=4.321",
+]
 
 # COVERAGE
 [[coverage.exclude]]
