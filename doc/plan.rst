@@ -497,6 +497,11 @@ Changes after the freeze:
   four-state reset simulation could not build the RTL view, since Icarus 13 rejects a select by a
   loop variable inside a replication. The function is the same (synthesis gives 20,058 cells
   against 20,056), and the outlines stand.
+- 7ba3f40, ``dedup_output_fifo``, ``dedup_merge`` and ``dedup_top``: the FIFO's reset handshake
+  (Clocks, resets and modes above). Reason: a failing test. After a reset of one side the read
+  side re-read old words, and words and markers that the host had taken left the port again
+  (the bench runs ``fifo_reset_test_mode`` and ``fifo_reset_slow_core``). The bank is unchanged,
+  and the top's outline stands.
 
 =====  ========================  ========================  ==========
 Level  Core (um)                 Die (um)                  Die area
