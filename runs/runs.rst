@@ -441,7 +441,21 @@ below names the command and the commit its figures come from.
      - 0
      - 0 DRC errors, LVS clean, all four
      - 21,642 / 21,664 / 28,866 / 28,894
+   * - `handshake run`_
+     - 7ba3f40 to 8dd5aa3
+     - bank, bank ECO, top (top ECO unfinished)
+     - clean ``make -j2 signoff NUM_THREADS=8`` of the output FIFO's reset handshake; SIGNOFF PASS
+       28 / 29 / 29, ``--release`` PASS 29 / 30 (banks); the top's kit-update ECO was in its hold
+       pass when the record was written; timing ECO hold round 1: 472 buffers, hold FF -34.9 to +6.0
+       ps; flat skew at SS 158.2 ps (frozen, by hand), open
+     - +17.0 / +23.1 / +21.4
+     - 0
+     - +6.6 FF / +7.6 FF / +6.0 FF
+     - 0
+     - 0 DRC errors, LVS clean, all three
+     - top 29,504 cells
 .. _release 1.3 run: release_1.3.rst
+.. _handshake run: fifo_handshake_run.rst
 .. _skew fifth attempt: skew_fifth_attempt.rst
 .. _leaf trim trial: leaf_trim_trial.rst
 .. _skew fourth attempt: skew_fourth_attempt.rst

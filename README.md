@@ -14,6 +14,18 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, the review of th
 
 ## Status
 
+**HEAD's RTL differs from release 1.3 in the output FIFO** (7ba3f40): after a reset of either
+domain its read side no longer clears its pointer but copies the write pointer in a handshake
+with the core domain, so no word or marker that the host has taken leaves the port again
+(`runs/fifo_handshake_run.rst`). The bank is unchanged. The layout run of this RTL is one `make
+-j2 signoff NUM_THREADS=8` on a clone from an empty build folder, started at 7ba3f40 and moved to
+8dd5aa3 while it ran (those commits change the bench, the top's sign-off configurations and
+documents, no flow input). "Handshake run" below is this run. It had signed off the bank, the
+bank after the kit-update ECO and the new top when this was written; the top's kit-update ECO
+build of the new RTL was still in its hold pass, so it and the flat timing of the ECO build are
+open, and the make's own checks had not yet run. Release 1.3 (ae1a23f) stays the last release in
+which all four builds are signed off, and it has the FIFO fault.
+
 **Release 1.3 is commit ae1a23f.** Its run is one `make -j2 signoff NUM_THREADS=8` on a clean
 clone of ae1a23f from an empty build folder, at that commit from start to end (01:50 to 05:30),
 then `signoff run --release` on each configuration at the same commit (`runs/release_1.3.rst`).
@@ -25,6 +37,10 @@ two own checks' scripts and the view writer's ordering of timing groups, not the
 
 | Build | Verdict | Run |
 |---|---|---|
+| bank (`dedup_bank`), HEAD | **signed off**: SIGNOFF PASS, 28 passed (be9723d); `--release` SIGNOFF PASS, 29 passed (8dd5aa3); the same figures as release 1.3 | handshake run |
+| bank after the kit-update ECO, HEAD | **signed off**: SIGNOFF PASS, 29 passed (be9723d); `--release` SIGNOFF PASS, 30 passed (8dd5aa3); the same figures as release 1.3 | handshake run |
+| top (`dedup_top`), HEAD | **signed off**: SIGNOFF PASS, 29 passed; `--release` was still running when this landed | handshake run, 8dd5aa3 |
+| top after the kit-update ECO, HEAD | **open**: the build was in its hold pass when this landed; no sign-off run | handshake run |
 | bank (`dedup_bank`) | **signed off**: SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | release 1.3 run, ae1a23f |
 | bank after the kit-update ECO (`dedup_bank_eco`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | release 1.3 run, ae1a23f |
 | top (`dedup_top`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | release 1.3 run, ae1a23f |
@@ -62,22 +78,22 @@ die is 144.342 x 96.930 um (13,991 um2, core 142.182 x 94.770 um), sized for 54%
 |---|---|---|---|
 | Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload` in the sign-off runs, release 1.3 run (ae1a23f) |
 | Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 21,642 (synthesis 20,058); 21,664 after the kit-update ECO (release 1.2: 22,514) | bank sign-off runs, release 1.3 run (ae1a23f) |
-| Top cells | plan 21,000, locked ceiling 42,000 | 28,866 after the timing ECO, its hold round and the leaf trim (synthesis 20,904); 28,894 after the kit-update ECO (release 1.2: 29,670 and 29,710) | top sign-off runs, release 1.3 run (ae1a23f) |
+| Top cells | plan 21,000, locked ceiling 42,000 | HEAD: 29,504 after the timing ECO, its hold round and the leaf trim (synthesis 21,029), handshake run (8dd5aa3). Release 1.3: 28,866 after the timing ECO, its hold round and the leaf trim (synthesis 20,904); 28,894 after the kit-update ECO (release 1.2: 29,670 and 29,710) | top sign-off runs, release 1.3 run (ae1a23f) |
 | Die area, bank / top | at most 13,992 / 200,611 um2 (outline at freeze) | 13,991 / 200,610 um2 | sign-off runs, release 1.3 run (ae1a23f) |
 | Bank setup / hold, extracted, every mode and corner | no negative slack | +17.0 ps (SS) / +12.7 ps (SS), +6.6 ps (FF); after the kit-update ECO +23.1 ps / +14.7 ps (SS), +7.6 ps (FF) | bank sign-off runs, release 1.3 run (ae1a23f) |
-| Top setup / hold, extracted, every mode and corner | no negative slack | +26.3 ps (SS) / +8.1 ps (FF), +35.3 ps (SS); after the kit-update ECO +11.5 ps (SS) / +8.4 ps (FF), +34.9 ps (SS) | top sign-off runs, release 1.3 run (ae1a23f) |
+| Top setup / hold, extracted, every mode and corner | no negative slack | HEAD: +21.4 ps (SS) / +6.0 ps (FF), +33.8 ps (SS), handshake run (8dd5aa3); the kit-update ECO build of HEAD is open. Release 1.3: +26.3 ps (SS) / +8.1 ps (FF), +35.3 ps (SS); after the kit-update ECO +11.5 ps (SS) / +8.4 ps (FF), +34.9 ps (SS) | top sign-off runs, release 1.3 run (ae1a23f) |
 | Slew, capacitance, fanout | Liberty and SDC limits (320 ps on every pin of the top, bank pins included) | pass at both levels and in both builds | sign-off runs, release 1.3 run (ae1a23f) |
 | Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | bank sign-off runs, release 1.3 run (ae1a23f) |
 | Top routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | top sign-off runs, release 1.3 run (ae1a23f) |
 | Static IR, bank / top / sum | 0.8% / 2.2% / 3% | worst rail bank 0.37%, top 1.74% (ECO build 0.37%, 1.74%); sum VDD 2.11%, VSS 2.07% (ECO build 2.12%, 2.08%) | sign-off runs, `make check-ir` and `make check-eco-ir`, release 1.3 run (ae1a23f) |
-| Power on the sustained workload |  | bank 21.53 mW (19.31 mW in the macros); top 182.87 mW with the eight banks; after the kit-update ECO 21.59 mW and 183.74 mW | sign-off runs, release 1.3 run (ae1a23f) |
+| Power on the sustained workload |  | HEAD: top 182.40 mW, handshake run (8dd5aa3). Release 1.3: bank 21.53 mW (19.31 mW in the macros); top 182.87 mW with the eight banks; after the kit-update ECO 21.59 mW and 183.74 mW | sign-off runs, release 1.3 run (ae1a23f) |
 | Bank insertion / skew (bank alone, SS, derate on both sides, no common path credited) | plan shares 220 ps / 45 ps (200 ps nominal and 25 ps of spread in the re-planned budget) | 229.4 ps / 54.2 ps before the leaf trim; after it the registers arrive at 201.4 to 229.4 ps (5th to 95th percentile 209.6 to 222.1 ps) | flow reports of the final bank (`6_final_clock.rpt`, `6_leaf_trim.rpt`), release 1.3 run (ae1a23f) |
-| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | SS 529.0 ps / 107.8 ps (skew open); FF 403.5 ps / 90.5 ps; after the kit-update ECO SS 544.6 ps / 112.2 ps (skew open), FF 418.7 ps / 97.0 ps (release 1.2: SS 124.4 and 121.3 ps) | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
-| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | setup func SS +26.2 ps, func FF +235.8 ps, shift SS +1891.3 ps; hold +35.3 ps SS, +7.0 ps FF; after the kit-update ECO setup func SS +11.0 ps, func FF +227.0 ps, shift SS +1813.2 ps, hold +34.9 ps SS, +8.2 ps FF; both builds' checks fail on their skew item alone | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
+| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | HEAD, frozen build: SS 578.2 ps / 158.2 ps (skew open, worse than release 1.3), flat timing by hand in the handshake run (8dd5aa3). Release 1.3: SS 529.0 ps / 107.8 ps (skew open); FF 403.5 ps / 90.5 ps; after the kit-update ECO SS 544.6 ps / 112.2 ps (skew open), FF 418.7 ps / 97.0 ps (release 1.2: SS 124.4 and 121.3 ps) | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
+| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | HEAD, frozen build: setup func SS +20.5 ps, hold +33.8 ps SS (by hand, handshake run; the other modes and corners and the ECO build not run). Release 1.3: setup func SS +26.2 ps, func FF +235.8 ps, shift SS +1891.3 ps; hold +35.3 ps SS, +7.0 ps FF; after the kit-update ECO setup func SS +11.0 ps, func FF +227.0 ps, shift SS +1813.2 ps, hold +34.9 ps SS, +8.2 ps FF; both builds' checks fail on their skew item alone | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
 | Kit update, setup with the raised capacitance (extracted) | margin for the ECO | bank +4.5 ps before its ECO, +23.1 ps after it; top -23.6 ps before its ECO, +11.5 ps after it (one Vt round, one flat round, no hold pass needed, 0 router markers) | ECO stage reports and sign-off runs of the ECO builds, release 1.3 run (ae1a23f) |
 | Hold cells on the top's row inputs |  | 689 after the timing ECO (812 in release 1.2, 2,840 before the timing ECO existed) | timing ECO report, release 1.3 run (ae1a23f) |
 | Bank utilization at placement | 54% | 53.20% | `make check-levels`, release 1.3 run (ae1a23f) |
-| SLVT share | at most 25% per level | bank 1.63%, top 3.59% (clock trees); after the kit-update ECO 1.63% and 3.58% | `make check-levels` and `make check-eco-levels`, release 1.3 run (ae1a23f) |
+| SLVT share | at most 25% per level | HEAD: top 3.51% in the flow report after the leaf trim (handshake run; `make check-levels` not yet run). Release 1.3: bank 1.63%, top 3.59% (clock trees); after the kit-update ECO 1.63% and 3.58% | `make check-levels` and `make check-eco-levels`, release 1.3 run (ae1a23f) |
 | Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, release 1.3 run (ae1a23f) |
 | Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops), both builds | `make check-scan` and `make check-eco-scan`, release 1.3 run (ae1a23f) |
 | No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views, both builds | `make check-reset` and `make check-eco-reset`, release 1.3 run (ae1a23f) |
@@ -90,7 +106,9 @@ no test reaches through the ports (bank numbers 1, 8 and 106: a drain re-read of
 inverted payload gate clock that nothing reads in the loading cycle, an idle scan-slot bit that
 reaches only disabled macro address pins; their reasons are in the closing notes of the function
 checks); the flat skew at SS is over its
-limit (107.8 ps on the frozen build and 112.2 ps after the kit-update ECO in the release run), and of
+limit (158.2 ps on HEAD's frozen top in the handshake run, where the FIFO's core-side flops and the
+merge's output register arrive latest at 578.2 ps; 107.8 ps on the frozen build and 112.2 ps after
+the kit-update ECO in the release 1.3 run), and of
 the 107.8 ps the arrivals themselves spread 48.1 ps, the 5% derate adds about 33 ps and the
 Liberty's input capacitance ranges, whose lower values load the early analysis, about 26 ps (`make
 skew-decomposition`, `runs/release_1.3.rst`, `runs/clock_skew_decomposition.rst` for release 1.2);
@@ -140,11 +158,12 @@ It runs, two groups side by side: `signoff run --only lock,design,bench,coverage
 levels, the macro model test, the bank flow through global placement (`make ci-flow`) with
 `signoff run --early` on its database and the floorplan check (and that check failing on a
 damaged copy), and the top's synthesis with `signoff run --early` on its netlist. It ends with a
-line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of ca88350 (the
-flow and scripts of this head; the commit after it changes records and docs) with an empty HOME,
-with `CI_THREADS=3` and `CI_SIGNOFF_THREADS=4` on a machine busy with other runs, `.ci/run` gave
-`ci: 9 passed, 0 failed` in 13 minutes 51 seconds (8 minutes 26 seconds at 883a1f2 on an otherwise idle
-machine with the default threads).
+line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of 8dd5aa3 (the
+flow, RTL, bench and scripts of this head; the commits after it change records and docs) with an
+empty HOME, with `CI_THREADS=3` and `CI_SIGNOFF_THREADS=4` on a machine busy with a layout run,
+`.ci/run` gave `ci: 9 passed, 0 failed` in 21 minutes 42 seconds (13 minutes 51 seconds at ca88350
+on a less busy machine, and 8 minutes 26 seconds at 883a1f2 on an otherwise idle machine with the
+default threads).
 
 ## Building
 
