@@ -114,9 +114,9 @@ Open
 
 - The top's kit-update ECO build of this RTL was in its hold pass when this record was written
   (after its route: setup +10.8 ps at SS, hold -13.6 ps at FF, TNS -1129.6 ps), so it has no
-  sign-off run, and ``make check-eco-flat-timing`` has not run. The make goes on until the
-  session ends; its build folder is not kept by the repository, and the next run of ``make
-  signoff`` repeats what is missing.
+  sign-off run, and ``make check-eco-flat-timing`` has not run. The make was still running
+  then. Its build folder is not kept by the repository, and the next run of ``make signoff``
+  repeats what is missing.
 - The make's own checks (reset, scan, levels, IR, view agreement, faults) had not run on this
   build.
 - ``signoff run --release`` on the new top had not ended.
