@@ -78,7 +78,9 @@ $(BUILD)/dedup_top_eco/stamps/kit_eco: $(BUILD)/dedup_top/6_final.odb $(BUILD)/d
 # of its own, and status 5 for its hold pass on extracted timing, which asks for itself again with
 # status 5 while hold at FF is under 0 ps after its own route (three passes at most, and the stage
 # fails on a fourth request); the hold pass stops with status 3 in the same way as the main run,
-# with a list of its own, and is run again. Between the two, the flat
+# with a list of its own, and is run again. Last, the respace pass routes again the nets that the
+# block lists in eco_respace (flow/dedup_top/eco.tcl), away from the wide clock wires, and does
+# nothing where the list is empty. Between the Vt and hold passes, the flat
 # rounds: scripts/flat_timing.tcl times the ECO top over the ECO banks' netlist and parasitics
 # (func at SS), writes the output pins of the top's cells on the paths under the margin, and the
 # stage's flat pass (KIT_ECO_PASS=flat) takes those cells one Vt faster; a session that writes no
@@ -145,6 +147,14 @@ $(BUILD)/dedup_top_eco/6_final.odb $(BUILD)/dedup_top_eco/6_final.def $(BUILD)/d
 		done; \
 	done; \
 	[ $$status -ne 5 ] || echo "dedup_top_eco: hold at FF still under 0 ps after the third hold pass"; \
+	if [ $$status -eq 0 ]; then \
+		echo "dedup_top_eco: kit_eco, respace pass"; \
+		log=$(BUILD)/dedup_top_eco/logs/kit_eco_respace.log; \
+		BLOCK=dedup_top BANK_VIEW_DIR=$(TOP_ECO_BANK_VIEW_DIR) KIT_ECO_PASS=respace \
+			$(TIMED) -o $(BUILD)/dedup_top_eco/logs/kit_eco_respace.time $(OPENROAD) flow/stages/kit_eco.tcl \
+			> $$log 2>&1; \
+		status=$$?; \
+	fi; \
 	[ $$status -eq 0 ] \
 		|| { tail -40 $$log; echo "dedup_top_eco: kit_eco failed, see $$log"; exit 1; }
 	@echo "dedup_top_eco: kit_eco done in $$(cat $(BUILD)/dedup_top_eco/logs/kit_eco.time)"

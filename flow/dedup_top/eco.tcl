@@ -23,3 +23,12 @@ set eco_setup_after_hold 1
 # many); the clock tree's cells take no part in them.
 set eco_vt_rounds 4
 set eco_hold_pass 1
+
+# RESPACE (flow/stages/kit_eco.tcl, respace pass)
+# The hold passes of the handshake run's ECO routed bank_out_key[661] to its new hold buffers
+# with an M6 jog 64 nm above the wide M6 wire of clock_spine_half_0_0_net, which sign-off's
+# routing check failed against the LEF's 72 nm (rules/Metal_Spacing/M6 at 273.589 to 274.019,
+# 154.112 to 154.176 um). The LEF's spacing table gives 72 nm on M6 and M7 from a wire wider than
+# 33 nm; the clock rule's wires are 96 nm wide.
+set eco_respace {bank_out_key[661]}
+set eco_respace_spacing {M6 0.072 M7 0.072}

@@ -210,6 +210,123 @@ if {$pass in {vt flat}} {
   exit [hold_pass_status]
 }
 
+# RESPACE PASS
+# The clock trunk and H-tree carry a non-default rule of three times the minimum width and twice
+# the minimum spacing on M6 and M7 (flow/dedup_top/clock.tcl), and the router holds other nets to
+# that rule's spacing, 64 nm. The LEF's spacing table asks 72 nm from a wire wider than 33 nm, and
+# sign-off holds the nets to the LEF. A block lists in eco_respace the nets whose ECO routes came
+# that near such a wire, and in eco_respace_spacing the spacing (um) by layer. This pass
+# (KIT_ECO_PASS=respace, after the hold passes) raises the rule's spacing on those layers to it,
+# routes the listed nets again from the start, and sets the rule back. No cell moves. The pass
+# fails if a listed net is missing or unrouted, or if the wire of any net with a non-default rule
+# changed.
+if {$pass eq "respace"} {
+  if {![info exists eco_respace] || ![llength $eco_respace]} {
+    puts "kit_eco: no nets listed for the respace pass"
+    close $report
+    exit 0
+  }
+  note "respace pass on extracted timing, before: [slack_line]"
+  set block_db [ord::get_db_block]
+  set dbu [$block_db getDbUnitsPerMicron]
+  # Each wire's shapes as a sorted list of layer and box, since the router writes every wire
+  # again and their encoding changes with the order of the paths.
+  proc wire_shapes {wire} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    set shapes {}
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          set layer [[$shape getTechLayer] getName]
+        } elseif {[$shape getTechVia] ne "NULL"} {
+          set layer [[$shape getTechVia] getName]
+        } else {
+          set layer [[$shape getVia] getName]
+        }
+        lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    return [lsort -unique $shapes]
+  }
+  set held [dict create]
+  set rules [dict create]
+  foreach net [$block_db getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set held [$net getName] [wire_shapes [$net getWire]]
+      dict set rules [[$net getNonDefaultRule] getName] [$net getNonDefaultRule]
+    }
+  }
+  set restore {}
+  dict for {rule_name rule} $rules {
+    foreach {layer spacing} $eco_respace_spacing {
+      set layer_rule [$rule getLayerRule [[ord::get_db_tech] findLayer $layer]]
+      if {$layer_rule eq "NULL"} {
+        continue
+      }
+      set old [$layer_rule getSpacing]
+      set new [expr {round($spacing * $dbu)}]
+      if {$new > $old} {
+        $layer_rule setSpacing $new
+        lappend restore $layer_rule $old
+        note [format "  rule %s on %s: spacing %.3f um for the route, %.3f um kept" $rule_name $layer \
+          [expr {$new / double($dbu)}] [expr {$old / double($dbu)}]]
+      }
+    }
+  }
+  global_route -start_incremental
+  set touched {}
+  foreach name $eco_respace {
+    # The database keeps a bus bit's brackets escaped in the net's name.
+    set net [$block_db findNet [string map {[ \\[ ] \\]} $name]]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "kit_eco: respace net $name is missing or unrouted"
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend touched [$net getName]
+  }
+  note "respace pass: nets routed again: [llength $touched] ([join $eco_respace {, }])"
+  global_route -end_incremental -congestion_report_file $out/reports/6_kit_eco_respace_congestion.rpt
+  set access_file $out/reports/6_kit_eco_respace_access_nets.txt
+  if {![eco_detailed_route $out/reports/6_kit_eco_respace_route_drc.rpt $access_file $touched]} {
+    error "kit_eco: the respace route stopped on a pin without an access point"
+  }
+  foreach {layer_rule old} $restore {
+    $layer_rule setSpacing $old
+  }
+  note "respace pass: router markers: [route_markers $out/reports/6_kit_eco_respace_route_drc.rpt]"
+  if {![design_is_routed]} {
+    error "kit_eco: nets are left unrouted after the respace pass"
+  }
+  set changed {}
+  dict for {name shapes} $held {
+    set wire [[$block_db findNet $name] getWire]
+    if {$wire eq "NULL" || [wire_shapes $wire] ne $shapes} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed]} {
+    error "kit_eco: the respace route changed the wires of [join $changed {, }]"
+  }
+  note "respace pass: wires of the [dict size $held] nets with a non-default rule unchanged"
+  check_placement -verbose
+  write_db $out/6_final.odb
+  write_def $out/6_final.def
+  write_verilog $out/6_final.v
+  extract_parasitics -ext_model_file $updated_rules
+  write_spef $out/6_final.spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $out/6_final.spef
+  }
+  note "after the respace pass: [slack_line]"
+  close $report
+  write_reports
+  exit 0
+}
+
 # HOLD PASS ON EXTRACTED TIMING
 # Hold repair in the main pass times the nets that it did not touch on their signed-off wires
 # and the new ones on placement estimates, and the top's first ECO then came out of its route
