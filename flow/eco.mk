@@ -79,8 +79,8 @@ $(BUILD)/dedup_top_eco/stamps/kit_eco: $(BUILD)/dedup_top/6_final.odb $(BUILD)/d
 # status 5 while hold at FF is under 0 ps after its own route (three passes at most, and the stage
 # fails on a fourth request); the hold pass stops with status 3 in the same way as the main run,
 # with a list of its own, and is run again. Last, the respace pass routes again the nets that the
-# block lists in eco_respace (flow/dedup_top/eco.tcl), away from the wide clock wires, and does
-# nothing where the list is empty. Between the Vt and hold passes, the flat
+# block lists in eco_respace (flow/dedup_top/eco.tcl) with the clock wires' neighbouring tracks
+# obstructed, and does nothing where the list is empty. Between the Vt and hold passes, the flat
 # rounds: scripts/flat_timing.tcl times the ECO top over the ECO banks' netlist and parasitics
 # (func at SS), writes the output pins of the top's cells on the paths under the margin, and the
 # stage's flat pass (KIT_ECO_PASS=flat) takes those cells one Vt faster; a session that writes no

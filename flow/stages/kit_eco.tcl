@@ -211,15 +211,17 @@ if {$pass in {vt flat}} {
 }
 
 # RESPACE PASS
-# The clock trunk and H-tree carry a non-default rule of three times the minimum width and twice
-# the minimum spacing on M6 and M7 (flow/dedup_top/clock.tcl), and the router holds other nets to
-# that rule's spacing, 64 nm. The LEF's spacing table asks 72 nm from a wire wider than 33 nm, and
-# sign-off holds the nets to the LEF. A block lists in eco_respace the nets whose ECO routes came
-# that near such a wire, and in eco_respace_spacing the spacing (um) by layer. This pass
-# (KIT_ECO_PASS=respace, after the hold passes) raises the rule's spacing on those layers to it,
-# routes the listed nets again from the start, and sets the rule back. No cell moves. The pass
-# fails if a listed net is missing or unrouted, or if the wire of any net with a non-default rule
-# changed.
+# The clock trunk and H-tree carry a non-default rule of three times the minimum width (96 nm) and
+# twice the minimum spacing (64 nm) on M6 and M7 (flow/dedup_top/clock.tcl), and the router holds
+# other nets to that rule's spacing. The LEF's spacing table asks 72 nm from a wire wider than 33
+# nm, and sign-off holds the nets to the LEF, so a route on the track 64 nm from such a wire fails
+# it. Raising the rule's spacing for the route did not help: the router applies it only to the
+# rule's own nets, and routed the same jog again. A block lists in eco_respace the nets whose ECO
+# routes took such a track, each with boxes (layer, x0 y0 x1 y1 in um) over that track, which keep
+# the rule's 64 nm from the clock wire. This pass (KIT_ECO_PASS=respace, after the hold passes)
+# obstructs the boxes, routes the listed nets again from the start, and removes the obstructions.
+# No cell moves. The pass fails if a listed net is missing or unrouted, or if the shapes of any net
+# with a non-default rule changed.
 if {$pass eq "respace"} {
   if {![info exists eco_respace] || ![llength $eco_respace]} {
     puts "kit_eco: no nets listed for the respace pass"
@@ -253,51 +255,47 @@ if {$pass eq "respace"} {
     return [lsort -unique $shapes]
   }
   set held [dict create]
-  set rules [dict create]
   foreach net [$block_db getNets] {
     if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
       dict set held [$net getName] [wire_shapes [$net getWire]]
-      dict set rules [[$net getNonDefaultRule] getName] [$net getNonDefaultRule]
     }
   }
-  set restore {}
-  dict for {rule_name rule} $rules {
-    foreach {layer spacing} $eco_respace_spacing {
-      set layer_rule [$rule getLayerRule [[ord::get_db_tech] findLayer $layer]]
-      if {$layer_rule eq "NULL"} {
-        continue
-      }
-      set old [$layer_rule getSpacing]
-      set new [expr {round($spacing * $dbu)}]
-      if {$new > $old} {
-        $layer_rule setSpacing $new
-        lappend restore $layer_rule $old
-        note [format "  rule %s on %s: spacing %.3f um for the route, %.3f um kept" $rule_name $layer \
-          [expr {$new / double($dbu)}] [expr {$old / double($dbu)}]]
-      }
-    }
-  }
+  set tech [ord::get_db_tech]
   global_route -start_incremental
+  set obstructions {}
   set touched {}
-  foreach name $eco_respace {
+  foreach {name boxes} $eco_respace {
     # The database keeps a bus bit's brackets escaped in the net's name.
     set net [$block_db findNet [string map {[ \\[ ] \\]} $name]]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       error "kit_eco: respace net $name is missing or unrouted"
     }
+    foreach {layer x0 y0 x1 y1} $boxes {
+      set routing_layer [$tech findLayer $layer]
+      if {$routing_layer eq "NULL"} {
+        error "kit_eco: no layer $layer"
+      }
+      lappend obstructions [odb::dbObstruction_create $block_db $routing_layer \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+      note [format "  %-24s %s obstructed at %.3f %.3f %.3f %.3f um" $name $layer $x0 $y0 $x1 $y1]
+    }
     odb::dbWire_destroy [$net getWire]
     lappend touched [$net getName]
   }
-  note "respace pass: nets routed again: [llength $touched] ([join $eco_respace {, }])"
+  note "respace pass: nets routed again: [llength $touched]"
   global_route -end_incremental -congestion_report_file $out/reports/6_kit_eco_respace_congestion.rpt
   set access_file $out/reports/6_kit_eco_respace_access_nets.txt
   if {![eco_detailed_route $out/reports/6_kit_eco_respace_route_drc.rpt $access_file $touched]} {
     error "kit_eco: the respace route stopped on a pin without an access point"
   }
-  foreach {layer_rule old} $restore {
-    $layer_rule setSpacing $old
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
   }
-  note "respace pass: router markers: [route_markers $out/reports/6_kit_eco_respace_route_drc.rpt]"
+  set markers [route_markers $out/reports/6_kit_eco_respace_route_drc.rpt]
+  note "respace pass: router markers: $markers"
+  if {$markers} {
+    error "kit_eco: the respace route left $markers markers"
+  }
   if {![design_is_routed]} {
     error "kit_eco: nets are left unrouted after the respace pass"
   }
