@@ -442,20 +442,33 @@ below names the command and the commit its figures come from.
      - 0 DRC errors, LVS clean, all four
      - 21,642 / 21,664 / 28,866 / 28,894
    * - `handshake run`_
-     - 7ba3f40 to 8dd5aa3
-     - bank, bank ECO, top (top ECO unfinished)
-     - clean ``make -j2 signoff NUM_THREADS=8`` of the output FIFO's reset handshake; SIGNOFF PASS
-       28 / 29 / 29, ``--release`` PASS 29 / 30 (banks); the top's kit-update ECO was in its hold
-       pass when the record was written; timing ECO hold round 1: 472 buffers, hold FF -34.9 to +6.0
-       ps; flat skew at SS 158.2 ps (frozen, by hand), open
-     - +17.0 / +23.1 / +21.4
+     - 7ba3f40 to 8dd5aa3; top ECO b7052a5
+     - bank, bank ECO, top, top ECO
+     - clean ``make -j2 signoff NUM_THREADS=8`` of the output FIFO's reset handshake, the top ECO's
+       hold passes, respace pass and sign-off run by hand on its build; SIGNOFF PASS 28 / 29 / 29
+       / 27 passed with drc running, ``--release`` PASS 29 / 30 / 30 / not run; timing ECO hold round 1: 472 buffers, hold
+       FF -34.9 to +6.0 ps; top ECO hold passes 569 and 35 buffers, hold FF -13.6 to +5.7 ps; flat
+       skew at SS 158.2 ps (frozen) and 145.1 ps (ECO), open
+     - +17.0 / +23.1 / +21.4 / +13.7
      - 0
-     - +6.6 FF / +7.6 FF / +6.0 FF
+     - +6.6 FF / +7.6 FF / +6.0 FF / +5.7 FF
      - 0
-     - 0 DRC errors, LVS clean, all three
-     - top 29,504 cells
+     - 0 DRC errors, LVS clean, top ECO drc unfinished
+     - 21,642 / 21,664 / 29,504 / 30,143
+   * - `gate tap trial`_
+     - 8dd5aa3 and a scratch change
+     - top
+     - tree stage to finish, by hand: clock gates given the tap nearest their registers; flat skew at
+       finish 132.7 ps against 140.6 ps, flat setup +1.6 ps against +17.0 ps; not in the flow
+     - -0.4
+     - -0.4
+     - -20.9 FF (finish)
+     -
+     -
+     - 28,881
 .. _release 1.3 run: release_1.3.rst
 .. _handshake run: fifo_handshake_run.rst
+.. _gate tap trial: gate_tap_trial.rst
 .. _skew fifth attempt: skew_fifth_attempt.rst
 .. _leaf trim trial: leaf_trim_trial.rst
 .. _skew fourth attempt: skew_fourth_attempt.rst

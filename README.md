@@ -17,14 +17,17 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, the review of th
 **HEAD's RTL differs from release 1.3 in the output FIFO** (7ba3f40): after a reset of either
 domain its read side no longer clears its pointer but copies the write pointer in a handshake
 with the core domain, so no word or marker that the host has taken leaves the port again
-(`runs/fifo_handshake_run.rst`). The bank is unchanged. The layout run of this RTL is one `make
--j2 signoff NUM_THREADS=8` on a clone from an empty build folder, started at 7ba3f40 and moved to
-8dd5aa3 while it ran (those commits change the bench, the top's sign-off configurations and
-documents, no flow input). "Handshake run" below is this run. It had signed off the bank, the
-bank after the kit-update ECO and the new top when this was written; the top's kit-update ECO
-build of the new RTL was still in its hold pass, so it and the flat timing of the ECO build are
-open, and the make's own checks had not yet run. Release 1.3 (ae1a23f) stays the last release in
-which all four builds are signed off, and it has the FIFO fault.
+(`runs/fifo_handshake_run.rst`). The bank is unchanged. "Handshake run" below is the layout run of
+this RTL: one `make -j2 signoff NUM_THREADS=8` on a clone from an empty build folder, started at
+7ba3f40 and moved to 8dd5aa3 while it ran (those commits change no flow input). The make was
+stopped in the top ECO's hold passes, and the rest was run on the same build with the make's
+commands, on the clone moved to c0ea5c1 (the top ECO's exception list names this top's banned
+cells) and b7052a5. b7052a5 adds a respace pass at the end of the top ECO's stage, which routes a
+listed net again off the track next to a wide clock wire; sign-off's routing check had failed the
+ECO's hold-pass route there. HEAD's flow differs from 8dd5aa3's by that pass alone. The top's kit-update ECO build of the new RTL is open: its final sign-off
+run had passed 27 checks, routing among them, and was still in drc at the landing (143 of 410
+windows), so it is not yet signed off and has no `--release` run. Release 1.3 (ae1a23f) stays the last release in which all
+four builds passed `--release`, and it has the FIFO fault.
 
 **Release 1.3 is commit ae1a23f.** Its run is one `make -j2 signoff NUM_THREADS=8` on a clean
 clone of ae1a23f from an empty build folder, at that commit from start to end (01:50 to 05:30),
@@ -32,15 +35,16 @@ then `signoff run --release` on each configuration at the same commit (`runs/rel
 "Release run" below is this run. It differs from release 1.2 in the flow after routing: the
 clock leaves of both levels are trimmed by Vt on the final extraction as the last stage, the
 bank's views take their clock-to-output arcs from a session without derates, and the top's two
-ECOs mend hold after their routes with incremental routes. Commits after ae1a23f change records,
-two own checks' scripts and the view writer's ordering of timing groups, not the design.
+ECOs mend hold after their routes with incremental routes. The commits after ae1a23f and before
+7ba3f40 change records, two own checks' scripts and the view writer's ordering of timing groups,
+not the design; 7ba3f40 and later are described above.
 
 | Build | Verdict | Run |
 |---|---|---|
 | bank (`dedup_bank`), HEAD | **signed off**: SIGNOFF PASS, 28 passed (be9723d); `--release` SIGNOFF PASS, 29 passed (8dd5aa3); the same figures as release 1.3 | handshake run |
 | bank after the kit-update ECO, HEAD | **signed off**: SIGNOFF PASS, 29 passed (be9723d); `--release` SIGNOFF PASS, 30 passed (8dd5aa3); the same figures as release 1.3 | handshake run |
-| top (`dedup_top`), HEAD | **signed off**: SIGNOFF PASS, 29 passed; `--release` was still running when this landed | handshake run, 8dd5aa3 |
-| top after the kit-update ECO, HEAD | **open**: the build was in its hold pass when this landed; no sign-off run | handshake run |
+| top (`dedup_top`), HEAD | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | handshake run, 8dd5aa3 |
+| top after the kit-update ECO, HEAD | **open**: the final sign-off run (b7052a5) had passed 27 checks, routing included, and was still running drc (levels, goals and record follow it) at the landing; earlier runs failed `frozen` (mended in c0ea5c1) and `routing` (mended by the respace pass, b7052a5); no `--release` run | handshake run, b7052a5 |
 | bank (`dedup_bank`) | **signed off**: SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | release 1.3 run, ae1a23f |
 | bank after the kit-update ECO (`dedup_bank_eco`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | release 1.3 run, ae1a23f |
 | top (`dedup_top`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | release 1.3 run, ae1a23f |
@@ -78,37 +82,38 @@ die is 144.342 x 96.930 um (13,991 um2, core 142.182 x 94.770 um), sized for 54%
 |---|---|---|---|
 | Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload` in the sign-off runs, release 1.3 run (ae1a23f) |
 | Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 21,642 (synthesis 20,058); 21,664 after the kit-update ECO (release 1.2: 22,514) | bank sign-off runs, release 1.3 run (ae1a23f) |
-| Top cells | plan 21,000, locked ceiling 42,000 | HEAD: 29,504 after the timing ECO, its hold round and the leaf trim (synthesis 21,029), handshake run (8dd5aa3). Release 1.3: 28,866 after the timing ECO, its hold round and the leaf trim (synthesis 20,904); 28,894 after the kit-update ECO (release 1.2: 29,670 and 29,710) | top sign-off runs, release 1.3 run (ae1a23f) |
+| Top cells | plan 21,000, locked ceiling 42,000 | HEAD: 29,504 after the timing ECO, its hold round and the leaf trim (synthesis 21,029); 30,143 after the kit-update ECO and its two hold passes; handshake run (8dd5aa3, top ECO b7052a5). Release 1.3: 28,866 after the timing ECO, its hold round and the leaf trim (synthesis 20,904); 28,894 after the kit-update ECO (release 1.2: 29,670 and 29,710) | top sign-off runs, release 1.3 run (ae1a23f) |
 | Die area, bank / top | at most 13,992 / 200,611 um2 (outline at freeze) | 13,991 / 200,610 um2 | sign-off runs, release 1.3 run (ae1a23f) |
 | Bank setup / hold, extracted, every mode and corner | no negative slack | +17.0 ps (SS) / +12.7 ps (SS), +6.6 ps (FF); after the kit-update ECO +23.1 ps / +14.7 ps (SS), +7.6 ps (FF) | bank sign-off runs, release 1.3 run (ae1a23f) |
-| Top setup / hold, extracted, every mode and corner | no negative slack | HEAD: +21.4 ps (SS) / +6.0 ps (FF), +33.8 ps (SS), handshake run (8dd5aa3); the kit-update ECO build of HEAD is open. Release 1.3: +26.3 ps (SS) / +8.1 ps (FF), +35.3 ps (SS); after the kit-update ECO +11.5 ps (SS) / +8.4 ps (FF), +34.9 ps (SS) | top sign-off runs, release 1.3 run (ae1a23f) |
+| Top setup / hold, extracted, every mode and corner | no negative slack | HEAD: +21.4 ps (SS) / +6.0 ps (FF), +33.8 ps (SS); after the kit-update ECO +13.7 ps (SS) / +5.7 ps (FF), +34.5 ps (SS) in the timing reports of its sign-off run, which had not ended; handshake run (8dd5aa3, top ECO b7052a5). Release 1.3: +26.3 ps (SS) / +8.1 ps (FF), +35.3 ps (SS); after the kit-update ECO +11.5 ps (SS) / +8.4 ps (FF), +34.9 ps (SS) | top sign-off runs, release 1.3 run (ae1a23f) |
 | Slew, capacitance, fanout | Liberty and SDC limits (320 ps on every pin of the top, bank pins included) | pass at both levels and in both builds | sign-off runs, release 1.3 run (ae1a23f) |
 | Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | bank sign-off runs, release 1.3 run (ae1a23f) |
 | Top routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | top sign-off runs, release 1.3 run (ae1a23f) |
-| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | worst rail bank 0.37%, top 1.74% (ECO build 0.37%, 1.74%); sum VDD 2.11%, VSS 2.07% (ECO build 2.12%, 2.08%) | sign-off runs, `make check-ir` and `make check-eco-ir`, release 1.3 run (ae1a23f) |
-| Power on the sustained workload |  | HEAD: top 182.40 mW, handshake run (8dd5aa3). Release 1.3: bank 21.53 mW (19.31 mW in the macros); top 182.87 mW with the eight banks; after the kit-update ECO 21.59 mW and 183.74 mW | sign-off runs, release 1.3 run (ae1a23f) |
+| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | HEAD (handshake run): top 1.74%, sum VDD 2.10%, VSS 2.07% (`make check-ir`); after the kit-update ECO top 1.74% in its sign-off run's IR report (`make check-eco-ir` not run). Release 1.3: worst rail bank 0.37%, top 1.74% (ECO build 0.37%, 1.74%); sum VDD 2.11%, VSS 2.07% (ECO build 2.12%, 2.08%) | sign-off runs, `make check-ir` and `make check-eco-ir`, release 1.3 run (ae1a23f) |
+| Power on the sustained workload |  | HEAD: top 182.40 mW; after the kit-update ECO not read (its sign-off run had not ended); handshake run (8dd5aa3, top ECO b7052a5). Release 1.3: bank 21.53 mW (19.31 mW in the macros); top 182.87 mW with the eight banks; after the kit-update ECO 21.59 mW and 183.74 mW | sign-off runs, release 1.3 run (ae1a23f) |
 | Bank insertion / skew (bank alone, SS, derate on both sides, no common path credited) | plan shares 220 ps / 45 ps (200 ps nominal and 25 ps of spread in the re-planned budget) | 229.4 ps / 54.2 ps before the leaf trim; after it the registers arrive at 201.4 to 229.4 ps (5th to 95th percentile 209.6 to 222.1 ps) | flow reports of the final bank (`6_final_clock.rpt`, `6_leaf_trim.rpt`), release 1.3 run (ae1a23f) |
-| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | HEAD, frozen build: SS 578.2 ps / 158.2 ps (skew open, worse than release 1.3), flat timing by hand in the handshake run (8dd5aa3). Release 1.3: SS 529.0 ps / 107.8 ps (skew open); FF 403.5 ps / 90.5 ps; after the kit-update ECO SS 544.6 ps / 112.2 ps (skew open), FF 418.7 ps / 97.0 ps (release 1.2: SS 124.4 and 121.3 ps) | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
-| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | HEAD, frozen build: setup func SS +20.5 ps, hold +33.8 ps SS (by hand, handshake run; the other modes and corners and the ECO build not run). Release 1.3: setup func SS +26.2 ps, func FF +235.8 ps, shift SS +1891.3 ps; hold +35.3 ps SS, +7.0 ps FF; after the kit-update ECO setup func SS +11.0 ps, func FF +227.0 ps, shift SS +1813.2 ps, hold +34.9 ps SS, +8.2 ps FF; both builds' checks fail on their skew item alone | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
-| Kit update, setup with the raised capacitance (extracted) | margin for the ECO | bank +4.5 ps before its ECO, +23.1 ps after it; top -23.6 ps before its ECO, +11.5 ps after it (one Vt round, one flat round, no hold pass needed, 0 router markers) | ECO stage reports and sign-off runs of the ECO builds, release 1.3 run (ae1a23f) |
+| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | HEAD: frozen build SS 578.2 ps / 158.2 ps, FF 438.1 ps / 118.2 ps; after the kit-update ECO SS 576.8 ps / 145.1 ps, FF 435.4 ps / 106.8 ps (skew open at both builds, worse than release 1.3; cause in `runs/gate_tap_trial.rst`), handshake run (8dd5aa3, top ECO b7052a5). Release 1.3: SS 529.0 ps / 107.8 ps (skew open); FF 403.5 ps / 90.5 ps; after the kit-update ECO SS 544.6 ps / 112.2 ps (skew open), FF 418.7 ps / 97.0 ps (release 1.2: SS 124.4 and 121.3 ps) | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
+| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | HEAD: setup func SS +20.5 ps, func FF +204.4 ps, shift SS +1896.6 ps; hold +33.8 ps SS, +4.5 ps FF; after the kit-update ECO setup func SS +8.9 ps, func FF +203.5 ps, shift SS +1826.1 ps, hold +34.5 ps SS, +6.4 ps FF; both builds' checks fail on their skew items alone (handshake run, 8dd5aa3, top ECO b7052a5). Release 1.3: setup func SS +26.2 ps, func FF +235.8 ps, shift SS +1891.3 ps; hold +35.3 ps SS, +7.0 ps FF; after the kit-update ECO setup func SS +11.0 ps, func FF +227.0 ps, shift SS +1813.2 ps, hold +34.9 ps SS, +8.2 ps FF; both builds' checks fail on their skew item alone | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
+| Kit update, setup with the raised capacitance (extracted) | margin for the ECO | HEAD (handshake run): top -36.8 ps before its ECO, +10.7 ps after it (one Vt round, one flat round, two hold passes with 604 buffers, a respace pass, 0 router markers). Release 1.3: bank +4.5 ps before its ECO, +23.1 ps after it; top -23.6 ps before its ECO, +11.5 ps after it (one Vt round, one flat round, no hold pass needed, 0 router markers) | ECO stage reports and sign-off runs of the ECO builds, release 1.3 run (ae1a23f) |
 | Hold cells on the top's row inputs |  | 689 after the timing ECO (812 in release 1.2, 2,840 before the timing ECO existed) | timing ECO report, release 1.3 run (ae1a23f) |
 | Bank utilization at placement | 54% | 53.20% | `make check-levels`, release 1.3 run (ae1a23f) |
-| SLVT share | at most 25% per level | HEAD: top 3.51% in the flow report after the leaf trim (handshake run; `make check-levels` not yet run). Release 1.3: bank 1.63%, top 3.59% (clock trees); after the kit-update ECO 1.63% and 3.58% | `make check-levels` and `make check-eco-levels`, release 1.3 run (ae1a23f) |
+| SLVT share | at most 25% per level | HEAD: bank 1.63%, top 3.51%; after the kit-update ECO 1.63% and 3.42% (handshake run). Release 1.3: bank 1.63%, top 3.59% (clock trees); after the kit-update ECO 1.63% and 3.58% | `make check-levels` and `make check-eco-levels`, release 1.3 run (ae1a23f) |
 | Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, release 1.3 run (ae1a23f) |
-| Scan shift through every chain, final netlists | every chain shifts | all ten chains (8 x 5,189, 6,280 and 192 flops), both builds | `make check-scan` and `make check-eco-scan`, release 1.3 run (ae1a23f) |
-| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views, both builds | `make check-reset` and `make check-eco-reset`, release 1.3 run (ae1a23f) |
+| Scan shift through every chain, final netlists | every chain shifts | all ten chains, both builds: HEAD 8 x 5,189, 6,288 and 196 flops (handshake run); release 1.3 8 x 5,189, 6,280 and 192 | `make check-scan` and `make check-eco-scan`, handshake run and release 1.3 run (ae1a23f) |
+| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views, both builds | `make check-reset` and `make check-eco-reset`, handshake run and release 1.3 run (ae1a23f) |
 | Coverage, lines and branches | 90% | 100% at both levels; without the two extra bench runs (`--release`) bank 100%, top 99.7% lines and 99.6% branches | sign-off runs, release 1.3 run (ae1a23f) |
 | Mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0%; top 96.7% / 100%, with and without `--release` | sign-off runs, release 1.3 run (ae1a23f) |
-| Banned cells of the kit update | 0 after the ECO | bank 1 before its ECO, 0 after; top 4 (AOI221x1) before, 0 after | ECO stage reports and `make check-eco-levels`, release 1.3 run (ae1a23f) |
+| Banned cells of the kit update | 0 after the ECO | bank 1 before its ECO, 0 after; top 4 (AOI221x1) before, 0 after; HEAD's top 3 before, 0 after (handshake run) | ECO stage reports and `make check-eco-levels`, release 1.3 run (ae1a23f) and handshake run |
 
 Known weaknesses, also in `signoff/pending` where a check covers them: the surviving mutants that
 no test reaches through the ports (bank numbers 1, 8 and 106: a drain re-read of emptied slots, an
 inverted payload gate clock that nothing reads in the loading cycle, an idle scan-slot bit that
 reaches only disabled macro address pins; their reasons are in the closing notes of the function
 checks); the flat skew at SS is over its
-limit (158.2 ps on HEAD's frozen top in the handshake run, where the FIFO's core-side flops and the
-merge's output register arrive latest at 578.2 ps; 107.8 ps on the frozen build and 112.2 ps after
-the kit-update ECO in the release 1.3 run), and of
+limit (158.2 ps on HEAD's frozen top and 145.1 ps after its kit-update ECO in the handshake run,
+where the merge's output register arrives latest, at 578.2 ps, behind a clock gate that the tree
+builder moved 92 um from the tap that the tree script had given it, `runs/gate_tap_trial.rst`;
+107.8 ps on the frozen build and 112.2 ps after the kit-update ECO in the release 1.3 run), and of
 the 107.8 ps the arrivals themselves spread 48.1 ps, the 5% derate adds about 33 ps and the
 Liberty's input capacitance ranges, whose lower values load the early analysis, about 26 ps (`make
 skew-decomposition`, `runs/release_1.3.rst`, `runs/clock_skew_decomposition.rst` for release 1.2);
@@ -116,7 +121,12 @@ the merge's registers, clocked through gated taps at the end of the top's spine,
 and the spine-to-tap wires are long single runs (about 140 um, mostly M6, about 126 ps of slew at
 FF at the taps), on which a router patch in a scratch kit-update ECO moved the merge's registers
 19 ps later (the ECO's hold pass then mended the hold misses that this caused); the kit-update ECO
-build is not trimmed after the kit update; the fourth attempt's tree read 97.5 ps
+build is not trimmed after the kit update; the clock rule of the trunk and H-tree (three times the
+minimum width, twice the minimum spacing on M6 and M7) keeps other nets 64 nm from its 96 nm wires,
+where the LEF asks 72 nm, so an ECO route can take the track beside such a wire and fail
+sign-off's routing check (the handshake run's top ECO did, on one net); the top ECO's respace pass
+routes the nets listed in `flow/dedup_top/eco.tcl` again off that track, and the rule itself is
+unchanged, since that changes the top from its tree stage on; the fourth attempt's tree read 97.5 ps
 at the tree stage and 116.1 ps routed, since the bank's spread doubled from its placement estimate
 to its extraction; on flat timing the row budget counts
 from a different register than in the top's own run (31.8 ps later on the row-input paths), so the
