@@ -52,7 +52,8 @@ The output gate then joined ``clock_tap_1_gated`` with the merge's 16 other gate
 ``clock_tap_2_gated`` was not built. Stages were run by hand with the handshake run's placed top,
 bank views and bank. The baseline was the handshake run's own databases: its tree stage, its
 global route, made again from its ``4_cts.odb``, and its finish, made again from its
-``5_route.odb``. Trial and baseline ran at the same thread counts.
+``5_route.odb``. The global routes ran at 3 threads each; the finish stage ran at 4 threads in
+the trial (after its route at 4) and at 2 in the baseline.
 
 Tree stage (placement estimates, ``flat_timing.tcl`` over the bank's tree-stage estimate):
 
