@@ -225,7 +225,7 @@ The sign-off run of the final ECO build (``signoff run signoff/dedup_top_eco.tom
          coverage, macros, exceptions, constrained, clocks, sdc, power, gatesim, lvs, rtl, ir,
          mutants
    PASS  routing      6 of 6 items passed, 1187 s
-   (still running at the landing: drc, on 143 of 410 windows then; levels, goals and record follow it)
+   (still running when this was written: drc, on 143 of 410 windows; levels, goals and record follow it)
 
 From the run's timing reports: setup at SS +13.7 ps, hold at SS +34.5 ps and at FF +5.7 ps (func
 and shift). From its IR report: top 1.74% on VDD.

@@ -25,7 +25,7 @@ commands, on the clone moved to c0ea5c1 (the top ECO's exception list names this
 cells) and b7052a5. b7052a5 adds a respace pass at the end of the top ECO's stage, which routes a
 listed net again off the track next to a wide clock wire; sign-off's routing check had failed the
 ECO's hold-pass route there. HEAD's flow differs from 8dd5aa3's by that pass alone. The top's kit-update ECO build of the new RTL is open: its final sign-off
-run had passed 27 checks, routing among them, and was still in drc at the landing (143 of 410
+run had passed 27 checks, routing among them, and was still in drc when this was written (143 of 410
 windows), so it is not yet signed off and has no `--release` run. Release 1.3 (ae1a23f) stays the last release in which all
 four builds passed `--release`, and it has the FIFO fault.
 
