@@ -216,7 +216,7 @@ The netlist view passes the reset simulation (``make check-eco-reset``). Those t
 before the respace pass, which changes no cell.
 
 The sign-off run of the final ECO build (``signoff run signoff/dedup_top_eco.toml -j 8
---record``, clone at b7052a5, started 02:46) up to the landing:
+--record``, clone at b7052a5, started 02:46):
 
 .. code-block:: text
 
@@ -225,10 +225,11 @@ The sign-off run of the final ECO build (``signoff run signoff/dedup_top_eco.tom
          coverage, macros, exceptions, constrained, clocks, sdc, power, gatesim, lvs, rtl, ir,
          mutants
    PASS  routing      6 of 6 items passed, 1187 s
-   (still running when this was written: drc, on 143 of 410 windows; levels, goals and record follow it)
+   PASS  drc          3 of 3 items passed, 5161 s
+   SIGNOFF PASS dedup_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-From the run's timing reports: setup at SS +13.7 ps, hold at SS +34.5 ps and at FF +5.7 ps (func
-and shift). From its IR report: top 1.74% on VDD.
+Its figures: power 183.29 mW; from its timing reports setup at SS +13.7 ps, hold at SS +34.5 ps and at FF +5.7 ps (func
+and shift). ``make check-eco-ir``: PASS, VDD bank 0.37% + top 1.74%, VSS 0.36% + 1.72% = 2.08%.
 
 Own checks on the final ECO build, on the sign-off run's netlist and parasitics:
 
@@ -252,11 +253,8 @@ The hand-off views of the ECO build (``views_func``, ``views_shift``, ``views_SS
 Open
 ----
 
-- The top ECO's final sign-off run had passed 27 checks and was still in drc at the landing, so
-  the build is not signed off. Its build folder is not kept by the repository; a ``make -j2 signoff NUM_THREADS=8`` at b7052a5 or later makes it again.
 - ``signoff run --release`` on the top ECO was not run: it compares with the figures that the
   ``--record`` run writes, so it has to follow that run.
-- ``make check-eco-ir`` reads the ECO runs' final reports, and had not run.
 - The flat skew is over its limit at both builds and worse than in release 1.3. Its rows stay in
   ``signoff/pending``, and ``runs/gate_tap_trial.rst`` gives the cause and a trial.
 - The clock rule's 64 nm spacing is under the LEF's 72 nm beside its own wires. The respace pass

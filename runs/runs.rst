@@ -446,14 +446,14 @@ below names the command and the commit its figures come from.
      - bank, bank ECO, top, top ECO
      - clean ``make -j2 signoff NUM_THREADS=8`` of the output FIFO's reset handshake, the top ECO's
        hold passes, respace pass and sign-off run by hand on its build; SIGNOFF PASS 28 / 29 / 29
-       / 27 passed with drc running, ``--release`` PASS 29 / 30 / 30 / not run; timing ECO hold round 1: 472 buffers, hold
+       / 30, ``--release`` PASS 29 / 30 / 30 / not run; timing ECO hold round 1: 472 buffers, hold
        FF -34.9 to +6.0 ps; top ECO hold passes 569 and 35 buffers, hold FF -13.6 to +5.7 ps; flat
        skew at SS 158.2 ps (frozen) and 145.1 ps (ECO), open
      - +17.0 / +23.1 / +21.4 / +13.7
      - 0
      - +6.6 FF / +7.6 FF / +6.0 FF / +5.7 FF
      - 0
-     - 0 DRC errors, LVS clean, top ECO drc unfinished
+     - 0 DRC errors, LVS clean, all four
      - 21,642 / 21,664 / 29,504 / 30,143
    * - `gate tap trial`_
      - 8dd5aa3 and a scratch change

@@ -41,17 +41,17 @@ dedup_top,synth_cells,21029
 dedup_top,timed_endpoints,29510
 dedup_top,wire_length_um,829010
 dedup_top_eco,bench_sustained_rows_per_cycle,1.8906
-dedup_top_eco,cell_area_um2,4945.62
-dedup_top_eco,changed_cells_pct,0.366858
+dedup_top_eco,cell_area_um2,5071.32
+dedup_top_eco,changed_cells_pct,3.9014
 dedup_top_eco,core_area_um2,198563
 dedup_top_eco,die_area_um2,200610
-dedup_top_eco,excepted_endpoints,1885
+dedup_top_eco,excepted_endpoints,1302
 dedup_top_eco,exceptions,11
-dedup_top_eco,hold_slack_ns,0.008433
+dedup_top_eco,hold_slack_ns,0.005678
 dedup_top_eco,max_delays_ns,17.111
 dedup_top_eco,period_ns,1.111
-dedup_top_eco,power_mw,183.739
-dedup_top_eco,setup_slack_ns,0.011506
-dedup_top_eco,synth_cells,20904
-dedup_top_eco,timed_endpoints,29450
-dedup_top_eco,wire_length_um,831124
+dedup_top_eco,power_mw,183.287
+dedup_top_eco,setup_slack_ns,0.013656
+dedup_top_eco,synth_cells,21029
+dedup_top_eco,timed_endpoints,29510
+dedup_top_eco,wire_length_um,829674

@@ -24,9 +24,8 @@ stopped in the top ECO's hold passes, and the rest was run on the same build wit
 commands, on the clone moved to c0ea5c1 (the top ECO's exception list names this top's banned
 cells) and b7052a5. b7052a5 adds a respace pass at the end of the top ECO's stage, which routes a
 listed net again off the track next to a wide clock wire; sign-off's routing check had failed the
-ECO's hold-pass route there. HEAD's flow differs from 8dd5aa3's by that pass alone. The top's kit-update ECO build of the new RTL is open: its final sign-off
-run had passed 27 checks, routing among them, and was still in drc when this was written (143 of 410
-windows), so it is not yet signed off and has no `--release` run. Release 1.3 (ae1a23f) stays the last release in which all
+ECO's hold-pass route there. HEAD's flow differs from 8dd5aa3's by that pass alone. The top's kit-update ECO build of the new RTL is signed off: SIGNOFF PASS, 30
+passed, in its final sign-off run; it has no `--release` run yet. Release 1.3 (ae1a23f) stays the last release in which all
 four builds passed `--release`, and it has the FIFO fault.
 
 **Release 1.3 is commit ae1a23f.** Its run is one `make -j2 signoff NUM_THREADS=8` on a clean
@@ -44,7 +43,7 @@ not the design; 7ba3f40 and later are described above.
 | bank (`dedup_bank`), HEAD | **signed off**: SIGNOFF PASS, 28 passed (be9723d); `--release` SIGNOFF PASS, 29 passed (8dd5aa3); the same figures as release 1.3 | handshake run |
 | bank after the kit-update ECO, HEAD | **signed off**: SIGNOFF PASS, 29 passed (be9723d); `--release` SIGNOFF PASS, 30 passed (8dd5aa3); the same figures as release 1.3 | handshake run |
 | top (`dedup_top`), HEAD | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | handshake run, 8dd5aa3 |
-| top after the kit-update ECO, HEAD | **open**: the final sign-off run (b7052a5) had passed 27 checks, routing included, and was still running drc (levels, goals and record follow it) at the landing; earlier runs failed `frozen` (mended in c0ea5c1) and `routing` (mended by the respace pass, b7052a5); no `--release` run | handshake run, b7052a5 |
+| top after the kit-update ECO, HEAD | **signed off**: SIGNOFF PASS, 30 passed (b7052a5), no `--release` run; earlier runs failed `frozen` (mended in c0ea5c1) and `routing` (mended by the respace pass, b7052a5); no `--release` run | handshake run, b7052a5 |
 | bank (`dedup_bank`) | **signed off**: SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | release 1.3 run, ae1a23f |
 | bank after the kit-update ECO (`dedup_bank_eco`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | release 1.3 run, ae1a23f |
 | top (`dedup_top`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | release 1.3 run, ae1a23f |
@@ -85,12 +84,12 @@ die is 144.342 x 96.930 um (13,991 um2, core 142.182 x 94.770 um), sized for 54%
 | Top cells | plan 21,000, locked ceiling 42,000 | HEAD: 29,504 after the timing ECO, its hold round and the leaf trim (synthesis 21,029); 30,143 after the kit-update ECO and its two hold passes; handshake run (8dd5aa3, top ECO b7052a5). Release 1.3: 28,866 after the timing ECO, its hold round and the leaf trim (synthesis 20,904); 28,894 after the kit-update ECO (release 1.2: 29,670 and 29,710) | top sign-off runs, release 1.3 run (ae1a23f) |
 | Die area, bank / top | at most 13,992 / 200,611 um2 (outline at freeze) | 13,991 / 200,610 um2 | sign-off runs, release 1.3 run (ae1a23f) |
 | Bank setup / hold, extracted, every mode and corner | no negative slack | +17.0 ps (SS) / +12.7 ps (SS), +6.6 ps (FF); after the kit-update ECO +23.1 ps / +14.7 ps (SS), +7.6 ps (FF) | bank sign-off runs, release 1.3 run (ae1a23f) |
-| Top setup / hold, extracted, every mode and corner | no negative slack | HEAD: +21.4 ps (SS) / +6.0 ps (FF), +33.8 ps (SS); after the kit-update ECO +13.7 ps (SS) / +5.7 ps (FF), +34.5 ps (SS) in the timing reports of its sign-off run, which had not ended; handshake run (8dd5aa3, top ECO b7052a5). Release 1.3: +26.3 ps (SS) / +8.1 ps (FF), +35.3 ps (SS); after the kit-update ECO +11.5 ps (SS) / +8.4 ps (FF), +34.9 ps (SS) | top sign-off runs, release 1.3 run (ae1a23f) |
+| Top setup / hold, extracted, every mode and corner | no negative slack | HEAD: +21.4 ps (SS) / +6.0 ps (FF), +33.8 ps (SS); after the kit-update ECO +13.7 ps (SS) / +5.7 ps (FF), +34.5 ps (SS); handshake run (8dd5aa3, top ECO b7052a5). Release 1.3: +26.3 ps (SS) / +8.1 ps (FF), +35.3 ps (SS); after the kit-update ECO +11.5 ps (SS) / +8.4 ps (FF), +34.9 ps (SS) | top sign-off runs, release 1.3 run (ae1a23f) |
 | Slew, capacitance, fanout | Liberty and SDC limits (320 ps on every pin of the top, bank pins included) | pass at both levels and in both builds | sign-off runs, release 1.3 run (ae1a23f) |
 | Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | bank sign-off runs, release 1.3 run (ae1a23f) |
 | Top routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | top sign-off runs, release 1.3 run (ae1a23f) |
-| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | HEAD (handshake run): top 1.74%, sum VDD 2.10%, VSS 2.07% (`make check-ir`); after the kit-update ECO top 1.74% in its sign-off run's IR report (`make check-eco-ir` not run). Release 1.3: worst rail bank 0.37%, top 1.74% (ECO build 0.37%, 1.74%); sum VDD 2.11%, VSS 2.07% (ECO build 2.12%, 2.08%) | sign-off runs, `make check-ir` and `make check-eco-ir`, release 1.3 run (ae1a23f) |
-| Power on the sustained workload |  | HEAD: top 182.40 mW; after the kit-update ECO not read (its sign-off run had not ended); handshake run (8dd5aa3, top ECO b7052a5). Release 1.3: bank 21.53 mW (19.31 mW in the macros); top 182.87 mW with the eight banks; after the kit-update ECO 21.59 mW and 183.74 mW | sign-off runs, release 1.3 run (ae1a23f) |
+| Static IR, bank / top / sum | 0.8% / 2.2% / 3% | HEAD (handshake run): top 1.74%, sum VDD 2.10%, VSS 2.07% (`make check-ir`); after the kit-update ECO top 1.74%, sum VSS 2.08% (`make check-eco-ir`). Release 1.3: worst rail bank 0.37%, top 1.74% (ECO build 0.37%, 1.74%); sum VDD 2.11%, VSS 2.07% (ECO build 2.12%, 2.08%) | sign-off runs, `make check-ir` and `make check-eco-ir`, release 1.3 run (ae1a23f) |
+| Power on the sustained workload |  | HEAD: top 182.40 mW; after the kit-update ECO 183.29 mW; handshake run (8dd5aa3, top ECO b7052a5). Release 1.3: bank 21.53 mW (19.31 mW in the macros); top 182.87 mW with the eight banks; after the kit-update ECO 21.59 mW and 183.74 mW | sign-off runs, release 1.3 run (ae1a23f) |
 | Bank insertion / skew (bank alone, SS, derate on both sides, no common path credited) | plan shares 220 ps / 45 ps (200 ps nominal and 25 ps of spread in the re-planned budget) | 229.4 ps / 54.2 ps before the leaf trim; after it the registers arrive at 201.4 to 229.4 ps (5th to 95th percentile 209.6 to 222.1 ps) | flow reports of the final bank (`6_final_clock.rpt`, `6_leaf_trim.rpt`), release 1.3 run (ae1a23f) |
 | Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | HEAD: frozen build SS 578.2 ps / 158.2 ps, FF 438.1 ps / 118.2 ps; after the kit-update ECO SS 576.8 ps / 145.1 ps, FF 435.4 ps / 106.8 ps (skew open at both builds, worse than release 1.3; cause in `runs/gate_tap_trial.rst`), handshake run (8dd5aa3, top ECO b7052a5). Release 1.3: SS 529.0 ps / 107.8 ps (skew open); FF 403.5 ps / 90.5 ps; after the kit-update ECO SS 544.6 ps / 112.2 ps (skew open), FF 418.7 ps / 97.0 ps (release 1.2: SS 124.4 and 121.3 ps) | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
 | Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | HEAD: setup func SS +20.5 ps, func FF +204.4 ps, shift SS +1896.6 ps; hold +33.8 ps SS, +4.5 ps FF; after the kit-update ECO setup func SS +8.9 ps, func FF +203.5 ps, shift SS +1826.1 ps, hold +34.5 ps SS, +6.4 ps FF; both builds' checks fail on their skew items alone (handshake run, 8dd5aa3, top ECO b7052a5). Release 1.3: setup func SS +26.2 ps, func FF +235.8 ps, shift SS +1891.3 ps; hold +35.3 ps SS, +7.0 ps FF; after the kit-update ECO setup func SS +11.0 ps, func FF +227.0 ps, shift SS +1813.2 ps, hold +34.9 ps SS, +8.2 ps FF; both builds' checks fail on their skew item alone | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
