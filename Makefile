@@ -21,7 +21,7 @@ dedup_top_RTL := $(RTL)
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
 .PHONY: all model test-models platform derated-libs ci-flow ci \
-	check-reset check-scan check-flat-timing check-view-agreement check-levels check-ir check-faults \
+	check-reset check-power-up check-scan check-flat-timing check-view-agreement check-levels check-ir check-faults \
 	bank-synth bank-floorplan bank-gpl bank-place bank-abstract bank-kit-update bank-image \
 	top-synth top-floorplan top-gpl top-place top-kit-update top-image \
 	views signoff signoff-bank signoff-top signoff-bank-eco signoff-top-eco \
@@ -41,6 +41,9 @@ test-models:
 check-reset:
 	scripts/reset_sim.sh rtl
 	scripts/reset_sim.sh netlist
+
+check-power-up:
+	scripts/power_up_sim.sh
 
 check-scan:
 	scripts/scan_shift_sim.sh bank
@@ -401,7 +404,7 @@ views: bank-views top-views
 # that can, and make fails if any of them failed.
 signoff:
 	@$(MAKE) -k signoff-bank signoff-top signoff-bank-eco signoff-top-eco; first=$$?; \
-	$(MAKE) -k views check-reset check-scan check-flat-timing check-view-agreement check-levels check-ir check-faults \
+	$(MAKE) -k views check-reset check-power-up check-scan check-flat-timing check-view-agreement check-levels check-ir check-faults \
 		check-eco; \
 	second=$$?; \
 	[ $$first -eq 0 ] && [ $$second -eq 0 ] || { echo "signoff: some runs or checks failed, see above"; exit 1; }

@@ -330,7 +330,8 @@ shift     10 ns         10 ns           1            1
 
 The clocks are asynchronous, and only ``dedup_output_fifo`` crosses between them. ASAP7 has no
 scan flop with an asynchronous reset, so only the flops of ``dedup_reset_synchronizer`` and the
-FIFO's ``read_reset_seen`` have one, and none of them is scanned.
+read side of the FIFO's reset handshake (``read_reset_seen``, the request's five flops and
+``follow_done``) have one, and none of them is scanned.
 
 - Every valid and state flop has a synchronous reset, except in the FIFO's reset handshake
   below.
@@ -390,9 +391,15 @@ reset one cycle after the top. In test mode the pin acts directly.
   request, and the rise of the request clears the flag. The core domain ignores marker takes and
   writes nothing until it has seen the answer fall. The request crosses through five flops
   against the pointer's two, so that the copy is taken after the pointer has settled even where
-  a reset clears the pointer in the cycle that ends the request. The pointer synchronizers and
-  the copied read pointer have no reset, and the four-state reset simulation checks that the
-  handshake at power-up defines them.
+  a reset clears the pointer in the cycle that ends the request.
+- The request's five flops and the answer ``follow_done`` are cleared asynchronously with
+  ``read_reset_seen``, so whatever they held before the reset, or at power-up, is gone however
+  short the pulse. Only a request sampled after the reset can then end the stop, and by then the
+  pointer synchronizer has been flushed. The pointer synchronizers and the copied read pointer
+  have no reset and are defined by the first copy. The four-state reset simulation cannot show
+  this, since an unknown condition takes neither branch there, so ``make check-power-up`` runs
+  the top from random power-up values with a short pulse of both pins and requires that no word
+  leaves the port.
 - A word held in the fabric output register stays valid until taken unless the fabric domain
   itself is reset.
 

@@ -59,8 +59,7 @@ module dedup_output_fifo (
   logic         out_marker;             // the output register holds a marker written since reset
   logic         marker_parity;          // markers taken at the port, modulo 2
   logic         read_reset_seen;        // a reset reached the read side, not yet answered
-  logic [1:0]   request_middle;
-  logic         request_late;
+  logic [4:0]   request_stage;          // follow_request through five flops
   logic         request_fabric;
   logic         follow_done;
   logic         freeze;
@@ -210,44 +209,30 @@ module dedup_output_fifo (
 
   // Five stages against the pointer's two, so that the last copy is taken after the pointer has
   // settled, even where a reset ends the request in the cycle that clears the pointer, a pointer
-  // bit arrives a cycle late and one bit resolves late
-  dedup_synchronizer #(
-    .WIDTH (1)
-  ) u_request_sync (
-    .clk      (clk_fabric),
-    .reset_n  (1'b1),
-    .data_in  (follow_request),
-    .data_out (request_middle[0])
-  );
-
-  dedup_synchronizer #(
-    .WIDTH (1)
-  ) u_request_delay (
-    .clk      (clk_fabric),
-    .reset_n  (1'b1),
-    .data_in  (request_middle[0]),
-    .data_out (request_middle[1])
-  );
-
-  always_ff @(posedge clk_fabric) begin
-    request_late <= request_middle[1];
+  // bit arrives a cycle late and one bit resolves late. The five flops and the answer are cleared
+  // asynchronously by the read side's reset, like read_reset_seen: whatever they held before it,
+  // or at power-up, is gone however short the reset, so only a request sampled after it ends
+  // the stop, and by then the pointer's synchronizer has been flushed.
+  always_ff @(posedge clk_fabric or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      request_stage <= '0;
+      follow_done <= 1'b0;
+    end else begin
+      request_stage <= {request_stage[3:0], follow_request};
+      follow_done <= request_stage[4];
+    end
   end
 
-  assign request_fabric = request_late;
+  assign request_fabric = request_stage[4];
 
   // Set asynchronously, so that a pulse between two fabric edges still stops the read side.
-  // Only the rise of a request clears it, since a request that was already up, or the end of
-  // one, can come from before the reset.
+  // Only the rise of a request clears it.
   always_ff @(posedge clk_fabric or negedge read_reset_n) begin
     if (!read_reset_n) begin
       read_reset_seen <= 1'b1;
     end else if (request_fabric && !follow_done) begin
       read_reset_seen <= 1'b0;
     end
-  end
-
-  always_ff @(posedge clk_fabric) begin
-    follow_done <= request_fabric;
   end
 
   assign freeze = read_reset_seen | request_fabric;

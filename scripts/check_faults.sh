@@ -58,6 +58,19 @@ else
   failures=$((failures + 1))
 fi
 
+# POWER-UP RESET
+# The read side's request flops keep shifting through a reset instead of clearing, so a request
+# left over from power-up can end the read side's stop and let an unwritten word out.
+mkdir -p "$work/power_up"
+cp -r rtl "$work/power_up/rtl"
+if plant "$work/power_up/rtl/dedup_output_fifo.sv" \
+    "s/^\( *\)request_stage <= '0;\$/\1request_stage <= {request_stage[3:0], follow_request};/"; then
+  expect "power_up_sim on RTL whose request flops shift in reset" "fab_valid rose at" "$work/power_up/damaged.log" \
+    env RTL_DIR="$work/power_up/rtl" CHECK_DIR="$work/power_up/run" scripts/power_up_sim.sh
+else
+  failures=$((failures + 1))
+fi
+
 # SCAN SHIFT
 # One copy has the SI pin of a flop in the middle of the chain tied low, so the chain is cut.
 # Another keeps every connection but ties one flop's SE low, which only the shift can see.

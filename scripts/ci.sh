@@ -33,6 +33,7 @@ function_group() {
   signoff_check bank_function signoff/dedup_bank.toml --only lock,design,bench,coverage,mutants
   signoff_check top_function signoff/dedup_top.toml --only lock,design,bench,coverage,mutants
   check macro_models scripts/test_macro_models.sh
+  check power_up env NUM_THREADS="$threads" CHECK_DIR="$out/power_up" scripts/power_up_sim.sh
 }
 
 # FLOW
