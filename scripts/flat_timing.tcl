@@ -393,6 +393,20 @@ if {[catch {
     set spread_early [expr {min($spread_early, [lindex $values 1])}]
   }
   set insertion [ps [lindex $latest 1]]
+  if {[setting FLAT_SINKS ""] ne ""} {
+    set handle [open [setting FLAT_SINKS ""] w]
+    dict for {sink values} $sinks {
+      puts $handle "[get_full_name $sink] [ps [lindex $values 0]] [ps [lindex $values 1]]"
+    }
+    foreach pin [get_pins -quiet [setting FLAT_PROBES ""]] {
+      set late [arrival $pin max ^]
+      set early [arrival $pin min ^]
+      if {$late ne "" && $early ne ""} {
+        puts $handle "probe [get_full_name $pin] [ps [lindex $late 0]] [ps [lindex $early 0]]"
+      }
+    }
+    close $handle
+  }
   puts "FIGURE flat_${clock_name}_insertion_ps_${mode}_$corner $insertion"
   puts "note: latest sink [get_full_name [lindex $latest 0]]"
   lappend results insertion [expr {$insertion <= $insertion_limit_ps}] "$clock_name insertion $insertion ps (limit $insertion_limit_ps)"

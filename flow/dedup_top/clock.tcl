@@ -102,8 +102,9 @@ proc middle_arrival {pins} {
 # Delay buffers after the driver of each net in knobs (a dict of net and register clock pins)
 # until the middle of the pins' arrivals reaches target. The first round adds at most one buffer
 # to each net to see its step, every later round as many as the shortfall needs at that step,
-# and the design is timed once a round, which is what takes the time. Returns the buffers added.
-proc add_delay {knobs target} {
+# or with short set only as many as keep it short of the target, and the design is timed once a
+# round, which is what takes the time. Returns the buffers added.
+proc add_delay {knobs target {short 0}} {
   global clock_delay_buffer
   set block_db [ord::get_db_block]
   set dbu [$block_db getDbUnitsPerMicron]
@@ -112,14 +113,15 @@ proc add_delay {knobs target} {
   set added [dict create]
   dict for {net pins} $knobs {
     dict set middle $net [middle_arrival $pins]
-    dict set step $net 20.0
+    dict set step $net [expr {$short ? 30.0 : 20.0}]
     dict set added $net 0
   }
+  set buffers [dict create]
   for {set round 0} {$round < 4} {incr round} {
     set inserted [dict create]
     dict for {net pins} $knobs {
       set shortfall [expr {$target - [dict get $middle $net]}]
-      set count [expr {round($shortfall / [dict get $step $net])}]
+      set count [expr {$short ? int(floor($shortfall / [dict get $step $net])) : round($shortfall / [dict get $step $net])}]
       if {$round == 0} {
         set count [expr {min($count, 1)}]
       }
@@ -131,6 +133,7 @@ proc add_delay {knobs target} {
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
           -buffer_name ${net}_delay_$index -net_name ${net}_delay_$index]
         [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+        dict lappend buffers $net [sta::sta_to_db_inst $buffer]
         dict incr added $net
       }
       if {$count > 0} {
@@ -148,6 +151,33 @@ proc add_delay {knobs target} {
       }
       dict set middle $net $now
     }
+  }
+
+  # One buffer is 20 to 30 ps, so a group left more than half a step past the target is better
+  # off without its last buffer, which comes out again: its loads go back to the net that drove it.
+  set removed 0
+  dict for {net pins} $knobs {
+    if {$short || [dict get $added $net] == 0} {
+      continue
+    }
+    if {[dict get $middle $net] - $target > [dict get $step $net] / 2.0} {
+      set buffer [lindex [dict get $buffers $net] end]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      dict incr added $net -1
+      incr removed
+    }
+  }
+  if {$removed} {
+    estimate_parasitics -placement
   }
   return $added
 }
@@ -195,6 +225,33 @@ proc build_clock_tree {} {
   set centre_x [expr {([lindex $column_xs 0] + [lindex $column_xs end]) / 2.0}]
   puts [format "clock: spine axis at y %.2f um, H-tree centre at x %.2f um" $spine_y $centre_x]
 
+  # CLOCK GATES
+  # The tree builder moves each gate next to the registers that it clocks, by up to 50 um on the
+  # earlier tops, and one gate given a tap by its placed spot ended 92 um from that tap. Each gate
+  # is therefore placed at the middle of its registers first, and given the tap nearest that spot.
+  set gate_columns [dict create]
+  foreach inst [$block_db getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set box [[$load getInst] getBBox]
+        lappend xs [expr {[$box xMin] + [$box getDX] / 2.0}]
+        lappend ys [expr {[$box yMin] + [$box getDY] / 2.0}]
+      }
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$box getDX] / 2.0)}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$box getDY] / 2.0)}]
+    $inst setLocation $x $y
+  }
+
   # SPINE SINKS
   # Every other load of clk_core goes to a tap at the nearest column, with the clock gates on a tap
   # of their own. The gated flops see the gate's delay and a subtree more than the free flops, so
@@ -216,6 +273,9 @@ proc build_clock_tree {} {
     }
     set gated [string match ICG* [[$inst getMaster] getName]]
     set tap [expr {$gated ? "clock_tap_${nearest}_gated" : "clock_tap_${nearest}_free"}]
+    if {$gated} {
+      dict set gate_columns [$inst getName] $nearest
+    }
     dict lappend tap_sinks $tap $iterm
     if {$gated} {
       foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -359,6 +419,23 @@ proc build_clock_tree {} {
     -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -apply_ndr none
   detailed_placement
 
+  # A gate that the builder or the legalizer took nearer another column than its tap's would hang
+  # at the end of a long wire from that tap, so it stops the stage.
+  set farthest 0.0
+  dict for {name column} $gate_columns {
+    set box [[$block_db findInst $name] getBBox]
+    set x [expr {([$box xMin] + [$box getDX] / 2.0) / $dbu}]
+    set y [expr {([$box yMin] + [$box getDY] / 2.0) / $dbu}]
+    set distance [expr {abs($x - [lindex $column_xs $column]) + abs($y - $spine_tree_y)}]
+    set farthest [expr {max($farthest, $distance)}]
+    for {set c 0} {$c < 4} {incr c} {
+      if {abs($x - [lindex $column_xs $c]) < abs($x - [lindex $column_xs $column])} {
+        error [format "clock: %s ended at x %.1f um, nearer column %d than its tap's column %d" $name $x $c $column]
+      }
+    }
+  }
+  puts [format "clock: %d clock gates, the farthest %.1f um from its tap" [dict size $gate_columns] $farthest]
+
   # SPINE BALANCE
   # The spine's flops are clocked with the banks' own sinks: at the mean arrival at the bank pins
   # plus the bank's longest clock tree path in its Liberty view, which carries the late derate as
@@ -396,8 +473,9 @@ proc build_clock_tree {} {
     error [format "clock: bank pin arrivals spread over %.1f ps, more than %d" $pin_spread $clock_pin_skew_ps]
   }
 
-  # The shared chain brings the latest tap group to the target, and each other group then gets
-  # the little it still lacks after its own tap.
+  # The shared chain brings the latest tap group towards the target and stops short of it, since
+  # one of its buffers is about 26 ps and a step past the target makes the whole spine late. Each
+  # group then gets the little it still lacks after its own tap.
   set tap_pins [dict create]
   set latest ""
   foreach tap $tap_nets {
@@ -411,7 +489,7 @@ proc build_clock_tree {} {
       set latest $tap
     }
   }
-  set shared [add_delay [dict create clock_spine [dict get $tap_pins $latest]] $spine_target]
+  set shared [add_delay [dict create clock_spine [dict get $tap_pins $latest]] $spine_target 1]
   set trims [add_delay $tap_pins $spine_target]
   puts "clock: [dict get $shared clock_spine] delay buffers shared by the spine"
   foreach tap $tap_nets {

@@ -25,12 +25,7 @@ set eco_vt_rounds 4
 set eco_hold_pass 1
 
 # RESPACE (flow/stages/kit_eco.tcl, respace pass)
-# The hold passes of the handshake run's ECO routed bank_out_key[661] to its new hold buffers
-# with an M6 jog on the track at y 154.192 um, 64 nm above the wide M6 wire of
-# clock_spine_half_0_0_net (y 154.016 to 154.112 um), which sign-off's routing check failed
-# against the LEF's 72 nm (rules/Metal_Spacing/M6 at 273.589 to 274.019, 154.112 to 154.176 um).
-# The box covers that track's width (154.176 to 154.208 um) 1.2 um beyond the jog each way, where
-# no other net has M6 on it; the next tracks up are in use.
-set eco_respace {
-  bank_out_key[661] {M6 272.4 154.176 275.2 154.208}
-}
+# Nets whose ECO routes came within the LEF's spacing of a wide clock wire, each with the boxes
+# over that track. A list names nets of one route, so it is filled after a sign-off run of this
+# layout has found them.
+set eco_respace {}

@@ -73,7 +73,7 @@ if {$main_session && ([catch {exec env ECO_SLEW_SCAN=$slew_scan openroad -no_ini
 # driver of a pin still near the slew limit on that extraction goes to a faster Vt, as do the
 # logic cells of a row-input path still short of the offset there. Last, endpoints under the hold
 # margin on the new extraction get delay buffers, routed incrementally (HOLD AFTER THE ROUTE).
-# Ahead of these, the banks' clock pins are balanced by the Vt of the H-tree's inverters.
+# The first hold round balances the banks' clock pins by the Vt of the H-tree's inverters.
 load_stage 6_final {SS FF}
 set ::clock_tree_built 1
 read_constraints [sdc_files func]
@@ -282,6 +282,96 @@ proc changed_nets {pins_before} {
   return $changed
 }
 
+# BANK CLOCK PINS ON EXTRACTED WIRES
+# The tree stage balances the H-tree to the banks on placement estimates, on which their clock
+# pins arrived within 2 ps. Each H-tree inverter that serves banks alone is taken to a slower Vt
+# where every bank below it arrives early against the latest, largest subtrees first. An SLVT
+# inverter of this size is about a fifth slower in LVT and half again in RVT, and the swap keeps
+# its footprint and wires, so the extraction stays valid. This is done in the first hold round,
+# on the extraction of the ECO's own route, since that route is a new one for every net and moves
+# the H-tree's wires too: on the handshake run's top the east banks came about 15 ps before the
+# others on the finish stage's route, and about 20 ps after them on the ECO's, so that swaps
+# made on the first left them 30 to 38 ps late on the final layout. The hold round then mends
+# hold with the swaps in place. Returns the number of swaps.
+proc balance_bank_pins {} {
+  set block_db [ord::get_db_block]
+  set spine [$block_db findInst clock_spine]
+  if {$spine eq "NULL"} {
+    error "eco: no clock_spine buffer"
+  }
+  set root [[[$spine findITerm A] getNet] getFirstOutput]
+
+  # H-tree nodes above each bank, up to the spine's root
+  set bank_nodes [dict create]
+  set bank_late [dict create]
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] ne "dedup_bank"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/clk_core]
+    dict set bank_late [$inst getName] [get_property $pin arrival_max_rise]
+    note [format "  %s clock pin at %.1f ps" [$inst getName] [dict get $bank_late [$inst getName]]]
+    set net [[$inst findITerm clk_core] getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $driver eq $root} {
+        break
+      }
+      set node [$driver getInst]
+      dict lappend bank_nodes [$node getName] [$inst getName]
+      set input [$node findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+
+  # Vt swaps, largest subtrees first
+  set latest [tcl::mathfunc::max {*}[dict values $bank_late]]
+  set shortfall [dict create]
+  dict for {name late} $bank_late {
+    dict set shortfall $name [expr {$latest - $late}]
+  }
+  set swaps 0
+  foreach {node banks} [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $bank_nodes] {
+    set inst [$block_db findInst $node]
+    if {![regexp {^(INV\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> function]} {
+      continue
+    }
+    set need 1e9
+    foreach bank $banks {
+      set need [expr {min($need, [dict get $shortfall $bank])}]
+    }
+    set a [get_pins $node/A]
+    set y [get_pins $node/Y]
+    set delay [expr {([get_property $y arrival_max_rise] + [get_property $y arrival_max_fall]
+      - [get_property $a arrival_max_rise] - [get_property $a arrival_max_fall]) / 2.0}]
+    set best ""
+    set best_step 0.0
+    foreach {vt share} {R 0.5 L 0.2} {
+      set step [expr {$share * $delay}]
+      if {$step <= $need + 2.0 && $step > $best_step} {
+        set best $vt
+        set best_step $step
+      }
+    }
+    if {$best eq "" || $best_step < 2.0} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${function}_ASAP7_75t_$best]
+    incr swaps
+    foreach bank $banks {
+      dict set shortfall $bank [expr {[dict get $shortfall $bank] - $best_step}]
+    }
+    note [format "  %s to %s, about %.1f ps later for %s" $node $best $best_step [join $banks ", "]]
+  }
+  set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $bank_late]]}]
+  set left [tcl::mathfunc::max {*}[lmap value [dict values $shortfall] {expr {abs($value)}}]]
+  note [format "bank clock pins spread over %.1f ps, %d Vt swaps, about %.1f ps left" $spread $swaps $left]
+  return $swaps
+}
+
 if {[info exists ::env(ECO_HOLD_PASS)]} {
   # HOLD AFTER THE ROUTE (a session of its own, one a round)
   # The whole design is routed again below, clock nets included, and in the clean run of 96c4823
@@ -304,6 +394,11 @@ if {[info exists ::env(ECO_HOLD_PASS)]} {
   set round $::env(ECO_HOLD_PASS)
   set mend $::env(ECO_HOLD_MEND)
   note "hold round $round, before: [eco_slack_line]"
+  set swaps 0
+  if {$round == 1} {
+    set swaps [balance_bank_pins]
+    note "hold round $round, after the bank pins' Vt swaps: [eco_slack_line]"
+  }
   set block_db [ord::get_db_block]
   set short {}
   set under {}
@@ -335,6 +430,11 @@ if {[info exists ::env(ECO_HOLD_PASS)]} {
     }
   }
   if {![llength $fixes]} {
+    if {$swaps} {
+      write_db $out/6_final.odb
+      write_def $out/6_final.def
+      write_verilog $out/6_final.v
+    }
     close $report
     if {[llength $under]} {
       error "eco: endpoints under 0 ps of hold after the route: [join $under {, }]"
@@ -472,91 +572,6 @@ proc route_and_write {touched} {
     read_spef -corner $corner $out/6_final.spef
   }
 }
-
-# BANK CLOCK PINS ON EXTRACTED WIRES
-# The tree stage balances the H-tree to the banks on placement estimates, on which their clock
-# pins arrived within 2 ps. Extracted, the east banks came 18 ps before the others, and on flat
-# timing the earliest bank register then sets the clock skew against the top's latest. Each
-# H-tree inverter that serves banks alone is taken to a slower Vt where every bank below it
-# arrives early against the latest, largest subtrees first. An SLVT inverter of this size is
-# about a fifth slower in LVT and half again in RVT, and the swap keeps its footprint and wires,
-# so the extraction stays valid. Hold is mended below with the rest.
-set block_db [ord::get_db_block]
-set spine [$block_db findInst clock_spine]
-if {$spine eq "NULL"} {
-  error "eco: no clock_spine buffer"
-}
-set root [[[$spine findITerm A] getNet] getFirstOutput]
-
-# H-tree nodes above each bank, up to the spine's root
-set bank_nodes [dict create]
-set bank_late [dict create]
-foreach inst [$block_db getInsts] {
-  if {[[$inst getMaster] getName] ne "dedup_bank"} {
-    continue
-  }
-  set pin [get_pins [$inst getName]/clk_core]
-  dict set bank_late [$inst getName] [get_property $pin arrival_max_rise]
-  note [format "  %s clock pin at %.1f ps" [$inst getName] [dict get $bank_late [$inst getName]]]
-  set net [[$inst findITerm clk_core] getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq $root} {
-      break
-    }
-    set node [$driver getInst]
-    dict lappend bank_nodes [$node getName] [$inst getName]
-    set input [$node findITerm A]
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-  }
-}
-
-# Vt swaps, largest subtrees first
-set latest [tcl::mathfunc::max {*}[dict values $bank_late]]
-set shortfall [dict create]
-dict for {name late} $bank_late {
-  dict set shortfall $name [expr {$latest - $late}]
-}
-set swaps 0
-foreach {node banks} [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $bank_nodes] {
-  set inst [$block_db findInst $node]
-  if {![regexp {^(INV\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> function]} {
-    continue
-  }
-  set need 1e9
-  foreach bank $banks {
-    set need [expr {min($need, [dict get $shortfall $bank])}]
-  }
-  set a [get_pins $node/A]
-  set y [get_pins $node/Y]
-  set delay [expr {([get_property $y arrival_max_rise] + [get_property $y arrival_max_fall]
-    - [get_property $a arrival_max_rise] - [get_property $a arrival_max_fall]) / 2.0}]
-  set best ""
-  set best_step 0.0
-  foreach {vt share} {R 0.5 L 0.2} {
-    set step [expr {$share * $delay}]
-    if {$step <= $need + 2.0 && $step > $best_step} {
-      set best $vt
-      set best_step $step
-    }
-  }
-  if {$best eq "" || $best_step < 2.0} {
-    continue
-  }
-  $inst swapMaster [[ord::get_db] findMaster ${function}_ASAP7_75t_$best]
-  incr swaps
-  foreach bank $banks {
-    dict set shortfall $bank [expr {[dict get $shortfall $bank] - $best_step}]
-  }
-  note [format "  %s to %s, about %.1f ps later for %s" $node $best $best_step [join $banks ", "]]
-}
-set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $bank_late]]}]
-set left [tcl::mathfunc::max {*}[lmap value [dict values $shortfall] {expr {abs($value)}}]]
-note [format "bank clock pins spread over %.1f ps, %d Vt swaps, about %.1f ps left" $spread $swaps $left]
-note "after the Vt swaps: [eco_slack_line]"
 
 # SETUP-FAILING PATHS
 # Endpoints are taken within the setup margin at SS, because sign-off times the row inputs about
