@@ -327,12 +327,10 @@ proc balance_bank_pins {} {
     }
   }
 
-  # Vt swaps, largest subtrees first
+  # Vt swaps, largest subtrees first. Swaps on one path add up to more than their single steps,
+  # since each slows the slew into the next, so every swap is timed at once and taken back, or
+  # tried at the next Vt, where a bank below it would pass the latest by more than 2 ps.
   set latest [tcl::mathfunc::max {*}[dict values $bank_late]]
-  set shortfall [dict create]
-  dict for {name late} $bank_late {
-    dict set shortfall $name [expr {$latest - $late}]
-  }
   set swaps 0
   foreach {node banks} [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $bank_nodes] {
     set inst [$block_db findInst $node]
@@ -341,34 +339,36 @@ proc balance_bank_pins {} {
     }
     set need 1e9
     foreach bank $banks {
-      set need [expr {min($need, [dict get $shortfall $bank])}]
+      set need [expr {min($need, $latest - [get_property [get_pins $bank/clk_core] arrival_max_rise])}]
     }
-    set a [get_pins $node/A]
-    set y [get_pins $node/Y]
-    set delay [expr {([get_property $y arrival_max_rise] + [get_property $y arrival_max_fall]
-      - [get_property $a arrival_max_rise] - [get_property $a arrival_max_fall]) / 2.0}]
-    set best ""
-    set best_step 0.0
-    foreach {vt share} {R 0.5 L 0.2} {
-      set step [expr {$share * $delay}]
-      if {$step <= $need + 2.0 && $step > $best_step} {
-        set best $vt
-        set best_step $step
-      }
-    }
-    if {$best eq "" || $best_step < 2.0} {
+    if {$need < 2.0} {
       continue
     }
-    $inst swapMaster [[ord::get_db] findMaster ${function}_ASAP7_75t_$best]
-    incr swaps
-    foreach bank $banks {
-      dict set shortfall $bank [expr {[dict get $shortfall $bank] - $best_step}]
+    set before $need
+    foreach vt {R L} {
+      $inst swapMaster [[ord::get_db] findMaster ${function}_ASAP7_75t_$vt]
+      set over -1e9
+      set need 1e9
+      foreach bank $banks {
+        set arrival [get_property [get_pins $bank/clk_core] arrival_max_rise]
+        set over [expr {max($over, $arrival - $latest)}]
+        set need [expr {min($need, $latest - $arrival)}]
+      }
+      if {$over <= 2.0} {
+        incr swaps
+        note [format "  %s to %s, %.1f ps later for %s" $node $vt [expr {$before - $need}] [join $banks ", "]]
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster ${function}_ASAP7_75t_SL]
     }
-    note [format "  %s to %s, about %.1f ps later for %s" $node $best $best_step [join $banks ", "]]
   }
-  set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $bank_late]]}]
-  set left [tcl::mathfunc::max {*}[lmap value [dict values $shortfall] {expr {abs($value)}}]]
-  note [format "bank clock pins spread over %.1f ps, %d Vt swaps, about %.1f ps left" $spread $swaps $left]
+  set after {}
+  dict for {name late} $bank_late {
+    lappend after [get_property [get_pins $name/clk_core] arrival_max_rise]
+  }
+  note [format "bank clock pins spread over %.1f ps before and %.1f ps after %d Vt swaps" \
+    [expr {$latest - [tcl::mathfunc::min {*}[dict values $bank_late]]}] \
+    [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}] $swaps]
   return $swaps
 }
 
