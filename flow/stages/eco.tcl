@@ -293,6 +293,14 @@ proc changed_nets {pins_before} {
 # others on the finish stage's route, and about 20 ps after them on the ECO's, so that swaps
 # made on the first left them 30 to 38 ps late on the final layout. The hold round then mends
 # hold with the swaps in place. Returns the number of swaps.
+proc worst_setup {} {
+  set worst 1e30
+  foreach scene [sta::scenes] {
+    set worst [expr {min($worst, [lindex [corner_slack $scene max] 0])}]
+  }
+  return $worst
+}
+
 proc balance_bank_pins {} {
   set block_db [ord::get_db_block]
   set spine [$block_db findInst clock_spine]
@@ -329,8 +337,10 @@ proc balance_bank_pins {} {
 
   # Vt swaps, largest subtrees first. Swaps on one path add up to more than their single steps,
   # since each slows the slew into the next, so every swap is timed at once and taken back, or
-  # tried at the next Vt, where a bank below it would pass the latest by more than 2 ps.
+  # tried at the next Vt, where a bank below it would pass the latest by more than 2 ps, or where
+  # the worst setup slack would fall below the setup margin (or below its value before, if less).
   set latest [tcl::mathfunc::max {*}[dict values $bank_late]]
+  set setup_floor [expr {min([worst_setup], $::setup_margin)}]
   set swaps 0
   foreach {node banks} [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $bank_nodes] {
     set inst [$block_db findInst $node]
@@ -354,7 +364,7 @@ proc balance_bank_pins {} {
         set over [expr {max($over, $arrival - $latest)}]
         set need [expr {min($need, $latest - $arrival)}]
       }
-      if {$over <= 2.0} {
+      if {$over <= 2.0 && [worst_setup] >= $setup_floor} {
         incr swaps
         note [format "  %s to %s, %.1f ps later for %s" $node $vt [expr {$before - $need}] [join $banks ", "]]
         break
