@@ -29,14 +29,14 @@ rcx = "build/kit_update/rcx_patterns.rules"
 # ECO locks every cell of the signed-off database around legalization, resized cells included,
 # and a resized cell whose new size does not fit in place takes its old size one Vt faster
 # instead. Its changes are new cells, cells resized in place and the cells that it takes out. The
-# removed cells are the signed-off top's three banned instances, whose names come from synthesis.
+# removed cells are the frozen top's two banned instances, whose names come from synthesis.
 # The ECO's report names every removed, moved and resized cell ("removed", "moved" and "resized"
 # lines), and moved cells, of which it makes none, would count in the changed-cell goal below.
 [frozen]
 start = "build/dedup_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_hash0/_3175_", "u_hash1/_3175_", "u_merge/_7816_"]
-reason = "the signed-off top's three banned instances, AOI221x1_R cells that the ECO replaces by an AND2 and an AOI211 each"
+except = ["u_hash0/_3175_", "u_hash1/_3175_"]
+reason = "the frozen top's two banned instances, AOI221x1_R cells that the ECO replaces by an AND2 and an AOI211 each"
 
 [[goal]]
 figure = "changed_cells_pct"
