@@ -39,6 +39,9 @@ Measured insertion and skew of ``clk_core``:
 =================================================  ===============  ==============  ==========================
 Build and figure                                   SS               FF              Run
 =================================================  ===============  ==============  ==========================
+top over its eight banks, HEAD, flat timing on     529.7 / 102.1    412.6 / 95.2    power-up run,
+the flow's own extraction, not signed off          (skew over the                   ``scripts/flat_timing.tcl``
+                                                   limit)
 top over its eight banks, release 1.3, flat        529.0 / 107.8    403.5 / 90.5    release 1.3 run,
 timing, insertion to every sink / skew, late       (skew over the                   ``make check-flat-timing``
 derate                                             limit)
@@ -61,7 +64,7 @@ bank after the kit-update ECO, sign-off run,       214.6 / 25.6                 
 mean insertion / skew (210.1 / 24.4 before)
 =================================================  ===============  ==============  ==========================
 
-The records are ``runs/release_1.3.rst``, ``runs/release_1.2.rst``, ``runs/release_1.0.rst``, ``runs/release_1.1.rst``, ``runs/release_run_3516edf.rst``,
+The records are ``runs/power_up_run.rst``, ``runs/release_1.3.rst``, ``runs/release_1.2.rst``, ``runs/release_1.0.rst``, ``runs/release_1.1.rst``, ``runs/release_run_3516edf.rst``,
 ``runs/closure_pass.rst`` and ``runs/kit_eco_bank.rst``. The top's sign-off run in the closure
 pass also gave a port skew of 17.7 ps and a clock slew of 48.1 ps. The ECO builds' flat figures
 come from ``make check-eco-flat-timing`` on their sign-off outputs in the release 1.2 run (and
@@ -353,12 +356,14 @@ that concern integration are:
   there; release 1.1's and 1.2's (the same build) meet it (+9.4 ps) by the ECO stage's flat
   rounds. Use the release 1.3 ``dedup_top_eco`` set (flat setup +11.0 ps), and judge any change to the top on flat timing, not on the top's own
   timing alone.
-- The flat skew of ``clk_core`` at SS is 107.8 ps against 100 ps on the frozen build of release
-  1.3 (112.2 ps on the ECO build; 90.5 and 97.0 ps at FF), between the merge's credit registers
-  (latest) and a bank's input registers (earliest). Of the 107.8 ps, the arrivals themselves
-  spread 48.1 ps, the 5% derate adds about 33 ps, and the Liberty's input capacitance ranges,
-  whose lower values load the early analysis, about 26 ps (``runs/release_1.3.rst``; release 1.2:
-  124.4 ps, ``runs/clock_skew_decomposition.rst``).
+- The flat skew of ``clk_core`` at SS is over its 100 ps limit. HEAD's frozen top reads 102.1 ps
+  on the flow's own extraction (95.2 ps at FF), between the ingress's, merge's and crossbar's
+  latest registers (about 528 to 530 ps) and a bank's input registers (earliest), with the top's
+  registers about 8 ps after the banks' median (``runs/power_up_run.rst``). Its sign-off runs and
+  its kit-update ECO build are not in yet. Release 1.3 read 107.8 ps (112.2 ps on the ECO build;
+  90.5 and 97.0 ps at FF), of which the arrivals themselves spread 48.1 ps, the 5% derate adds
+  about 33 ps, and the Liberty's input capacitance ranges, whose lower values load the early
+  analysis, about 26 ps (``runs/release_1.3.rst``).
 - Flat timing counts the row budget from the register nearest the mean clock arrival, which on
   these paths is 31.8 ps later than the top's own reference. The timing ECO holds the row inputs
   to that offset: flat setup at SS is +26.2 ps, hold +35.3 ps at SS and +7.0 ps at FF (release 1.3

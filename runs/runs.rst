@@ -466,6 +466,20 @@ below names the command and the commit its figures come from.
      -
      -
      - 28,881
+   * - `power-up run`_
+     - a7177e9 (RTL), 7bd9c6b (flow)
+     - top (top ECO running)
+     - the top from synthesis at ``NUM_THREADS=8`` over the handshake run's bank; clock gates at
+       their registers, trims without overshoot, bank pins balanced after the timing ECO's route
+       (9 swaps, 13.8 to 6.2 ps); timing ECO hold round 1: 36 buffers, hold FF -0.6 to +6.6 ps;
+       flat skew at SS 102.1 ps, at FF 95.2 ps (flow's extraction); no sign-off run yet
+     - +31.8
+     - 0
+     - +6.6 FF
+     - 0
+     - 0 router markers; no DRC or LVS run
+     - 28,941
+.. _power-up run: power_up_run.rst
 .. _release 1.3 run: release_1.3.rst
 .. _handshake run: fifo_handshake_run.rst
 .. _gate tap trial: gate_tap_trial.rst

@@ -14,19 +14,19 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, the review of th
 
 ## Status
 
-**HEAD's RTL differs from release 1.3 in the output FIFO** (7ba3f40): after a reset of either
-domain its read side no longer clears its pointer but copies the write pointer in a handshake
-with the core domain, so no word or marker that the host has taken leaves the port again
-(`runs/fifo_handshake_run.rst`). The bank is unchanged. "Handshake run" below is the layout run of
-this RTL: one `make -j2 signoff NUM_THREADS=8` on a clone from an empty build folder, started at
-7ba3f40 and moved to 8dd5aa3 while it ran (those commits change no flow input). The make was
-stopped in the top ECO's hold passes, and the rest was run on the same build with the make's
-commands, on the clone moved to c0ea5c1 (the top ECO's exception list names this top's banned
-cells) and b7052a5. b7052a5 adds a respace pass at the end of the top ECO's stage, which routes a
-listed net again off the track next to a wide clock wire; sign-off's routing check had failed the
-ECO's hold-pass route there. HEAD's flow differs from 8dd5aa3's by that pass alone. The top's kit-update ECO build of the new RTL is signed off: SIGNOFF PASS, 30
-passed, in its final sign-off run; it has no `--release` run yet. Release 1.3 (ae1a23f) stays the last release in which all
-four builds passed `--release`, and it has the FIFO fault.
+**HEAD's top is built but not signed off.** HEAD differs from the handshake run
+(`runs/fifo_handshake_run.rst`, the last layout with sign-off runs of all four builds) in two
+ways. The output FIFO's read side clears its reset handshake's request flops and answer with its
+own reset (a7177e9), so that a short power-up reset no longer lets words that were never written
+leave the port (`make check-power-up`). The top's clock flow places each clock gate at its
+registers before giving it a tap, stops its delay trims short of the target or takes back an
+overshoot, and balances the banks' clock pins on the timing ECO's own route (13e4d53, 63c7e6c,
+7bd9c6b). The bank is unchanged. "Power-up run" below is the layout of HEAD's top: the top's
+stages from synthesis at `NUM_THREADS=8` in a build folder that held the handshake run's bank
+builds, with the flow of 7bd9c6b (`runs/power_up_run.rst`). Its frozen top is finished; its
+figures come from the flow's reports and from flat timing on the flow's own extraction, since
+neither top build has had a sign-off run. The handshake run's signed-off tops (8dd5aa3, top ECO
+b7052a5) have the power-up fault, and so does release 1.3.
 
 **Release 1.3 is commit ae1a23f.** Its run is one `make -j2 signoff NUM_THREADS=8` on a clean
 clone of ae1a23f from an empty build folder, at that commit from start to end (01:50 to 05:30),
@@ -40,30 +40,27 @@ not the design; 7ba3f40 and later are described above.
 
 | Build | Verdict | Run |
 |---|---|---|
-| bank (`dedup_bank`), HEAD | **signed off**: SIGNOFF PASS, 28 passed (be9723d); `--release` SIGNOFF PASS, 29 passed (8dd5aa3); the same figures as release 1.3 | handshake run |
-| bank after the kit-update ECO, HEAD | **signed off**: SIGNOFF PASS, 29 passed (be9723d); `--release` SIGNOFF PASS, 30 passed (8dd5aa3); the same figures as release 1.3 | handshake run |
-| top (`dedup_top`), HEAD | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | handshake run, 8dd5aa3 |
-| top after the kit-update ECO, HEAD | **signed off**: SIGNOFF PASS, 30 passed (b7052a5), no `--release` run; earlier runs failed `frozen` (mended in c0ea5c1) and `routing` (mended by the respace pass, b7052a5); no `--release` run | handshake run, b7052a5 |
+| bank (`dedup_bank`), HEAD | **signed off**: SIGNOFF PASS, 28 passed (be9723d); `--release` SIGNOFF PASS, 29 passed (8dd5aa3); its inputs are unchanged at HEAD | handshake run |
+| bank after the kit-update ECO, HEAD | **signed off**: SIGNOFF PASS, 29 passed (be9723d); `--release` SIGNOFF PASS, 30 passed (8dd5aa3); its inputs are unchanged at HEAD | handshake run |
+| top (`dedup_top`), HEAD | **not signed off**: built to its final database and kit-update report; no sign-off run yet | power-up run, 7bd9c6b |
+| top after the kit-update ECO, HEAD | **not signed off**: its ECO stage had not finished when these figures were written; no sign-off run yet | power-up run, 7bd9c6b |
+| top, handshake RTL (power-up fault) | signed off: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | handshake run, 8dd5aa3 |
+| top after the kit-update ECO, handshake RTL (power-up fault) | signed off: SIGNOFF PASS, 30 passed; no `--release` run | handshake run, b7052a5 |
 | bank (`dedup_bank`) | **signed off**: SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | release 1.3 run, ae1a23f |
 | bank after the kit-update ECO (`dedup_bank_eco`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | release 1.3 run, ae1a23f |
 | top (`dedup_top`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | release 1.3 run, ae1a23f |
 | top after the kit-update ECO (`dedup_top_eco`) | **signed off**: SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed | release 1.3 run, ae1a23f |
 
-- Open: the flat skew of `clk_core` at SS is 107.8 ps on the frozen build and 112.2 ps after the
-  kit-update ECO, against 100 ps (90.5 and 97.0 ps at FF; release 1.2: 124.4 and 121.3 ps), so
-  `make check-flat-timing` and `make check-eco-flat-timing` fail on their skew item alone and the
-  rows `clock_skew` and `flat_timing` stay in `signoff/pending` with all six attempts. Their
-  setup and hold pass in both modes and corners.
-- The make's own checks otherwise passed, except two that failed for faults of the project's
-  scripts, not of the design: `make check-eco-view-agreement` counted the bank input
-  `out_credit` among the bank outputs (fixed in `scripts/view_agreement.tcl` after ae1a23f; by
-  hand on this build it reads 3.8 ps for setup at SS and 1.2 ps for hold at FF, PASS), and the
-  frozen top's hand-off Liberty views stopped on two models whose timing groups of `rst_core_n`
-  came in different orders (fixed in `flow/timing_model.tcl` after ae1a23f, and the three views
-  written again by hand on this build with it). So the make ended with its failure line.
-- Worse than release 1.2, with reasons in the record: top setup +26.3 ps (+27.2), top ECO setup
-  +11.5 ps (+14.6), the bank ECO's changed fraction 0.134% (0.075%), flat skew at FF on the ECO
-  build 97.0 ps (87.3). Everything else is equal or better.
+- Open: the sign-off runs of HEAD's two top builds, and the own checks that read their outputs
+  (flat timing, view agreement, IR sum).
+- Open: the flat skew of `clk_core` at SS. On the power-up run's frozen top, with the flow's
+  extraction, it reads 102.1 ps against 100 ps (95.2 ps at FF, within it), insertion 529.7 ps;
+  the handshake run read 158.2 ps and release 1.3 107.8 ps. The rows `clock_skew` and
+  `flat_timing` stay in `signoff/pending`.
+- Passed on the power-up run's frozen top: `make check-power-up` (RTL, 0 of 1,200 seeds), scan
+  shift through all ten chains, the four-state reset simulation on its netlist, the level
+  figures (SLVT 3.90%, channels 11.898 um), and flat setup and hold in both modes and corners on
+  the flow's extraction (func SS +28.4 / +32.2 ps, func FF hold +5.2 ps).
 
 Earlier releases: **release 1.2 is commit 715abf1** (the same design as releases 1.0 and 1.1 from one clean run, `runs/release_1.2.rst`; fifth skew attempt, not released: `runs/skew_fifth_attempt.rst`), **release 1.1 is commit a7ffa59** (the top ECO's stage gained flat rounds that met its flat setup, `runs/release_1.1.rst`),
 and **release 1.0 is commit 45ffbe9** (`runs/release_1.0.rst`; its make moved between commits while
@@ -71,9 +68,10 @@ it ran, and its first runs of the tops failed `levels` until 45ffbe9 ordered eac
 its bank's). The release 1.2 run made their bank, bank ECO and top builds and release 1.1's top
 ECO build again byte for byte; release 1.0's top ECO build, without the flat rounds, is replaced.
 
-The RTL is frozen at commit 8139e50 (the bank's modules unchanged since 8e986b1), with one change
-after the freeze, 3669f43, which lets Icarus build the RTL view of the reset simulation
-(`doc/plan.rst`, RTL freeze). The outlines fixed at the freeze are in the lock as goals: the bank
+The RTL is frozen at commit 8139e50 (the bank's modules unchanged since 8e986b1), with three
+changes after the freeze: 3669f43, which lets Icarus build the RTL view of the reset simulation
+(`doc/plan.rst`, RTL freeze), and the output FIFO's reset handshake (7ba3f40) and its read side's
+reset of the handshake's request flops (a7177e9). The outlines fixed at the freeze are in the lock as goals: the bank
 die is 144.342 x 96.930 um (13,991 um2, core 142.182 x 94.770 um), sized for 54% utilization at
 1.5:1, and the top die is 633.420 x 316.710 um (200,610 um2) at 2:1.
 
@@ -81,42 +79,45 @@ die is 144.342 x 96.930 um (13,991 um2, core 142.182 x 94.770 um), sized for 54%
 |---|---|---|---|
 | Sustained rate, distinct keys, before the first freeze | at least 1.8 rows per cycle | 1.8906 | bench `+test=workload` in the sign-off runs, release 1.3 run (ae1a23f) |
 | Bank cells (final, without taps, fill) | plan 21,000, locked ceiling 42,000 | 21,642 (synthesis 20,058); 21,664 after the kit-update ECO (release 1.2: 22,514) | bank sign-off runs, release 1.3 run (ae1a23f) |
-| Top cells | plan 21,000, locked ceiling 42,000 | HEAD: 29,504 after the timing ECO, its hold round and the leaf trim (synthesis 21,029); 30,143 after the kit-update ECO and its two hold passes; handshake run (8dd5aa3, top ECO b7052a5). Release 1.3: 28,866 after the timing ECO, its hold round and the leaf trim (synthesis 20,904); 28,894 after the kit-update ECO (release 1.2: 29,670 and 29,710) | top sign-off runs, release 1.3 run (ae1a23f) |
+| Top cells | plan 21,000, locked ceiling 42,000 | Power-up run (HEAD, flow report): 28,941 after the timing ECO, its hold round and the leaf trim (synthesis 21,024). Handshake run: 29,504 (synthesis 21,029); 30,143 after the kit-update ECO and its two hold passes (8dd5aa3, top ECO b7052a5). Release 1.3: 28,866 after the timing ECO, its hold round and the leaf trim (synthesis 20,904); 28,894 after the kit-update ECO (release 1.2: 29,670 and 29,710) | top sign-off runs, release 1.3 run (ae1a23f) |
 | Die area, bank / top | at most 13,992 / 200,611 um2 (outline at freeze) | 13,991 / 200,610 um2 | sign-off runs, release 1.3 run (ae1a23f) |
 | Bank setup / hold, extracted, every mode and corner | no negative slack | +17.0 ps (SS) / +12.7 ps (SS), +6.6 ps (FF); after the kit-update ECO +23.1 ps / +14.7 ps (SS), +7.6 ps (FF) | bank sign-off runs, release 1.3 run (ae1a23f) |
-| Top setup / hold, extracted, every mode and corner | no negative slack | HEAD: +21.4 ps (SS) / +6.0 ps (FF), +33.8 ps (SS); after the kit-update ECO +13.7 ps (SS) / +5.7 ps (FF), +34.5 ps (SS); handshake run (8dd5aa3, top ECO b7052a5). Release 1.3: +26.3 ps (SS) / +8.1 ps (FF), +35.3 ps (SS); after the kit-update ECO +11.5 ps (SS) / +8.4 ps (FF), +34.9 ps (SS) | top sign-off runs, release 1.3 run (ae1a23f) |
+| Top setup / hold, extracted, every mode and corner | no negative slack | Power-up run (HEAD, flow's extraction, not signed off): +31.8 ps (SS) / +6.6 ps (FF), +32.2 ps (SS). Handshake run: +21.4 ps (SS) / +6.0 ps (FF), +33.8 ps (SS); after the kit-update ECO +13.7 ps (SS) / +5.7 ps (FF), +34.5 ps (SS) (8dd5aa3, top ECO b7052a5). Release 1.3: +26.3 ps (SS) / +8.1 ps (FF), +35.3 ps (SS); after the kit-update ECO +11.5 ps (SS) / +8.4 ps (FF), +34.9 ps (SS) | top sign-off runs, release 1.3 run (ae1a23f) |
 | Slew, capacitance, fanout | Liberty and SDC limits (320 ps on every pin of the top, bank pins included) | pass at both levels and in both builds | sign-off runs, release 1.3 run (ae1a23f) |
 | Bank routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | bank sign-off runs, release 1.3 run (ae1a23f) |
 | Top routing, DRC, LVS | clean | 0 router markers, 0 DRC errors, LVS clean, both builds | top sign-off runs, release 1.3 run (ae1a23f) |
 | Static IR, bank / top / sum | 0.8% / 2.2% / 3% | HEAD (handshake run): top 1.74%, sum VDD 2.10%, VSS 2.07% (`make check-ir`); after the kit-update ECO top 1.74%, sum VSS 2.08% (`make check-eco-ir`). Release 1.3: worst rail bank 0.37%, top 1.74% (ECO build 0.37%, 1.74%); sum VDD 2.11%, VSS 2.07% (ECO build 2.12%, 2.08%) | sign-off runs, `make check-ir` and `make check-eco-ir`, release 1.3 run (ae1a23f) |
 | Power on the sustained workload |  | HEAD: top 182.40 mW; after the kit-update ECO 183.29 mW; handshake run (8dd5aa3, top ECO b7052a5). Release 1.3: bank 21.53 mW (19.31 mW in the macros); top 182.87 mW with the eight banks; after the kit-update ECO 21.59 mW and 183.74 mW | sign-off runs, release 1.3 run (ae1a23f) |
 | Bank insertion / skew (bank alone, SS, derate on both sides, no common path credited) | plan shares 220 ps / 45 ps (200 ps nominal and 25 ps of spread in the re-planned budget) | 229.4 ps / 54.2 ps before the leaf trim; after it the registers arrive at 201.4 to 229.4 ps (5th to 95th percentile 209.6 to 222.1 ps) | flow reports of the final bank (`6_final_clock.rpt`, `6_leaf_trim.rpt`), release 1.3 run (ae1a23f) |
-| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | HEAD: frozen build SS 578.2 ps / 158.2 ps, FF 438.1 ps / 118.2 ps; after the kit-update ECO SS 576.8 ps / 145.1 ps, FF 435.4 ps / 106.8 ps (skew open at both builds, worse than release 1.3; cause in `runs/gate_tap_trial.rst`), handshake run (8dd5aa3, top ECO b7052a5). Release 1.3: SS 529.0 ps / 107.8 ps (skew open); FF 403.5 ps / 90.5 ps; after the kit-update ECO SS 544.6 ps / 112.2 ps (skew open), FF 418.7 ps / 97.0 ps (release 1.2: SS 124.4 and 121.3 ps) | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
-| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | HEAD: setup func SS +20.5 ps, func FF +204.4 ps, shift SS +1896.6 ps; hold +33.8 ps SS, +4.5 ps FF; after the kit-update ECO setup func SS +8.9 ps, func FF +203.5 ps, shift SS +1826.1 ps, hold +34.5 ps SS, +6.4 ps FF; both builds' checks fail on their skew items alone (handshake run, 8dd5aa3, top ECO b7052a5). Release 1.3: setup func SS +26.2 ps, func FF +235.8 ps, shift SS +1891.3 ps; hold +35.3 ps SS, +7.0 ps FF; after the kit-update ECO setup func SS +11.0 ps, func FF +227.0 ps, shift SS +1813.2 ps, hold +34.9 ps SS, +8.2 ps FF; both builds' checks fail on their skew item alone | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
-| Kit update, setup with the raised capacitance (extracted) | margin for the ECO | HEAD (handshake run): top -36.8 ps before its ECO, +10.7 ps after it (one Vt round, one flat round, two hold passes with 604 buffers, a respace pass, 0 router markers). Release 1.3: bank +4.5 ps before its ECO, +23.1 ps after it; top -23.6 ps before its ECO, +11.5 ps after it (one Vt round, one flat round, no hold pass needed, 0 router markers) | ECO stage reports and sign-off runs of the ECO builds, release 1.3 run (ae1a23f) |
+| Insertion to every sink / skew, flat, late derate | 595 ps / 100 ps | Power-up run (HEAD, frozen build, flow's extraction, not signed off): SS 529.7 ps / 102.1 ps (skew open), FF 412.6 ps / 95.2 ps (`runs/power_up_run.rst`). Handshake run: frozen build SS 578.2 ps / 158.2 ps, FF 438.1 ps / 118.2 ps; after the kit-update ECO SS 576.8 ps / 145.1 ps, FF 435.4 ps / 106.8 ps (8dd5aa3, top ECO b7052a5). Release 1.3: SS 529.0 ps / 107.8 ps (skew open); FF 403.5 ps / 90.5 ps; after the kit-update ECO SS 544.6 ps / 112.2 ps (skew open), FF 418.7 ps / 97.0 ps (release 1.2: SS 124.4 and 121.3 ps) | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
+| Flat timing across the hierarchy, func and shift, SS and FF | no negative slack | Power-up run (HEAD, frozen build, flow's extraction, not signed off): setup func SS +28.4 ps, func FF +241.1 ps, shift SS +1958.7 ps; hold +32.2 ps SS, +5.2 ps FF; fails on its SS skew items alone. Handshake run: setup func SS +20.5 ps, func FF +204.4 ps, shift SS +1896.6 ps; hold +33.8 ps SS, +4.5 ps FF; after the kit-update ECO setup func SS +8.9 ps, func FF +203.5 ps, shift SS +1826.1 ps, hold +34.5 ps SS, +6.4 ps FF; both builds' checks fail on their skew items alone (8dd5aa3, top ECO b7052a5). Release 1.3: setup func SS +26.2 ps, func FF +235.8 ps, shift SS +1891.3 ps; hold +35.3 ps SS, +7.0 ps FF; after the kit-update ECO setup func SS +11.0 ps, func FF +227.0 ps, shift SS +1813.2 ps, hold +34.9 ps SS, +8.2 ps FF; both builds' checks fail on their skew item alone | `make check-flat-timing` and `make check-eco-flat-timing`, release 1.3 run (ae1a23f) |
+| Kit update, setup with the raised capacitance (extracted) | margin for the ECO | Power-up run (HEAD): top -35.8 ps before its ECO (flow's kit-update report). Handshake run: top -36.8 ps before its ECO, +10.7 ps after it (one Vt round, one flat round, two hold passes with 604 buffers, a respace pass, 0 router markers). Release 1.3: bank +4.5 ps before its ECO, +23.1 ps after it; top -23.6 ps before its ECO, +11.5 ps after it (one Vt round, one flat round, no hold pass needed, 0 router markers) | ECO stage reports and sign-off runs of the ECO builds, release 1.3 run (ae1a23f) |
 | Hold cells on the top's row inputs |  | 689 after the timing ECO (812 in release 1.2, 2,840 before the timing ECO existed) | timing ECO report, release 1.3 run (ae1a23f) |
 | Bank utilization at placement | 54% | 53.20% | `make check-levels`, release 1.3 run (ae1a23f) |
-| SLVT share | at most 25% per level | HEAD: bank 1.63%, top 3.51%; after the kit-update ECO 1.63% and 3.42% (handshake run). Release 1.3: bank 1.63%, top 3.59% (clock trees); after the kit-update ECO 1.63% and 3.58% | `make check-levels` and `make check-eco-levels`, release 1.3 run (ae1a23f) |
+| SLVT share | at most 25% per level | Power-up run (HEAD): top 3.90%. Handshake run: bank 1.63%, top 3.51%; after the kit-update ECO 1.63% and 3.42%. Release 1.3: bank 1.63%, top 3.59% (clock trees); after the kit-update ECO 1.63% and 3.58% | `make check-levels` and `make check-eco-levels`, release 1.3 run (ae1a23f) |
 | Top channels | at most 12 um | 11.898 um, all six | `make check-levels`, release 1.3 run (ae1a23f) |
-| Scan shift through every chain, final netlists | every chain shifts | all ten chains, both builds: HEAD 8 x 5,189, 6,288 and 196 flops (handshake run); release 1.3 8 x 5,189, 6,280 and 192 | `make check-scan` and `make check-eco-scan`, handshake run and release 1.3 run (ae1a23f) |
-| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views, both builds | `make check-reset` and `make check-eco-reset`, handshake run and release 1.3 run (ae1a23f) |
+| Scan shift through every chain, final netlists | every chain shifts | all ten chains: power-up run's frozen top (HEAD) 8 x 5,189, 6,288 and 192 flops; handshake run, both builds, 8 x 5,189, 6,288 and 196; release 1.3 8 x 5,189, 6,280 and 192 | `make check-scan` and `make check-eco-scan`, handshake run and release 1.3 run (ae1a23f) |
+| No control output unknown after reset (four-state, Icarus) | none | none, RTL and netlist views, both builds; RTL of HEAD and the power-up run's frozen netlist | `make check-reset` and `make check-eco-reset`, power-up run, handshake run and release 1.3 run (ae1a23f) |
+| No word leaves the fabric port after a short power-up reset (random power-up values, Verilator) | none | 0 of 1,200 seeds fail on HEAD's RTL (42 failed on the FIFO of f59532b) | `make check-power-up`, a7177e9 |
 | Coverage, lines and branches | 90% | 100% at both levels; without the two extra bench runs (`--release`) bank 100%, top 99.7% lines and 99.6% branches | sign-off runs, release 1.3 run (ae1a23f) |
 | Mutants caught, all / control | 85% / 70% | bank 93.3% / 95.0%; top 96.7% / 100%, with and without `--release` | sign-off runs, release 1.3 run (ae1a23f) |
-| Banned cells of the kit update | 0 after the ECO | bank 1 before its ECO, 0 after; top 4 (AOI221x1) before, 0 after; HEAD's top 3 before, 0 after (handshake run) | ECO stage reports and `make check-eco-levels`, release 1.3 run (ae1a23f) and handshake run |
+| Banned cells of the kit update | 0 after the ECO | bank 1 before its ECO, 0 after; top 4 (AOI221x1) before, 0 after; handshake run's top 3 before, 0 after; power-up run's top (HEAD) 2 before | ECO stage reports and `make check-eco-levels`, release 1.3 run (ae1a23f) and handshake run |
 
 Known weaknesses, also in `signoff/pending` where a check covers them: the surviving mutants that
 no test reaches through the ports (bank numbers 1, 8 and 106: a drain re-read of emptied slots, an
 inverted payload gate clock that nothing reads in the loading cycle, an idle scan-slot bit that
 reaches only disabled macro address pins; their reasons are in the closing notes of the function
 checks); the flat skew at SS is over its
-limit (158.2 ps on HEAD's frozen top and 145.1 ps after its kit-update ECO in the handshake run,
-where the merge's output register arrives latest, at 578.2 ps, behind a clock gate that the tree
-builder moved 92 um from the tap that the tree script had given it, `runs/gate_tap_trial.rst`;
+limit (102.1 ps on the power-up run's frozen top with the flow's extraction, between the ingress's
+gated registers and the merge's and crossbar's registers, about 528 to 530 ps, and a bank's input
+registers; the top's registers sit about 8 ps after the banks' median, `runs/power_up_run.rst`;
 107.8 ps on the frozen build and 112.2 ps after the kit-update ECO in the release 1.3 run), and of
-the 107.8 ps the arrivals themselves spread 48.1 ps, the 5% derate adds about 33 ps and the
-Liberty's input capacitance ranges, whose lower values load the early analysis, about 26 ps (`make
-skew-decomposition`, `runs/release_1.3.rst`, `runs/clock_skew_decomposition.rst` for release 1.2);
-the merge's registers, clocked through gated taps at the end of the top's spine, are its late end,
+the 107.8 ps of release 1.3 the arrivals themselves spread 48.1 ps, the 5% derate adds about 33 ps
+and the Liberty's input capacitance ranges, whose lower values load the early analysis, about 26
+ps (`make skew-decomposition`, `runs/release_1.3.rst`, `runs/clock_skew_decomposition.rst` for
+release 1.2); the timing ECO's whole-design route routes the H-tree again, which moved one
+column's wide net off its single M6 run on the handshake run's top, so the bank pins are balanced
+by Vt only after that route, and only where setup keeps its margin; the merge's registers, clocked through gated taps at the end of the top's spine, are its late end,
 and the spine-to-tap wires are long single runs (about 140 um, mostly M6, about 126 ps of slew at
 FF at the taps), on which a router patch in a scratch kit-update ECO moved the merge's registers
 19 ps later (the ECO's hold pass then mended the hold misses that this caused); the kit-update ECO
@@ -124,8 +125,10 @@ build is not trimmed after the kit update; the clock rule of the trunk and H-tre
 minimum width, twice the minimum spacing on M6 and M7) keeps other nets 64 nm from its 96 nm wires,
 where the LEF asks 72 nm, so an ECO route can take the track beside such a wire and fail
 sign-off's routing check (the handshake run's top ECO did, on one net); the top ECO's respace pass
-routes the nets listed in `flow/dedup_top/eco.tcl` again off that track, and the rule itself is
-unchanged, since that changes the top from its tree stage on; the fourth attempt's tree read 97.5 ps
+routes the nets listed in `flow/dedup_top/eco.tcl` again off that track, a list that is empty
+until a sign-off run of a layout names such a net (the handshake run's list, which ran at b7052a5,
+is kept in `eco/dedup_top_respace_handshake.tcl` outside the build), and the rule itself is
+unchanged; the fourth attempt's tree read 97.5 ps
 at the tree stage and 116.1 ps routed, since the bank's spread doubled from its placement estimate
 to its extraction; on flat timing the row budget counts
 from a different register than in the top's own run (31.8 ps later on the row-input paths), so the
@@ -164,15 +167,12 @@ lies in `$FLOW_HOME/platforms/asap7`, and nothing of it is copied into the repos
     scripts/ci.sh
 
 It runs, two groups side by side: `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the macro model test, the bank flow through global placement (`make ci-flow`) with
+levels, the macro model test, the power-up reset check (`make check-power-up`), the bank flow through global placement (`make ci-flow`) with
 `signoff run --early` on its database and the floorplan check (and that check failing on a
 damaged copy), and the top's synthesis with `signoff run --early` on its netlist. It ends with a
-line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of 8dd5aa3 (the
-flow, RTL, bench and scripts of this head; the commits after it change records and docs) with an
+line `ci: N passed, N failed`. CI calls it through `.ci/run`. On a clean clone of 7bd9c6b with an
 empty HOME, with `CI_THREADS=3` and `CI_SIGNOFF_THREADS=4` on a machine busy with a layout run,
-`.ci/run` gave `ci: 9 passed, 0 failed` in 21 minutes 42 seconds (13 minutes 51 seconds at ca88350
-on a less busy machine, and 8 minutes 26 seconds at 883a1f2 on an otherwise idle machine with the
-default threads).
+`.ci/run` gave `ci: 10 passed, 0 failed` in 26 minutes 9 seconds.
 
 ## Building
 
@@ -189,7 +189,7 @@ default threads).
 | `make bank-kit-update`, `make top-kit-update` | banned-cell count and timing of the final database extracted with the kit's rules and with the kit update's wire capacitance (rules written by `scripts/kit_update_rules.py` under `build/`) |
 | `make bank-eco` | the bank's kit-update ECO on a copy of its final database (`flow/stages/kit_eco.tcl`), signed off with `signoff/dedup_bank_eco.toml` |
 | `make top-eco` | the top's kit-update ECO on a copy of its final database with the ECO bank's views (run `make bank-eco-views` first), with its Vt and hold passes on extracted timing; signed off with `signoff/dedup_top_eco.toml` |
-| `make check-reset`, `check-scan`, `check-flat-timing`, `check-view-agreement`, `check-levels`, `check-ir` | the project's own checks of what the sign-off command does not measure; `check-view-agreement` compares the top's own timing through the banks' views with flat timing on the 20 worst crossbar lines into the banks and the 20 worst bank lines into the merge, within 5 ps (`scripts/view_agreement.tcl`) |
+| `make check-reset`, `check-power-up`, `check-scan`, `check-flat-timing`, `check-view-agreement`, `check-levels`, `check-ir` | the project's own checks of what the sign-off command does not measure; `check-view-agreement` compares the top's own timing through the banks' views with flat timing on the 20 worst crossbar lines into the banks and the 20 worst bank lines into the merge, within 5 ps (`scripts/view_agreement.tcl`) |
 | `make skew-decomposition`, `make eco-skew-decomposition` | a diagnosis, not a check: the flat skew at SS split into the spread of the arrivals, the derate and the Liberty's capacitance ranges, on the sign-off outputs (`scripts/skew_decomposition.sh`) |
 | `make tree-flat-timing` | the same diagnosis before routing: both levels' clocked databases (`TREE_STAGE`, default `4_1_tree`) with estimated wires (`flow/stages/estimate.tcl`), timed flat in func mode at SS and split into the three parts |
 | `make derated-libs` | run-time copies of the kit's Liberty with the bank's early and late derates in their delay tables (`scripts/derate_liberty.py`), from which the timing views are written, since `write_timing_model` leaves `set_timing_derate` out |
