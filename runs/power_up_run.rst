@@ -146,9 +146,43 @@ Own checks of the frozen top: ``scripts/scan_shift_sim.sh top`` PASS (ten chains
 6,288 and 192 flops), ``scripts/reset_sim.sh netlist`` PASS, ``scripts/level_figures.tcl`` PASS
 (top SLVT 3.90%, channels 11.898 um).
 
+Sign-off run of the frozen top
+------------------------------
+
+``signoff run signoff/dedup_top.toml -j 4 --record`` on the power-up run's frozen top (commit
+cd3c1a7's tree, flow of 7bd9c6b). When this record was written, 26 checks had passed (among them
+slack, corners, electrical, routing, lvs, ir, power, gatesim, coverage and mutants) and one had
+failed; ``drc``, ``levels``, ``goals`` and ``faults`` were still running, and the run had no verdict::
+
+   FAIL  clocks       14 of 16 items passed, 1453 s
+           fail slew/func/TT: 61.649 ps (at most 60), u_ingress1/main_cfg_reg/CLK; 1 of 6508 pins over
+           fail slew/shift/TT: 61.649 ps (at most 60), u_ingress1/main_cfg_reg/CLK; 1 of 6508 pins over
+
+The pin hangs on ``clkbuf_4_13_0_u_ingress1/main_clk``, a BUFx5 SLVT leaf with eight registers and
+a CKINVDCx8 dummy load of the tree builder. The tree stage's leaf sizing took it down to BUFx5 on
+the SS estimate, and no stage checks the clock slew at TT on a leaf that it did not trim. The
+ingress's main gates now stand at their registers' middle, and ``main_cfg`` lies apart from the
+key registers, so this leaf's wire is long. It is not mended yet.
+
+Kit-update ECO of the power-up run
+----------------------------------
+
+``make top-eco`` on the frozen top: 28 added, 2 removed, 31 resized, 0 moved (0.21% of 28,941
+cells), the two banned cells replaced; one Vt round (64 cells), one flat round (34 cells), one hold
+pass (360 buffers on 290 endpoints, 0 router markers), no respace entry. After it: setup SS +13.1
+ps and hold FF +0.6 ps on its extraction; 29,327 cells, SLVT 3.83%. Flat timing over the ECO
+bank's signed-off outputs with the ECO top's own extraction, func at SS: insertion 562.4 ps, skew
+122.9 ps (``u_merge/g_bank[4].g_entry[1].stored[112]_reg`` late, ``u_bank1/in_ptr_q[15]_reg``
+early), setup +10.4 ps, hold +32.5 ps. That is over release 1.3's 112.2 ps. The FF session had
+not finished.
+
 Not run yet
 -----------
 
-- The sign-off runs of the frozen top and of its kit-update ECO build, so none of the figures
-  above is signed off, and ``make check-flat-timing``, ``make check-view-agreement`` and ``make
-  check-ir``, which read the sign-off outputs.
+- The end of the frozen top's sign-off run, and the ECO build's sign-off run, views and own
+  checks. ``make check-flat-timing``, ``make check-view-agreement`` and ``make check-ir`` read
+  the sign-off outputs and were not run.
+- The sinks of the ECO build were not written out, so why its skew is 20.8 ps above the frozen
+  build's was not measured. The ECO's clock balance takes H-tree groups a Vt slower to follow the
+  ECO bank's later insertion, and its hold pass added 360 buffers; either can move the merge's
+  registers.

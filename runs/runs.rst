@@ -468,11 +468,12 @@ below names the command and the commit its figures come from.
      - 28,881
    * - `power-up run`_
      - a7177e9 (RTL), 7bd9c6b (flow)
-     - top (top ECO running)
+     - top, top ECO
      - the top from synthesis at ``NUM_THREADS=8`` over the handshake run's bank; clock gates at
        their registers, trims without overshoot, bank pins balanced after the timing ECO's route
        (9 swaps, 13.8 to 6.2 ps); timing ECO hold round 1: 36 buffers, hold FF -0.6 to +6.6 ps;
-       flat skew at SS 102.1 ps, at FF 95.2 ps (flow's extraction); no sign-off run yet
+       flat skew at SS 102.1 ps, at FF 95.2 ps (flow's extraction), top ECO 122.9 ps at SS;
+       frozen sign-off failed `clocks` (TT clock slew, one pin), drc unfinished
      - +31.8
      - 0
      - +6.6 FF

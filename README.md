@@ -42,8 +42,8 @@ not the design; 7ba3f40 and later are described above.
 |---|---|---|
 | bank (`dedup_bank`), HEAD | **signed off**: SIGNOFF PASS, 28 passed (be9723d); `--release` SIGNOFF PASS, 29 passed (8dd5aa3); its inputs are unchanged at HEAD | handshake run |
 | bank after the kit-update ECO, HEAD | **signed off**: SIGNOFF PASS, 29 passed (be9723d); `--release` SIGNOFF PASS, 30 passed (8dd5aa3); its inputs are unchanged at HEAD | handshake run |
-| top (`dedup_top`), HEAD | **not signed off**: built to its final database and kit-update report; no sign-off run yet | power-up run, 7bd9c6b |
-| top after the kit-update ECO, HEAD | **not signed off**: its ECO stage had not finished when these figures were written; no sign-off run yet | power-up run, 7bd9c6b |
+| top (`dedup_top`), HEAD | **not signed off**: its sign-off run (`--record`) had failed `clocks` (clock slew at TT 61.6 ps against 60 ps on one pin, `u_ingress1/main_cfg_reg`) with 26 checks passed and `drc`, `levels`, `goals`, `faults` unfinished when these figures were written | power-up run, 7bd9c6b |
+| top after the kit-update ECO, HEAD | **not signed off**: ECO stage finished (setup SS +13.1 ps, hold FF +0.6 ps, 0.21% of cells changed); no sign-off run | power-up run, 7bd9c6b |
 | top, handshake RTL (power-up fault) | signed off: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | handshake run, 8dd5aa3 |
 | top after the kit-update ECO, handshake RTL (power-up fault) | signed off: SIGNOFF PASS, 30 passed; no `--release` run | handshake run, b7052a5 |
 | bank (`dedup_bank`) | **signed off**: SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | release 1.3 run, ae1a23f |
@@ -51,11 +51,14 @@ not the design; 7ba3f40 and later are described above.
 | top (`dedup_top`) | **signed off**: SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | release 1.3 run, ae1a23f |
 | top after the kit-update ECO (`dedup_top_eco`) | **signed off**: SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed | release 1.3 run, ae1a23f |
 
-- Open: the sign-off runs of HEAD's two top builds, and the own checks that read their outputs
-  (flat timing, view agreement, IR sum).
+- Open: the frozen top's clock slew at TT on one register clock pin (61.6 ps against 60 ps, a
+  downsized tree leaf with a dummy load, `runs/power_up_run.rst`), the rest of its sign-off run,
+  the ECO build's sign-off run, and the own checks that read their outputs (flat timing, view
+  agreement, IR sum).
 - Open: the flat skew of `clk_core` at SS. On the power-up run's frozen top, with the flow's
   extraction, it reads 102.1 ps against 100 ps (95.2 ps at FF, within it), insertion 529.7 ps;
-  the handshake run read 158.2 ps and release 1.3 107.8 ps. The rows `clock_skew` and
+  the handshake run read 158.2 ps and release 1.3 107.8 ps. Its kit-update ECO build reads
+  122.9 ps at SS the same way, over release 1.3's 112.2 ps. The rows `clock_skew` and
   `flat_timing` stay in `signoff/pending`.
 - Passed on the power-up run's frozen top: `make check-power-up` (RTL, 0 of 1,200 seeds), scan
   shift through all ten chains, the four-state reset simulation on its netlist, the level
