@@ -2,6 +2,7 @@
   "top": "dedup_top",
   "files": [
     "rtl/dedup_synchronizer.sv",
+    "rtl/dedup_clear_synchronizer.sv",
     "rtl/dedup_reset_synchronizer.sv",
     "rtl/dedup_clock_gate.sv",
     "rtl/dedup_key_memory.sv",

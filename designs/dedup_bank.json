@@ -29,6 +29,7 @@
     "top": "dedup_tb",
     "files": [
       "rtl/dedup_synchronizer.sv",
+      "rtl/dedup_clear_synchronizer.sv",
       "rtl/dedup_reset_synchronizer.sv",
       "rtl/dedup_ingress.sv",
       "rtl/dedup_hash.sv",

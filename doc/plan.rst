@@ -91,7 +91,8 @@ scan.
 
 SRAMs, clock gates and synchronizers are instantiated only through their wrappers
 (``dedup_key_memory``, ``dedup_meta_memory``, ``dedup_clock_gate`` with an ICGx1 and a test
-enable, ``dedup_synchronizer``, ``dedup_reset_synchronizer``).
+enable, ``dedup_synchronizer``, ``dedup_clear_synchronizer`` with a stage count and an
+asynchronous clear, ``dedup_reset_synchronizer``).
 
 Slots and macro pairs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -330,8 +331,8 @@ shift     10 ns         10 ns           1            1
 
 The clocks are asynchronous, and only ``dedup_output_fifo`` crosses between them. ASAP7 has no
 scan flop with an asynchronous reset, so only the flops of ``dedup_reset_synchronizer`` and the
-read side of the FIFO's reset handshake (``read_reset_seen``, the request's five flops and
-``follow_done``) have one, and none of them is scanned.
+read side of the FIFO's reset handshake (``read_reset_seen``, the request's five flops in
+``dedup_clear_synchronizer`` and ``follow_done``) have one, and none of them is scanned.
 
 - Every valid and state flop has a synchronous reset, except in the FIFO's reset handshake
   below.
@@ -389,8 +390,8 @@ reset one cycle after the top. In test mode the pin acts directly.
   waits 4 cycles for the words on their way, and raises ``follow_request``. The read side copies
   the synchronized write pointer and clears the marker parity for as long as it sees the
   request, and the rise of the request clears the flag. The core domain ignores marker takes and
-  writes nothing until it has seen the answer fall. The request crosses through five flops
-  against the pointer's two, so that the copy is taken after the pointer has settled even where
+  writes nothing until it has seen the answer fall. The request crosses through the five flops
+  of ``dedup_clear_synchronizer`` against the pointer's two, so that the copy is taken after the pointer has settled even where
   a reset clears the pointer in the cycle that ends the request.
 - The request's five flops and the answer ``follow_done`` are cleared asynchronously with
   ``read_reset_seen``, so whatever they held before the reset, or at power-up, is gone however

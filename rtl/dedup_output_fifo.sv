@@ -59,8 +59,7 @@ module dedup_output_fifo (
   logic         out_marker;             // the output register holds a marker written since reset
   logic         marker_parity;          // markers taken at the port, modulo 2
   logic         read_reset_seen;        // a reset reached the read side, not yet answered
-  logic [4:0]   request_stage;          // follow_request through five flops
-  logic         request_fabric;
+  logic         request_fabric;         // follow_request through five flops
   logic         follow_done;
   logic         freeze;
 
@@ -213,17 +212,22 @@ module dedup_output_fifo (
   // asynchronously by the read side's reset, like read_reset_seen: whatever they held before it,
   // or at power-up, is gone however short the reset, so only a request sampled after it ends
   // the stop, and by then the pointer's synchronizer has been flushed.
+  dedup_clear_synchronizer #(
+    .STAGES (5)
+  ) u_request_sync (
+    .clk      (clk_fabric),
+    .clear_n  (read_reset_n),
+    .data_in  (follow_request),
+    .data_out (request_fabric)
+  );
+
   always_ff @(posedge clk_fabric or negedge read_reset_n) begin
     if (!read_reset_n) begin
-      request_stage <= '0;
       follow_done <= 1'b0;
     end else begin
-      request_stage <= {request_stage[3:0], follow_request};
-      follow_done <= request_stage[4];
+      follow_done <= request_fabric;
     end
   end
-
-  assign request_fabric = request_stage[4];
 
   // Set asynchronously, so that a pulse between two fabric edges still stops the read side.
   // Only the rise of a request clears it.

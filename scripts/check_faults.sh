@@ -63,8 +63,8 @@ fi
 # left over from power-up can end the read side's stop and let an unwritten word out.
 mkdir -p "$work/power_up"
 cp -r rtl "$work/power_up/rtl"
-if plant "$work/power_up/rtl/dedup_output_fifo.sv" \
-    "s/^\( *\)request_stage <= '0;\$/\1request_stage <= {request_stage[3:0], follow_request};/"; then
+if plant "$work/power_up/rtl/dedup_clear_synchronizer.sv" \
+    "s/^\( *\)stage <= '0;\$/\1stage <= {stage[STAGES-2:0], data_in};/"; then
   expect "power_up_sim on RTL whose request flops shift in reset" "fab_valid rose at" "$work/power_up/damaged.log" \
     env RTL_DIR="$work/power_up/rtl" CHECK_DIR="$work/power_up/run" scripts/power_up_sim.sh
 else

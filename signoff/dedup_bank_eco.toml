@@ -84,6 +84,7 @@ reason = "the flow swaps the flops for scan flops and stitches the chain after s
 top = "dedup_tb"
 files = [
   "rtl/dedup_synchronizer.sv",
+  "rtl/dedup_clear_synchronizer.sv",
   "rtl/dedup_reset_synchronizer.sv",
   "rtl/dedup_ingress.sv",
   "rtl/dedup_hash.sv",
