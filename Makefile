@@ -14,7 +14,7 @@ TIMED := /usr/bin/time -f "%e s, %M kB"
 RTL := $(sort $(wildcard rtl/*.sv))
 # The bank's synthesis depends only on the bank's own modules, so that a change above the bank
 # leaves the bank's database alone.
-TOP_ONLY_RTL := $(addprefix rtl/,dedup_top.sv dedup_ingress.sv dedup_hash.sv dedup_crossbar.sv \
+TOP_ONLY_RTL := $(addprefix rtl/,dedup_top.sv dedup_ingress.sv dedup_hash.sv dedup_crossbar.sv dedup_clear_synchronizer.sv \
 	dedup_spill_control.sv dedup_merge.sv dedup_output_fifo.sv)
 dedup_bank_RTL := $(filter-out $(TOP_ONLY_RTL),$(RTL))
 dedup_top_RTL := $(RTL)
@@ -23,7 +23,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 .PHONY: all model test-models platform derated-libs ci-flow ci \
 	check-reset check-power-up check-scan check-flat-timing check-view-agreement check-levels check-ir check-faults \
 	bank-synth bank-floorplan bank-gpl bank-place bank-abstract bank-kit-update bank-image \
-	top-synth top-floorplan top-gpl top-place top-kit-update top-image \
+	top-synth top-rtl-synth top-floorplan top-gpl top-place top-kit-update top-image \
 	views signoff signoff-bank signoff-top signoff-bank-eco signoff-top-eco \
 	check-eco check-eco-levels check-eco-scan check-eco-reset check-eco-flat-timing check-eco-view-agreement check-eco-ir skew-decomposition eco-skew-decomposition tree-flat-timing \
 	clean-bank clean-top FORCE
@@ -202,11 +202,32 @@ endef
 define block_rules
 $(1)_COMMON = flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard $(SDC_DIR)/$(1)_*.sdc)
 
-$(BUILD)/$(1)/stamps/synth: $$($(1)_RTL) flow/stages/synth.tcl flow/$(1)/setup.tcl build/platform/ready FORCE
+$(BUILD)/$(1)/stamps/synth: $$(if $$($(1)_LAYOUT_RTL),$(BUILD)/$(1)/layout_rtl.txt,$$($(1)_RTL)) \
+		flow/stages/synth.tcl flow/$(1)/setup.tcl build/platform/ready FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
-	$$(call run_stage,$(1),$(YOSYS) -c,synth)
+	$$(if $$($(1)_LAYOUT_RTL),@rm -rf $(BUILD)/$(1)/layout_rtl && mkdir -p $(BUILD)/$(1)/layout_rtl \
+		&& git archive $$($(1)_LAYOUT_RTL) rtl | tar -x -C $(BUILD)/$(1)/layout_rtl)
+	$$(call run_stage,$(1),$$(if $$($(1)_LAYOUT_RTL),env RTL_DIR=$(BUILD)/$(1)/layout_rtl/rtl) $(YOSYS) -c,synth)
+
+# The blobs of the layout's RTL commit, rewritten only when they change.
+$(BUILD)/$(1)/layout_rtl.txt: FORCE
+	@mkdir -p $$(@D)
+	@git ls-tree -r $$($(1)_LAYOUT_RTL) rtl > $$@.new || { rm -f $$@.new; echo "$(1): no commit $$($(1)_LAYOUT_RTL) in this clone"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# Synthesis of the tree's RTL, which the functional ECO takes the layout to and sign-off reads.
+$(BUILD)/$(1)/stamps/rtl_synth: $$($(1)_RTL) flow/stages/synth.tcl flow/$(1)/setup.tcl build/platform/ready FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/rtl_synth/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/rtl_synth
+	@mkdir -p $(BUILD)/$(1)/rtl_synth/$(1)/reports $(BUILD)/$(1)/logs
+	@echo "$(1): rtl_synth"
+	@BLOCK=$(1) BUILD=$(BUILD)/$(1)/rtl_synth $(TIMED) -o $(BUILD)/$(1)/logs/rtl_synth.time $(YOSYS) -c flow/stages/synth.tcl \
+		> $(BUILD)/$(1)/logs/rtl_synth.log 2>&1 \
+		|| { tail -40 $(BUILD)/$(1)/logs/rtl_synth.log; echo "$(1): rtl_synth failed, see $(BUILD)/$(1)/logs/rtl_synth.log"; exit 1; }
+	@echo "$(1): rtl_synth done in $$$$(cat $(BUILD)/$(1)/logs/rtl_synth.time)"
 
 $(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/1_synth.v flow/stages/floorplan.tcl flow/$(1)/floorplan.tcl \
 		$$($(1)_COMMON) $(2) FORCE
@@ -269,8 +290,13 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/route
 # by Vt on the final extraction (flow/stages/leaf_trim.tcl): the top's ECO routes the whole design
 # again, clock nets included, and in the clean run of 96c4823, with the trim ahead of it, the
 # merge's registers ended 15 ps later than the trim had left them.
+# A level with $(1)_CLOCK_SLEW set then mends the clock slew at TT (flow/stages/clock_slew.tcl,
+# run again where its route stops with status 3), and a level with a layout RTL takes its
+# functional ECO (flow/stages/functional_eco.tcl with the patch that $(1)_FUNCTIONAL_ECO names).
 $(BUILD)/$(1)/stamps/finish: $(BUILD)/$(1)/5_route.odb flow/stages/finish.tcl flow/stages/leaf_trim.tcl flow/$(1)/clock.tcl \
-		$$($(1)_COMMON) $$($(1)_ECO) FORCE
+		$$($(1)_COMMON) $$($(1)_ECO) $$(if $$($(1)_CLOCK_SLEW),flow/stages/clock_slew.tcl) \
+		$$(if $$($(1)_FUNCTIONAL_ECO),flow/stages/functional_eco.tcl $$($(1)_FUNCTIONAL_ECO) scripts/register_names.py \
+		$(BUILD)/$(1)/rtl_synth/$(1)/1_synth.v) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef \
@@ -279,6 +305,18 @@ $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BU
 	$$(call run_stage,$(1),$(OPENROAD),finish)
 	$$(if $$($(1)_ECO),$$(call run_stage,$(1),$(OPENROAD),$$(basename $$(notdir $$($(1)_ECO)))))
 	$$(call run_stage,$(1),$(OPENROAD),leaf_trim)
+	$$(if $$($(1)_CLOCK_SLEW),@rm -f $(BUILD)/$(1)/reports/6_clock_slew_access_nets.txt; \
+		for attempt in 1 2 3; do \
+			echo "$(1): clock_slew, run $$$$attempt"; \
+			BLOCK=$(1) $(TIMED) -o $(BUILD)/$(1)/logs/clock_slew.time $(OPENROAD) flow/stages/clock_slew.tcl \
+				> $(BUILD)/$(1)/logs/clock_slew.log 2>&1; \
+			status=$$$$?; \
+			[ $$$$status -eq 3 ] || break; \
+		done; \
+		[ $$$$status -eq 0 ] || { tail -40 $(BUILD)/$(1)/logs/clock_slew.log; echo "$(1): clock_slew failed, see $(BUILD)/$(1)/logs/clock_slew.log"; exit 1; }; \
+		echo "$(1): clock_slew done in $$$$(cat $(BUILD)/$(1)/logs/clock_slew.time)")
+	$$(if $$($(1)_FUNCTIONAL_ECO),$$(call run_stage,$(1),env FUNCTIONAL_ECO=$$($(1)_FUNCTIONAL_ECO) \
+		RTL_NETLIST=$(BUILD)/$(1)/rtl_synth/$(1)/1_synth.v $(OPENROAD),functional_eco))
 
 # The GDS is streamed from the final DEF with the kit's cell layouts and those of the hardened
 # blocks (the block's GDS_FILES). LEF_FILES are the layout views that the DEF was placed with.
@@ -357,6 +395,15 @@ dedup_top_GDS_FILES := $(BUILD)/dedup_bank/6_final.gds
 # timing ECO (flow/stages/eco.tcl).
 dedup_bank_ECO := flow/stages/drc_repair.tcl
 dedup_top_ECO := flow/stages/eco.tcl
+dedup_top_CLOCK_SLEW := 1
+
+# LAYOUT RTL OF THE TOP
+# The top's layout is placed and routed from the RTL of a7177e9, and its functional ECO
+# (eco/dedup_top_request_sync.tcl) brings the routed database to the RTL of this tree: the
+# synthesis for the layout reads that commit's RTL, which git writes under the build, and the
+# tree's RTL is synthesized apart (top-rtl-synth) for the ECO and for sign-off.
+dedup_top_LAYOUT_RTL := a7177e9
+dedup_top_FUNCTIONAL_ECO := eco/dedup_top_request_sync.tcl
 
 $(eval $(call block_rules,dedup_bank,))
 $(eval $(call block_rules,dedup_top,$(BANK_VIEWS)))
@@ -387,6 +434,7 @@ $(BANK_ABSTRACT) &: $(BUILD)/dedup_bank/stamps/abstract
 
 # TOP
 top-synth: $(BUILD)/dedup_top/1_synth.v
+top-rtl-synth: $(BUILD)/dedup_top/rtl_synth/dedup_top/1_synth.v
 top-floorplan: $(BUILD)/dedup_top/2_floorplan.odb
 top-gpl: $(BUILD)/dedup_top/3_1_gpl.odb
 top-place: $(BUILD)/dedup_top/3_place.odb

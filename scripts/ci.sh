@@ -43,8 +43,8 @@ flow_group() {
   check bank_floorplan env BLOCK=dedup_bank ODB=build/dedup_bank/3_1_gpl.odb \
     openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
   check bank_floorplan_fault scripts/check_floorplan_fault.sh build/dedup_bank/3_1_gpl.odb
-  check top_synth make top-synth NUM_THREADS="$threads"
-  signoff_check top_early signoff/dedup_top.toml --early build/dedup_top/1_synth.v
+  check top_synth make top-rtl-synth NUM_THREADS="$threads"
+  signoff_check top_early signoff/dedup_top.toml --early build/dedup_top/rtl_synth/dedup_top/1_synth.v
 }
 
 function_group &

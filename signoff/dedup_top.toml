@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/dedup_top/1_synth.v"
+synth = "build/dedup_top/rtl_synth/dedup_top/1_synth.v"
 odb = "build/dedup_top/6_final.odb"
 gds = "build/dedup_top/6_final.gds"
 
@@ -62,7 +62,7 @@ reason = "one-bit count of the end-of-pass markers taken at the fabric port, thr
 scheme = "synchroniser"
 from = ["u_output_fifo*follow_request*"]
 stages = 5
-reason = "reset handshake request of the output FIFO, a level held until answered; five flops, so that the read side copies the write pointer only after the pointer's two-flop synchronizer has settled"
+reason = "reset handshake request of the output FIFO, a level held until answered; five flops of dedup_clear_synchronizer, cleared asynchronously by the read side's reset, so that the read side copies the write pointer only after the pointer's two-flop synchronizer has settled"
 
 [[crossing]]
 scheme = "synchroniser"

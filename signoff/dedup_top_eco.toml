@@ -5,7 +5,7 @@ patience = 4
 # The kit-update ECO of the top, built by flow/stages/kit_eco.tcl from the signed-off database with
 # the banks' post-ECO views in place. The RTL and its synthesis are the frozen design's.
 [files]
-synth = "build/dedup_top/1_synth.v"
+synth = "build/dedup_top/rtl_synth/dedup_top/1_synth.v"
 odb = "build/dedup_top_eco/6_final.odb"
 gds = "build/dedup_top_eco/6_final.gds"
 
@@ -99,7 +99,7 @@ reason = "one-bit count of the end-of-pass markers taken at the fabric port, thr
 scheme = "synchroniser"
 from = ["u_output_fifo*follow_request*"]
 stages = 5
-reason = "reset handshake request of the output FIFO, a level held until answered; five flops, so that the read side copies the write pointer only after the pointer's two-flop synchronizer has settled"
+reason = "reset handshake request of the output FIFO, a level held until answered; five flops of dedup_clear_synchronizer, cleared asynchronously by the read side's reset, so that the read side copies the write pointer only after the pointer's two-flop synchronizer has settled"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -31,7 +31,10 @@ set slang_args [list --top $design --keep-hierarchy --ignore-assertions]
 foreach module $blackboxes {
   lappend slang_args --blackboxed-module $module
 }
-read_slang {*}$slang_args {*}[lsort [glob rtl/*.sv]]
+# The tree's RTL, or with RTL_DIR the files of an earlier RTL that a level's layout was placed from
+# (see the Makefile's LAYOUT_RTL).
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+read_slang {*}$slang_args {*}[lsort [glob $rtl_dir/*.sv]]
 hierarchy -check -top $design
 
 # HIERARCHY
