@@ -39,9 +39,12 @@ Measured insertion and skew of ``clk_core``:
 =================================================  ===============  ==============  ==========================
 Build and figure                                   SS               FF              Run
 =================================================  ===============  ==============  ==========================
-top over its eight banks, HEAD, flat timing on     529.7 / 102.1    412.6 / 95.2    power-up run,
-the flow's own extraction, not signed off          (skew over the                   ``scripts/flat_timing.tcl``
+top over its eight banks, HEAD, flat timing,       529.7 / 102.1    412.6 / 100.0   request-sync ECO run,
+insertion to every sink / skew, late derate        (skew over the                   ``make check-flat-timing``
                                                    limit)
+kit-update ECO top over the ECO banks, HEAD,       562.4 / 122.9                    request-sync ECO run,
+flat timing on the ECO stage's own extraction,     (skew over the                   ``scripts/flat_timing.tcl``
+not signed off                                     limit)
 top over its eight banks, release 1.3, flat        529.0 / 107.8    403.5 / 90.5    release 1.3 run,
 timing, insertion to every sink / skew, late       (skew over the                   ``make check-flat-timing``
 derate                                             limit)
@@ -64,7 +67,7 @@ bank after the kit-update ECO, sign-off run,       214.6 / 25.6                 
 mean insertion / skew (210.1 / 24.4 before)
 =================================================  ===============  ==============  ==========================
 
-The records are ``runs/power_up_run.rst``, ``runs/release_1.3.rst``, ``runs/release_1.2.rst``, ``runs/release_1.0.rst``, ``runs/release_1.1.rst``, ``runs/release_run_3516edf.rst``,
+The records are ``runs/request_sync_eco_run.rst``, ``runs/release_1.3.rst``, ``runs/release_1.2.rst``, ``runs/release_1.0.rst``, ``runs/release_1.1.rst``, ``runs/release_run_3516edf.rst``,
 ``runs/closure_pass.rst`` and ``runs/kit_eco_bank.rst``. The top's sign-off run in the closure
 pass also gave a port skew of 17.7 ps and a clock slew of 48.1 ps. The ECO builds' flat figures
 come from ``make check-eco-flat-timing`` on their sign-off outputs in the release 1.2 run (and
@@ -357,13 +360,14 @@ that concern integration are:
   rounds. Use the release 1.3 ``dedup_top_eco`` set (flat setup +11.0 ps), and judge any change to the top on flat timing, not on the top's own
   timing alone.
 - The flat skew of ``clk_core`` at SS is over its 100 ps limit. HEAD's frozen top reads 102.1 ps
-  on the flow's own extraction (95.2 ps at FF), between the ingress's, merge's and crossbar's
-  latest registers (about 528 to 530 ps) and a bank's input registers (earliest), with the top's
-  registers about 8 ps after the banks' median (``runs/power_up_run.rst``). Its sign-off runs and
-  its kit-update ECO build are not in yet. Release 1.3 read 107.8 ps (112.2 ps on the ECO build;
-  90.5 and 97.0 ps at FF), of which the arrivals themselves spread 48.1 ps, the 5% derate adds
-  about 33 ps, and the Liberty's input capacitance ranges, whose lower values load the early
-  analysis, about 26 ps (``runs/release_1.3.rst``).
+  (100.0 ps at FF), between the ingress's, merge's and crossbar's latest registers (about 528 to
+  530 ps) and a bank's input registers (earliest). HEAD's kit-update ECO build reads 122.9 ps at SS
+  on its stage's own extraction: the ECO's route takes up the spine's H-tree wires, and the merge's
+  registers end about 15 ps later than the rest (``runs/request_sync_eco_run.rst``); that build is
+  not signed off (its clock slew at TT is 60.2 ps on one register). Release 1.3 read 107.8 ps
+  (112.2 ps on the ECO build; 90.5 and 97.0 ps at FF), of which the arrivals themselves spread
+  48.1 ps, the 5% derate adds about 33 ps, and the Liberty's input capacitance ranges, whose lower
+  values load the early analysis, about 26 ps (``runs/release_1.3.rst``).
 - Flat timing counts the row budget from the register nearest the mean clock arrival, which on
   these paths is 31.8 ps later than the top's own reference. The timing ECO holds the row inputs
   to that offset: flat setup at SS is +26.2 ps, hold +35.3 ps at SS and +7.0 ps at FF (release 1.3

@@ -480,6 +480,22 @@ below names the command and the commit its figures come from.
      - 0
      - 0 router markers; no DRC or LVS run
      - 28,941
+   * - `request-sync ECO run`_
+     - c9486ef (RTL), 25ed32d (flow)
+     - bank, bank ECO, top, top ECO
+     - the power-up run's top with its placement made again from a7177e9 (equal byte for byte),
+       then the clock slew stage (two leaves upsized, TT clock slew 61.6 to 53.2 ps) and the
+       functional ECO (the request's synchronizer renamed into its wrapper); frozen top SIGNOFF
+       PASS, 29 passed; banks SIGNOFF PASS 28 and 29; top ECO: partial run failed `clocks` (TT
+       slew 60.2 ps), flat skew at SS 122.9 ps (the ECO's route takes up the spine's wires);
+       frozen flat skew 102.1 ps SS, 100.0 ps FF
+     - +31.8
+     - 0
+     - +4.7 FF
+     - 0
+     - frozen top: 0 DRC errors, LVS clean (sign-off)
+     - 28,941; ECO 29,329
+.. _request-sync ECO run: request_sync_eco_run.rst
 .. _power-up run: power_up_run.rst
 .. _release 1.3 run: release_1.3.rst
 .. _handshake run: fifo_handshake_run.rst

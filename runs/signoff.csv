@@ -27,19 +27,19 @@ dedup_bank_eco,synth_cells,20058
 dedup_bank_eco,timed_endpoints,21933
 dedup_bank_eco,wire_length_um,264304
 dedup_top,bench_sustained_rows_per_cycle,1.8906
-dedup_top,cell_area_um2,5021.66
+dedup_top,cell_area_um2,4998.04
 dedup_top,core_area_um2,198563
 dedup_top,die_area_um2,200610
-dedup_top,excepted_endpoints,1302
+dedup_top,excepted_endpoints,1320
 dedup_top,exceptions,11
-dedup_top,hold_slack_ns,0.006
+dedup_top,hold_slack_ns,0.004699
 dedup_top,max_delays_ns,17.111
 dedup_top,period_ns,1.111
-dedup_top,power_mw,182.396
-dedup_top,setup_slack_ns,0.021368
-dedup_top,synth_cells,21029
-dedup_top,timed_endpoints,29510
-dedup_top,wire_length_um,829010
+dedup_top,power_mw,182.827
+dedup_top,setup_slack_ns,0.031789
+dedup_top,synth_cells,21014
+dedup_top,timed_endpoints,29514
+dedup_top,wire_length_um,830907
 dedup_top_eco,bench_sustained_rows_per_cycle,1.8906
 dedup_top_eco,cell_area_um2,5071.32
 dedup_top_eco,changed_cells_pct,3.9014
